@@ -1,0 +1,318 @@
+Interface
+=========
+
+The matcher has one clock domain for the image path (``clk``, 120 MHz) and
+one for the configuration ring (``ring_clk``, 25 MHz, asynchronous). Image
+data arrives on a 64-bit AXI4-Stream slave, results leave on a 64-bit
+AXI4-Stream master, and the host reads and writes registers over the ring.
+
+Ports
+-----
+
+===================== ====== ========== ==========================================
+Port                  Dir    Clock      Function
+===================== ====== ========== ==========================================
+``clk``               in                image path clock, 8.333 ns
+``rst_n``             in                ``clk`` domain reset, active low, asynchronous assertion
+``ring_clk``          in                ring clock, 40 ns
+``ring_rst_n``        in                ring domain reset, active low, asynchronous assertion
+``s_axis_tdata[63:0]`` in    ``clk``    stream payload
+``s_axis_tvalid``     in     ``clk``    stream word valid
+``s_axis_tlast``      in     ``clk``    last word of a packet
+``s_axis_tready``     out    ``clk``    the matcher takes the word in this cycle
+``m_axis_tdata[63:0]`` out   ``clk``    result word
+``m_axis_tvalid``     out    ``clk``    result word valid
+``m_axis_tlast``      out    ``clk``    always 1 with ``m_axis_tvalid``: a result is one word
+``m_axis_tready``     in     ``clk``    the receiver takes the word in this cycle
+``ring_in_valid``     in     ``ring_clk`` a frame arrives
+``ring_in_data[31:0]`` in    ``ring_clk`` frame
+``ring_out_valid``    out    ``ring_clk`` a frame leaves
+``ring_out_data[31:0]`` out  ``ring_clk`` frame
+``scan_en``           in     both       scan shift enable
+``test_mode``         in                1 in scan test: clock gates open, resets held inactive
+``scan_in[8:0]``      in     both       scan chain inputs (chain 8 on ``ring_clk``)
+``scan_out[8:0]``     out    both       scan chain outputs
+===================== ====== ========== ==========================================
+
+Every input is captured by a flop, with at most an enable mux ahead of it,
+and every output comes from a flop, with one exception. ``m_axis_tready``
+drives the hold enable of the result registers directly, because a
+registered ready would present an accepted word a second time.
+
+``scan_en`` and ``test_mode`` must be 0 in functional operation.
+
+Image stream
+------------
+
+A packet is a header word followed by payload words, and ends with the word
+that has ``s_axis_tlast`` set. A word moves when ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. The header is the first word after reset or
+after a word with ``s_axis_tlast``.
+
+Header word:
+
+======== ===========================================================
+Bits     Field
+======== ===========================================================
+3:0      kind: 1 template, 2 region, any other value an unknown packet
+12:8     angle index 0 to 23 (template only)
+31:16    tag (region only)
+others   ignored
+======== ===========================================================
+
+Payload words carry eight 8-bit pixels, the first pixel of the word in bits
+7:0 and the eighth in bits 63:56. Rows are sent top to bottom and each row
+left to right.
+
+========== ============== ============== ===========================
+Packet     Image          Payload words  Word ``i``
+========== ============== ============== ===========================
+template   32 x 32        128            row ``i / 4``, pixels ``8 * (i % 4)`` to ``+7``
+region     64 x 64        512            row ``i / 8``, pixels ``8 * (i % 8)`` to ``+7``
+========== ============== ============== ===========================
+
+Angles 0 to 11 are the templates near the nominal orientation and 12 to 23
+the same angles flipped for polarity. The host rotates and flips them before
+sending.
+
+Packets take effect in stream order. A template packet waits, with
+``s_axis_tready`` low after its header has been taken, until every region
+accepted before it has produced its result. Template words are then taken
+at one a cycle with one stall cycle for each of the 34 extra words that the
+matcher writes for the angle (32 half-resolution words and 2 sum words), so a
+template takes 162 cycles. Region words are taken at one a cycle while a
+region buffer is free. At most two regions are held: one being matched and
+one waiting.
+
+Packet errors
+~~~~~~~~~~~~~
+
+============================================ ==================================================
+Case                                         Outcome
+============================================ ==================================================
+template header, angle 0 to 23               the angle's valid bit is cleared at once
+template of exactly 128 words                sums written, valid bit set at its last word
+template shorter or longer than 128 words    consumed to ``s_axis_tlast``; the valid bit stays clear; writes stop after 128 words; error counted
+template header with angle 24 to 31          consumed, nothing written, no valid bit changed, error counted
+region of exactly 512 words, all 24 valid    matched, one result
+region of another length                     consumed, one result with the length error flag
+region while any template is not valid       consumed, one result with the template error flag
+packet of unknown kind                       consumed, no result, error counted
+============================================ ==================================================
+
+Every region yields exactly one result, so results stay one for one with
+regions. A header word with ``s_axis_tlast`` set is a packet of no payload.
+The valid bits are read at the region's header.
+
+Matching
+--------
+
+Let ``I`` be the region and ``T`` a template, both 8-bit unsigned.
+
+Half resolution
+~~~~~~~~~~~~~~~
+
+Both the region and every template are decimated by the 2x2 mean, rounded
+half up::
+
+    h[y][x] = (p[2y][2x] + p[2y][2x+1] + p[2y+1][2x] + p[2y+1][2x+1] + 2) >> 2
+
+The half-resolution region is 32 x 32 and each half-resolution template
+16 x 16.
+
+Score
+~~~~~
+
+For a window ``W`` of ``N`` pixels under a template ``T`` the sums are
+``Sw = sum(W)``, ``Sww = sum(W*W)``, ``St = sum(T)``, ``Stt = sum(T*T)`` and
+``Swt = sum(W*T)``. Then::
+
+    num  = N*Swt - Sw*St           signed
+    varW = N*Sww - Sw*Sw           0 or more
+    varT = N*Stt - St*St           0 or more
+
+The score is a signed Q1.15 value, ``sign(num) * num^2 / (varW * varT)``,
+computed exactly as follows. ``norm(v)`` of a positive integer ``v`` with
+``b`` significant bits is the pair ``(m, e)`` with ``e = b - 18`` and
+``m = floor(v * 2^-e)``, so ``2^17 <= m < 2^18``; ``e`` may be negative.
+
+1. If ``num``, ``varW`` or ``varT`` is 0, the score is 0.
+2. ``(mn, en) = norm(|num|)``, ``(mw, ew) = norm(varW)``, ``(mt, et) = norm(varT)``.
+3. ``(mp, ep) = norm(mn * mn)``, ``(mq, eq) = norm(mw * mt)``.
+4. ``d = (2*en + ep) - (ew + et + eq)``.
+5. ``q0 = floor(mp * 2^16 / mq)``, which is below ``2^17``.
+6. If ``d >= 2``, ``q = 2^17``. If ``d <= -16``, ``q = 0``. Otherwise ``q = q0 >> (1 - d)``.
+7. If ``num > 0`` the score is ``min(q, 32767)``. If ``num < 0`` it is ``-min(q, 32768)``.
+
+Every truncation is toward zero, as written. A window equal to the template,
+or to ``a*T + b`` with ``a`` a power of two, gives identical mantissas and
+``q = 2^15``, which saturates to 0x7FFF. A window ``255 - T`` gives 0x8000.
+Other perfect matches can come out a few counts below 0x7FFF.
+
+Schedule of scores
+~~~~~~~~~~~~~~~~~~
+
+The coarse pass scores every angle ``a`` (0 to 23) at every half-resolution
+offset ``(cx, cy)``, 0 to 15 each, with ``N = 256``: the window is
+``h[cy + r][cx + c]`` for ``r, c`` in 0 to 15. Angle ``a`` is held by
+partition ``a / 6`` as its local angle ``a % 6``. Scores are offered to the
+top-4 list in this order::
+
+    for local angle l in 0..5, for cy in 0..15, for partition p in 0..3,
+    for cx in 0..15: angle 6*p + l
+
+The list holds four entries in falling order. A score enters ahead of the
+first entry that it is strictly greater than, or in the first empty place,
+and the last entry drops out. Earlier scores therefore win ties.
+
+The refinement pass takes the four entries in list order. For an entry at
+``(cx, cy)`` it scores the full-resolution offsets ``(bx + j, by + r)`` for
+``r`` and ``j`` in 0 to 2, with ``bx = max(2*cx - 1, 0)`` and
+``by = max(2*cy - 1, 0)``, and ``N = 1024``: the window is
+``I[y + r'][x + c']`` for ``r', c'`` in 0 to 31. The order is entry, then
+``r``, then ``j``. The best of these 36 scores is kept, and a later score
+replaces it only when strictly greater.
+
+Result word
+-----------
+
+======== =============================================================
+Bits     Field
+======== =============================================================
+15:0     tag of the region
+31:16    best refined score, signed Q1.15
+39:32    x offset, ``x - 16``, signed
+47:40    y offset, ``y - 16``, signed
+51:48    angle ``a % 12`` of the best score
+52       polarity: 1 when ``a`` is 12 or more
+53       presence: the best score is greater than or equal to THRESHOLD (signed)
+55:54    0
+56       length error: the region had the wrong number of words
+57       template error: a template was not valid at the region's header
+63:58    0
+======== =============================================================
+
+When an error bit is set, bits 55:16 are 0.
+
+Throughput
+----------
+
+With all templates loaded, one component takes at most 40,000 ``clk``
+cycles from its region header to its result word. When regions follow each
+other without a gap in the stream and results are taken at once, a result
+leaves at most every 40,000 cycles. The next region streams into the other
+buffer while the current one is matched.
+
+Ring
+----
+
+The ring carries one 32-bit frame a ``ring_clk`` cycle, qualified by
+``ring_in_valid``. The node passes every frame on after one cycle. A read or
+write addressed to it leaves as a response in the same place on the ring;
+every other frame leaves unchanged.
+
+Frame:
+
+======== =============================================================
+Bits     Field
+======== =============================================================
+31:30    operation: 0 read, 1 write, 2 response, 3 reserved
+29:24    node address; this node is 0x21
+23:20    register
+19:16    status, in a response
+15:0     data: write data, or read data in a response
+======== =============================================================
+
+A response keeps the node address and register of its request. For a write
+its data field holds the written value.
+
+====== ======================================================
+Status Meaning
+====== ======================================================
+0      done
+1      no such register
+2      register is read-only
+3      refused: the ``clk`` domain is in reset, nothing was written
+====== ======================================================
+
+Registers
+~~~~~~~~~
+
+==== =========== ==== ======== ==============================================
+Reg  Name        Type Reset    Contents
+==== =========== ==== ======== ==============================================
+0    ID          RO   0x4E43   identifies the matcher
+1    THRESHOLD   RW   0x4000   presence threshold, signed Q1.15
+2    STATUS      RO   0        bit 0: the ``clk`` domain is out of reset and holds THRESHOLD
+3    RESULTS     RO   0        result words sent, modulo 2^16
+4    ERRORS      RO   0        error results and dropped packets, modulo 2^16
+5    VALID_LO    RO   0        valid bits of angles 15 to 0
+6    VALID_HI    RO   0        valid bits of angles 23 to 16 in bits 7:0
+==== =========== ==== ======== ==============================================
+
+Registers 3 to 6 come from a snapshot that the ``clk`` domain sends whenever
+one of them changes and the previous snapshot has arrived. A read returns one
+whole snapshot, never a mix of two. The ``clk`` domain holds a copy of
+THRESHOLD. The ring node sends the register to the copy after every write
+and after either reset ends. A write that arrives while a transfer is in
+flight is sent when that transfer has arrived, so the copy always ends equal
+to the register. Presence is decided against the copy as it stands when the
+result is formed.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Each domain learns of the other's reset
+only through its own synchronizer, so no flop of one domain is cleared
+asynchronously by the other's reset.
+
+=============== ==============================================================
+Reset           Minimum low time
+=============== ==============================================================
+``rst_n``       160 ns (4 ``ring_clk`` cycles, 20 ``clk`` cycles)
+``ring_rst_n``  160 ns
+=============== ==============================================================
+
+The minimum covers the reset's own synchronizer and three cycles of the
+other domain's clock, so the other domain always sees the reset.
+
+``rst_n`` alone
+  Every ``clk`` flop returns to its reset value. All template valid bits
+  clear, queued and running components are lost with no result, and a result
+  word that was offered but not taken is lost. ``s_axis_tready`` and
+  ``m_axis_tvalid`` are low. The ring node refuses writes to THRESHOLD with
+  status 3 from when it sees the reset until it sees it end, and STATUS
+  bit 0 reads 0. After the reset ends the ring node sends THRESHOLD again,
+  and ``s_axis_tready`` stays low until the copy has arrived.
+
+``ring_rst_n`` alone
+  Every ring register returns to its reset value. Frames that arrive during
+  the reset are dropped and ``ring_out_valid`` is low. In the ``clk``
+  domain the crossing is cleared and the copy of THRESHOLD is marked stale,
+  so ``s_axis_tready`` is low until the reset value of THRESHOLD has
+  arrived. Components already accepted go on, and results keep flowing.
+
+Both together
+  Both sets of the above. After both end, the copy of THRESHOLD is sent once
+  both domains are out of reset.
+
+A word offered on ``s_axis`` in the first cycle after a reset ends is not
+taken until ``s_axis_tready`` rises, and it is not lost.
+
+Where requests meet
+-------------------
+
+====================================================== ===========================================================
+Case                                                   Outcome
+====================================================== ===========================================================
+template header while earlier regions are queued       the template waits until they have all produced results
+region header with both region buffers in use          ``s_axis_tready`` low until the oldest component's result has been formed
+two ring writes to THRESHOLD before the first arrives  the copy takes the second value, the first may be skipped
+ring read of RESULTS while a snapshot is in flight     returns the old snapshot or the new one, whole
+ring write during ``rst_n``                            refused with status 3; the register keeps its value
+result ready while ``m_axis_tready`` is low            held; matching of the next component continues and waits only for a place in the two-word result buffer
+decimator writes and coarse reads on the half-resolution memory  reads go first; writes wait in a four-word queue, and the stream stalls while it is full
+integral build and coarse reads on the half-resolution memory    coarse reads go first
+template writes and extra half-resolution and sum words          the stream stalls one cycle for each extra word
+====================================================== ===========================================================
