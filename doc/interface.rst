@@ -101,7 +101,8 @@ packet of unknown kind                       consumed, no result, error counted
 ============================================ ==================================================
 
 Every region yields exactly one result, so results stay one for one with
-regions. A header word with ``s_axis_tlast`` set is a packet of no payload.
+regions. A region that is both of the wrong length and early gets both
+error flags. ERRORS counts each failing packet once, whatever its flags. A header word with ``s_axis_tlast`` set is a packet of no payload.
 The valid bits are read at the region's header.
 
 Matching
@@ -171,7 +172,8 @@ The refinement pass takes the four entries in list order. For an entry at
 ``by = max(2*cy - 1, 0)``, and ``N = 1024``: the window is
 ``I[y + r'][x + c']`` for ``r', c'`` in 0 to 31. The order is entry, then
 ``r``, then ``j``. The best of these 36 scores is kept, and a later score
-replaces it only when strictly greater.
+replaces it only when strictly greater. Since ``cx`` is at most 15, the
+full-resolution offset 32 is never scored.
 
 Result word
 -----------
