@@ -1,0 +1,69 @@
+# Tools of the flow and their command lines
+
+SYNTH  := gatesyn
+PNR    := laypnr
+EQUIV  := eqcheck
+VIEWER := openroad
+
+THREADS ?= 8
+
+# Synthesis
+# tools/synth.tcl reads its inputs from these variables, which the Makefile
+# sets for each level.
+SYNTH_EFFORT        ?= medium
+SYNTH_GATE_MIN_BITS ?= 8
+SYNTH_SCAN_MARGIN   ?= 0.18
+
+define synth_run
+	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_RTL='$(RTL_$(1))' SYNTH_MACROS='$(MACROS_$(1))' \
+	SYNTH_BLACKBOX='$(BLOCKS_$(1))' SYNTH_BLOCK_LIBS='$(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block)_slow.lib)' \
+	SYNTH_SDC='constraints/$(1).func.sdc' SYNTH_THREADS='$(THREADS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+	SYNTH_GATE_MIN_BITS='$(SYNTH_GATE_MIN_BITS)' SYNTH_SCAN_MARGIN='$(SYNTH_SCAN_MARGIN)' \
+	$(SYNTH) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(2)/synth.log
+endef
+
+# Layout stages
+# Each stage script finds its level, its input and its folder in the
+# environment.
+pnr_run = $(PNR) -threads $(THREADS) -no_splash -exit
+
+# Pictures
+view_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit
+
+# Equivalence
+# The reference is the RTL as word-level cells, without the scan outputs that
+# only the layout drives. The job holds scan_en and test_mode at 0, their
+# functional values: the shift muxes stay shut and the inferred clock gates,
+# whose test enables the scan stage ties to test_mode, follow their enables.
+# Where the reference's findings name an x of the RTL, the netlist may take
+# any value there, as the reference writer asks.
+EQUIV_BUDGET_S ?= 1800
+
+define equiv_reference
+	$(SYNTH) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) --remove-port scan_out \
+	    --findings $(2)/ref.findings -o $(2)/ref.v $(RTL_$(1)) > $(2)/ref.log 2>&1
+endef
+
+define equiv_job
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$(grep -q '^x ' $(2)/in/ref.findings && echo dont_care || echo free)"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 2"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
+	} > $(2)/job.yaml
+endef
+
+equiv_run = $(EQUIV) --config job.yaml
