@@ -1,0 +1,135 @@
+# Rotifer-NCC matcher: synthesis and layout of the partition and the top
+
+include tools/tools.mk
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+KIT      := $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_LIB  = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram_lib  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+
+# Levels
+RTL_ncc_correlator := rtl/ncc_correlator.sv rtl/ncc_corr_ctrl.sv rtl/ncc_template_bank.sv \
+                      rtl/ncc_window.sv rtl/ncc_lane.sv rtl/ncc_clock_gate.sv rtl/ncc_sram_512x64.sv
+RTL_ncc_matcher    := rtl/ncc_matcher.sv rtl/ncc_stream_in.sv rtl/ncc_decimator.sv \
+                      rtl/ncc_region_buffer.sv rtl/ncc_integral.sv rtl/ncc_sequencer.sv \
+                      rtl/ncc_normalizer.sv rtl/ncc_top4.sv rtl/ncc_result.sv rtl/ncc_ring_node.sv \
+                      rtl/ncc_sync.sv rtl/ncc_reset_sync.sv rtl/ncc_clock_gate.sv \
+                      rtl/ncc_sram_512x64.sv rtl/ncc_sram_256x64.sv rtl/ncc_sram_256x48.sv \
+                      rtl/ncc_correlator.sv
+MACROS_ncc_correlator := RM_IHPSG13_1P_512x64_c2_bm_bist
+MACROS_ncc_matcher    := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+                         RM_IHPSG13_1P_256x48_c2_bm_bist
+BLOCKS_ncc_correlator :=
+BLOCKS_ncc_matcher    := ncc_correlator
+
+LEVELS := ncc_correlator ncc_matcher
+
+COMMON_SCRIPTS := flow/scripts/kit.tcl flow/scripts/open.tcl flow/scripts/save.tcl \
+                  flow/scripts/netlist.tcl flow/scripts/report.tcl
+PARTITION_VIEWS := build/ncc_correlator/ncc_correlator.lef \
+                   build/ncc_correlator/ncc_correlator_slow.lib build/ncc_correlator/ncc_correlator_fast.lib
+
+.PHONY: all FORCE
+all: $(foreach level,$(LEVELS),build/$(level)/place.png) views
+
+# Content stamps
+# A stamp lists the hashes of a step's inputs and is rewritten only when one
+# of them changes, so a step runs again on new content, never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Constraints of a level: its two modes and what they source
+constraints = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/ocv.sdc \
+              $(wildcard constraints/$(1).ports.sdc)
+
+# Synthesis
+define synth_rules
+build/$(1)/synth.stamp: $(RTL_$(1)) tools/synth.tcl tools/tools.mk $(call constraints,$(1)) \
+                        $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block)_slow.lib) FORCE
+	$$(call stamp,$(SYNTH_EFFORT) $(SYNTH_GATE_MIN_BITS) $(SYNTH_SCAN_MARGIN))
+
+build/$(1)/synth.v: build/$(1)/synth.stamp
+	rm -rf build/$(1)/hints
+	$$(call synth_run,$(1),build/$(1))
+
+.PHONY: synth-$(1)
+synth-$(1): build/$(1)/synth.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# Layout stages
+# Stage n reads the checkpoint of stage n-1 (the netlist for the first) and
+# writes its own, as odb, DEF and Verilog.
+define stage_rules
+build/$(1)/$(2).stamp: $(3) flow/scripts/$(2).tcl flow/$(1).tcl $(COMMON_SCRIPTS) \
+                       $(call constraints,$(1)) $(if $(BLOCKS_$(1)),$(PARTITION_VIEWS)) FORCE
+	$$(call stamp,$(2))
+
+build/$(1)/$(2).odb: build/$(1)/$(2).stamp
+	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_INPUT=$(3) FLOW_BUILD=build/$(1) FLOW_VIEWS=build/ncc_correlator \
+	    $$(pnr_run) flow/scripts/$(2).tcl > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): build/$(1)/$(2).odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,build/$(level)/synth.v)))
+$(foreach level,$(LEVELS),$(foreach pair,scan_swap:floorplan macros:scan_swap pins:macros pdn:pins stitch:pdn place:stitch,\
+    $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),build/$(level)/$(word 2,$(subst :, ,$(pair))).odb))))
+
+# Pictures
+build/%/place.png: build/%/place.odb flow/scripts/image.tcl
+	FLOW_LEVEL=$* FLOW_INPUT=build/$*/place.def FLOW_VIEWS=build/ncc_correlator FLOW_OUTPUT=$@ \
+	    $(view_run) flow/scripts/image.tcl > build/$*/image.log 2>&1
+
+# Partition views for the top
+# The abstract comes from the placed partition, and each timing model from a
+# session of its own with one corner loaded.
+build/ncc_correlator/views.stamp: build/ncc_correlator/place.odb flow/scripts/views.tcl \
+                                  $(call constraints,ncc_correlator) FORCE
+	$(call stamp,views)
+
+build/ncc_correlator/ncc_correlator.lef: build/ncc_correlator/views.stamp
+	FLOW_LEVEL=ncc_correlator FLOW_INPUT=build/ncc_correlator/place.odb FLOW_BUILD=build/ncc_correlator FLOW_VIEW=lef \
+	    $(pnr_run) flow/scripts/views.tcl > build/ncc_correlator/views_lef.log 2>&1
+
+build/ncc_correlator/ncc_correlator_%.lib: build/ncc_correlator/views.stamp
+	FLOW_LEVEL=ncc_correlator FLOW_INPUT=build/ncc_correlator/place.odb FLOW_BUILD=build/ncc_correlator FLOW_VIEW=$* \
+	    $(pnr_run) flow/scripts/views.tcl > build/ncc_correlator/views_$*.log 2>&1
+
+.PHONY: views
+views: $(PARTITION_VIEWS) build/ncc_correlator/ncc_correlator_typ.lib
+
+# Continuous integration
+# The partition through its first placement and stitched chains, held to the
+# flow's checks, then proved equal to the RTL.
+CI_DIR = build/ncc_correlator/equiv
+CI_LIBS = $(CELL_LIB) $(foreach macro,$(MACROS_ncc_correlator),$(call sram_lib,$(macro)))
+
+.PHONY: ci ci-checks ci-equiv
+ci: ci-checks ci-equiv
+
+ci-checks: build/ncc_correlator/stitch.odb flow/scripts/checks.tcl
+	FLOW_LEVEL=ncc_correlator FLOW_STAGE=checks FLOW_INPUT=build/ncc_correlator/stitch.odb FLOW_BUILD=build/ncc_correlator \
+	    FLOW_VIEWS=build/ncc_correlator $(pnr_run) flow/scripts/checks.tcl > build/ncc_correlator/checks.log 2>&1 \
+	    || { grep -i "check" build/ncc_correlator/checks.log | tail -20; exit 1; }
+	grep "^check" build/ncc_correlator/checks.log
+
+ci-equiv: build/ncc_correlator/stitch.odb build/ncc_correlator/synth.v flow/scripts/equiv_netlist.tcl
+	rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)/in
+	FLOW_LEVEL=ncc_correlator FLOW_STAGE=equiv FLOW_INPUT=build/ncc_correlator/stitch.odb FLOW_BUILD=build/ncc_correlator \
+	    FLOW_VIEWS=build/ncc_correlator FLOW_OUTPUT=$(CI_DIR)/in/net.v \
+	    $(pnr_run) flow/scripts/equiv_netlist.tcl > $(CI_DIR)/netlist.log 2>&1
+	cp -r build/ncc_correlator/hints $(CI_DIR)/in/hints
+	$(call equiv_reference,ncc_correlator,$(CI_DIR)/in,$(CI_LIBS))
+	$(call equiv_job,ncc_correlator,$(CI_DIR),$(CI_LIBS))
+	cd "$$(realpath $(CI_DIR))" && $(equiv_run) > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+
+.PHONY: clean
+clean:
+	rm -rf $(foreach level,$(LEVELS),build/$(level))

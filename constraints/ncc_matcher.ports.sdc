@@ -1,0 +1,46 @@
+# Matcher top-level interfaces, shared by both modes
+
+# Boundary
+# Drivers and loads are the specification's. Timing views leave the driver
+# out, since it would be counted into each arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set on_clk  [at_mean_arrival clk]
+set on_ring [at_mean_arrival ring_clk]
+
+# Image stream in
+set stream_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$on_clk -max 3.75 $stream_in
+set_input_delay {*}$on_clk -min 0.0 $stream_in
+set_output_delay {*}$on_clk -max 3.3 [get_ports s_axis_tready]
+set_output_delay {*}$on_clk -min 0.0 [get_ports s_axis_tready]
+
+# Results out
+# m_axis_tready drives the hold enable of the result registers without a
+# register of its own, which leaves its buffer tree the 4.3 ns after its input
+# delay and the uncertainty.
+set results_out [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$on_clk -max 3.3 $results_out
+set_output_delay {*}$on_clk -min 0.0 $results_out
+set_input_delay {*}$on_clk -max 3.75 [get_ports m_axis_tready]
+set_input_delay {*}$on_clk -min 0.0 [get_ports m_axis_tready]
+
+# Ring
+set ring_in  [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$on_ring -max 20.0 $ring_in
+set_input_delay {*}$on_ring -min 0.0 $ring_in
+set_output_delay {*}$on_ring -max 20.0 $ring_out
+set_output_delay {*}$on_ring -min 0.0 $ring_out
+
+# Resets
+# Each reset is asserted asynchronously and released by its own domain's
+# synchronizer, so only its way to that synchronizer needs a bound, of one
+# clk period.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# The release is synchronized, so a hold check on the raw reset means nothing.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

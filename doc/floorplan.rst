@@ -1,0 +1,252 @@
+Floorplan
+=========
+
+The matcher is laid out in two levels. Four copies of the correlator
+partition (``u_corr0`` to ``u_corr3``) stand in a row along the south edge of
+the die, and the top's own logic and its seven SRAMs fill a strip above them.
+The partition is placed once, on its own, and the top sees it as a block
+through its abstract and its timing models. Every size below is worked out by
+the floorplan stage from the netlist of the run, and printed to
+``build/LEVEL/floorplan.txt``; the figures quoted are those of the first runs
+on the full RTL, at placement.
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The starting utilization of 52 % counts the standard cells and the two
+template macros over the core. The cells are counted at the area of their
+scan twins, since the swap to scan flops follows the floorplan, so the 52 %
+holds once scan is in. The core is as wide as a template macro plus a side
+channel on either side, and as tall as the utilization asks.
+
+========================================= ======================
+Item                                      Value
+========================================= ======================
+Cell area, flops as scan twins            243,077 um2
+Template macros, 2 x 784.48 x 191.34 um   300,205 um2
+Core area needed at 52 %                  1,044,773 um2
+Core width, 784.48 + 2 x 36 um, in sites  856.80 um
+Core height, 323 rows of 3.78 um          1,220.94 um
+Die, with margins of whole sites and rows 865.44 x 1,236.06 um
+========================================= ======================
+
+The side channels are the only way between the lanes and the channel of the
+banks: the macros block Metal1 to Metal4, and the partition routes no higher
+than Metal5, whose tracks run east to west, so the write data and the
+addresses must go round the upper bank.
+With 20 um on each side the global route of the first placement was 1,539
+tracks short, all of them upright beside the upper bank; with 36 um it is
+short of 2 tracks.
+
+Macros
+~~~~~~
+
+The two template macros lie unrotated across the south end, one above the
+other and face to face. The lower one is mirrored (MX) so that its pins point
+up, the upper one stands as drawn (R0) with its pins down, and 99.72 um
+(100 um on the row grid) separate them. Bit i of both banks then lies at the
+same x, so the pin registers, the bank mux and the pixel select fill the
+channel, and only the pixel and the bank controls leave it at its ends. The
+macros stay unrotated so that their supply pins run upright on Metal4 and the
+horizontal Metal5 straps cross them. No rows lie within 6 um of a macro.
+
+Pins
+~~~~
+
+Every port is on the north edge, on Metal4, facing the top's logic.
+
+================================ =========================================
+Port                             Place on the north edge
+================================ =========================================
+``clk``                          middle, 432.7 um from the west corner
+``scan_in[0]``, ``scan_out[0]``  1/8 and 3/8 of the width
+``scan_in[1]``, ``scan_out[1]``  5/8 and 7/8 of the width
+all others                       by the pin placer, for the shortest wires
+================================ =========================================
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The partitions fix the width: four of 865.44 um with three plain channels of
+40 um make a row of 3,581.76 um. The outline of 1.5:1 then gives the height,
+and the strip above the partitions is what is left.
+
+========================================= ======================
+Item                                      Value
+========================================= ======================
+Core width                                3,582.24 um
+Die                                       3,590.88 x 2,400.30 um
+Strip above the partitions                1,149 um
+Top cells, flops as scan twins            651,364 um2
+Top SRAMs                                 676,785 um2
+Utilization of the strip                  33 %
+========================================= ======================
+
+The strip is less full than a partition, because the outline's aspect ratio
+sets it rather than the top's own area. The channels between the partitions
+carry no cells: placement is blocked there.
+
+Macros
+~~~~~~
+
+======================= ===== ============================================= ===========
+Memory                  Count Place                                         Orientation
+======================= ===== ============================================= ===========
+512x64, region buffer   2     side by side, 40 um apart, in the middle of   R0
+                              the strip's south side, 150 um above the
+                              partitions
+256x64, half resolution 1     west end, at the same height                  R0
+256x48, integral sums   4     two by two at the north-east corner, the rows lower MX,
+                              60 um apart                                   upper R0
+======================= ===== ============================================= ===========
+
+The region macros face south, towards the partitions' ports, and the gap of
+150 um below them holds the broadcast registers and the template write
+registers. That gap carries the broadcast and write buses along the row of
+partitions and the escape of the macros' pins. At 60 um a global route of
+the placed top needed 357 % of the tracks at the region macros' pin edge; at
+150 um the worst place needs 108 %, before any routing repair. The
+integral macros face each other across their channel, so that the four reads
+of a window meet in one place, with the normalizer, the top-4 list and the
+result logic south of them.
+
+Pins
+~~~~
+
+============================================= ==========================================
+Ports                                         Place
+============================================= ==========================================
+``s_axis_*``                                  west edge, by the stream input
+``m_axis_*``                                  east edge, by the result logic
+``clk``                                       middle of the north edge
+``ring_*``, ``rst_n``, ``ring_rst_n``,        north edge
+``scan_en``, ``test_mode``
+``scan_in[k]``, ``scan_out[k]``, k below 8    north edge, above partition k/2
+``scan_in[8]``, ``scan_out[8]``               north edge, beside the middle
+============================================= ==========================================
+
+Clocks
+------
+
+``clk`` enters in the middle of the top's north edge, so the tree's root is
+central, and reaches each partition at the clock pin in the middle of that
+partition's north edge. The farthest partition clock pin, of ``u_corr0`` or
+``u_corr3``, lies 2.5 mm of wire from the root. ``ring_clk`` reaches only the
+ring node and its synchronizers.
+
+Inside a partition only the input registers run on ``clk`` itself. Everything
+else runs on the partition clock behind ``u_gate``, and each lane has its own
+gate below that. Synthesis turns the enables of eight or more register bits
+into further gates of the same cell (246 in the partition, 3 at the top). It
+leaves the registers at the SRAM pins out, so that each SRAM and its pin
+registers share one clock net and can hang on one leaf buffer, with the SRAM
+no later than its registers. In test every gate opens through its test
+enable, which comes from ``test_mode`` for the gates of the RTL and for those
+of synthesis alike. The tree itself, with its limits of 5.1 ns of insertion
+and 0.7 ns of skew through the hierarchy, is built in the clock tree stage.
+
+Scan
+----
+
+After the floorplan every flop becomes its scan twin, whose shift enable
+joins ``scan_en``. After a first global placement the chains are stitched by
+location, and the placement repair builds the buffer tree of ``scan_en``.
+
+===================== ==============================================================
+Level                 Chains
+===================== ==============================================================
+Partition             two, each of half the flops taken from the west, down its west
+                      half and back up its east half, so both ends lie on the north
+                      edge; 1,204 flops each
+Top, chains 0 to 7    one eighth of the top's ``clk`` flops each, taken from the west
+                      and snaking from the pin down to the partition below, then on
+                      through partition k/2, chain k mod 2
+Top, chain 8          the ``ring_clk`` flops
+===================== ==============================================================
+
+A synchronizer's first stage is always stitched directly ahead of its second
+stage, so its output feeds nothing but that stage and no chain ends on it.
+
+Power grid
+----------
+
+The grid uses Metal5, TopMetal1 and TopMetal2, over Metal1 rails under the
+rows.
+
+========= =========== ============================================================
+Level     Layer       Straps
+========= =========== ============================================================
+Partition Metal1      rails of 0.44 um under every row
+Partition Metal5      over each SRAM only: 2 um wide at a pitch of 30 um, crossing
+                      the SRAMs' upright Metal4 supply pins
+Partition TopMetal1   4 um wide at a pitch of 60 um, upright; they are the
+                      partition's supply pins
+Top       Metal1      rails under every row of the strip
+Top       Metal5      over each SRAM, as in the partition
+Top       TopMetal1   4 um wide at a pitch of 60 um, upright, outside the partitions
+Top       TopMetal2   5 um wide at a pitch of 60 um, across the whole die; the top is
+                      fed on them, and they land on the partitions' TopMetal1 pins
+========= =========== ============================================================
+
+Over an SRAM the Metal5 pitch is 30 um because the VDD! bars along the pin
+edge are only 38.8 um long: each of them is crossed by two straps of each
+net. The static drop is shared between the levels as the specification does,
+1.0 % in the partition and 2.0 % at the top, which add up to the 3 % of each
+rail.
+
+Partition port budgets
+----------------------
+
+Every partition input and output is registered at the partition's edge, so
+each path across the edge runs from a register at one level to a register at
+the other, within one cycle of 8.333 ns less 0.25 ns of uncertainty. The top launches
+the template writes and the region words from registers in the gap between
+the partitions and the region macros, and each of these words goes to all four
+partitions, so the farthest pin lies up to about 3 mm of wire from its
+register. Placement runs on this kit give about 0.35 ns a millimetre for a
+buffered wire at the slow corner, so the top's side takes a flop's 0.45 ns,
+about 1.05 ns of wire and 0.3 ns for the four-way fan-out, about 1.8 ns in
+all. The partition's side is an input buffer, at most an enable mux and the
+setup of the edge register, which its timing model puts at 0.65 ns. The score
+outputs run the other way: an output register and its buffer in the
+partition, which its model puts at 1.5 ns, then the wire, the OR of the four
+partitions and the setup of the sequencer's input register at the top, about
+1.5 ns.
+
+We give each side at least twice its estimate and share out the rest of the
+cycle between them.
+
+================================================ ====== ====================================
+Ports                                            Mode   Budget
+================================================ ====== ====================================
+``tpl_wr_*``, ``roi_*``, ``cmd_*``, ``rst_n``,   both   input 4.0 ns after the clock, hold 0
+``scan_in[*]``
+``score_*``, ``scan_out[*]``                     both   output 4.5 ns before the clock, hold 0
+``scan_en``                                      shift  input 25.0 ns after the clock
+``test_mode``                                    both   held by case analysis
+================================================ ====== ====================================
+
+``rst_n`` comes from the top's reset synchronizer and is released on a
+``clk`` edge, so its recovery and removal checks take the data's budget. The
+scan ports take the data's budgets too, since a chain enters from the last
+top flop of its top chain and leaves for the top's scan output. ``scan_en``
+is timed in shift only: the top's own input delay of 20 ns, half the shift
+period, and 5 ns for the top's buffer tree to the partition pins. Budgets
+count from the mean clock arrival at the registers, and the inputs are driven
+by ``sg13g2_buf_2`` and the outputs loaded with 20 fF, as at the top.
+
+At the top the partitions are timed by their own models, so a path across the
+edge is held to the partition's real need and not to its budget; the budget
+keeps the partition's closure independent of the top's. The first top
+placement does not yet keep to it everywhere: the template write registers
+sit west of the middle, where the stream input pulls them, and their bus
+reaches ``u_corr3`` 5.06 ns after the clock, 2.40 ns within the partition's
+model but past the 4.0 ns budget, since repair leaves a path alone that
+meets its check. Score data leave ``u_corr0`` 1.27 ns after the clock and
+reach the sequencer at 3.15 ns, within both budgets.

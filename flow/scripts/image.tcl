@@ -1,0 +1,16 @@
+# Picture of a checkpoint, drawn by OpenROAD's viewer without a display
+
+source flow/scripts/kit.tcl
+source flow/$::env(FLOW_LEVEL).tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach macro $macros {
+    read_lef [sram_lef $macro]
+}
+foreach block $blocks {
+    read_lef $::env(FLOW_VIEWS)/$block.lef
+}
+read_def $::env(FLOW_INPUT)
+
+save_image -width 1600 $::env(FLOW_OUTPUT)

@@ -1,0 +1,37 @@
+# Abstract and timing models of the placed partition, one view a session
+
+source flow/scripts/kit.tcl
+source flow/$::env(FLOW_LEVEL).tcl
+
+set build_dir $::env(FLOW_BUILD)
+set view      $::env(FLOW_VIEW)
+
+read_db $::env(FLOW_INPUT)
+
+if {$view eq "lef"} {
+    # Abstract
+    # Every layer that the partition uses is blocked over its whole outline;
+    # the top reaches it only at its pins.
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+    exit
+}
+
+# Timing model
+# One corner a session, since with several loaded every model took the slow
+# corner's clock-to-output. The driving cells stay out of the constraints,
+# or each arc would carry the delay of the top's repeater.
+set ::env(TIMING_VIEW) 1
+read_liberty [cell_lib $view]
+foreach macro $macros {
+    read_liberty [sram_lib $macro $view]
+}
+read_sdc constraints/$design.func.sdc
+
+# The model must hold the scan and test arcs as well, which the functional
+# mode's case analysis would take out.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib
