@@ -22,16 +22,16 @@ scan twins, since the swap to scan flops follows the floorplan, so the 52 %
 holds once scan is in. The core is as wide as a template macro plus a side
 channel on either side, and as tall as the utilization asks.
 
-========================================= ======================
+========================================= ====================
 Item                                      Value
-========================================= ======================
+========================================= ====================
 Cell area, flops as scan twins            243,077 um2
 Template macros, 2 x 784.48 x 191.34 um   300,205 um2
 Core area needed at 52 %                  1,044,773 um2
 Core width, 784.48 + 2 x 36 um, in sites  856.80 um
 Core height, 323 rows of 3.78 um          1,220.94 um
 Die, with margins of whole sites and rows 865.44 x 1,236.06 um
-========================================= ======================
+========================================= ====================
 
 The side channels are the only way between the lanes and the channel of the
 banks: the macros block Metal1 to Metal4, and the partition routes no higher
@@ -58,14 +58,14 @@ Pins
 
 Every port is on the north edge, on Metal4, facing the top's logic.
 
-================================ =========================================
-Port                             Place on the north edge
-================================ =========================================
-``clk``                          middle, 432.7 um from the west corner
-``scan_in[0]``, ``scan_out[0]``  1/8 and 3/8 of the width
-``scan_in[1]``, ``scan_out[1]``  5/8 and 7/8 of the width
-all others                       by the pin placer, for the shortest wires
-================================ =========================================
+=============================== =========================================
+Port                            Place on the north edge
+=============================== =========================================
+``clk``                         middle, 432.7 um from the west corner
+``scan_in[0]``, ``scan_out[0]`` 1/8 and 3/8 of the width
+``scan_in[1]``, ``scan_out[1]`` 5/8 and 7/8 of the width
+all others                      by the pin placer, for the shortest wires
+=============================== =========================================
 
 Top
 ---
@@ -77,16 +77,16 @@ The partitions fix the width: four of 865.44 um with three plain channels of
 40 um make a row of 3,581.76 um. The outline of 1.5:1 then gives the height,
 and the strip above the partitions is what is left.
 
-========================================= ======================
-Item                                      Value
-========================================= ======================
-Core width                                3,582.24 um
-Die                                       3,590.88 x 2,400.30 um
-Strip above the partitions                1,149 um
-Top cells, flops as scan twins            651,364 um2
-Top SRAMs                                 676,785 um2
-Utilization of the strip                  33 %
-========================================= ======================
+============================== ======================
+Item                           Value
+============================== ======================
+Core width                     3,582.24 um
+Die                            3,590.88 x 2,400.30 um
+Strip above the partitions     1,149 um
+Top cells, flops as scan twins 651,364 um2
+Top SRAMs                      676,785 um2
+Utilization of the strip       33 %
+============================== ======================
 
 The strip is less full than a partition, because the outline's aspect ratio
 sets it rather than the top's own area. The channels between the partitions
@@ -119,17 +119,17 @@ result logic south of them.
 Pins
 ~~~~
 
-============================================= ==========================================
-Ports                                         Place
-============================================= ==========================================
-``s_axis_*``                                  west edge, by the stream input
-``m_axis_*``                                  east edge, by the result logic
-``clk``                                       middle of the north edge
-``ring_*``, ``rst_n``, ``ring_rst_n``,        north edge
+========================================== ===============================
+Ports                                      Place
+========================================== ===============================
+``s_axis_*``                               west edge, by the stream input
+``m_axis_*``                               east edge, by the result logic
+``clk``                                    middle of the north edge
+``ring_*``, ``rst_n``, ``ring_rst_n``,     north edge
 ``scan_en``, ``test_mode``
-``scan_in[k]``, ``scan_out[k]``, k below 8    north edge, above partition k/2
-``scan_in[8]``, ``scan_out[8]``               north edge, beside the middle
-============================================= ==========================================
+``scan_in[k]``, ``scan_out[k]``, k below 8 north edge, above partition k/2
+``scan_in[8]``, ``scan_out[8]``            north edge, beside the middle
+========================================== ===============================
 
 Clocks
 ------
@@ -158,17 +158,17 @@ After the floorplan every flop becomes its scan twin, whose shift enable
 joins ``scan_en``. After a first global placement the chains are stitched by
 location, and the placement repair builds the buffer tree of ``scan_en``.
 
-===================== ==============================================================
-Level                 Chains
-===================== ==============================================================
-Partition             two, each of half the flops taken from the west, down its west
-                      half and back up its east half, so both ends lie on the north
-                      edge; 1,204 flops each
-Top, chains 0 to 7    one eighth of the top's ``clk`` flops each, taken from the west
-                      and snaking from the pin down to the partition below, then on
-                      through partition k/2, chain k mod 2
-Top, chain 8          the ``ring_clk`` flops
-===================== ==============================================================
+================== ===============================================================
+Level              Chains
+================== ===============================================================
+Partition          two, each of half the flops taken from the west, down its west
+                   half and back up its east half, so both ends lie on the north
+                   edge; 1,204 flops each
+Top, chains 0 to 7 one eighth of the top's ``clk`` flops each, taken from the west
+                   and snaking from the pin down to the partition below, then on
+                   through partition k/2, chain k mod 2
+Top, chain 8       the ``ring_clk`` flops
+================== ===============================================================
 
 A synchronizer's first stage is always stitched directly ahead of its second
 stage, so its output feeds nothing but that stage and no chain ends on it.
@@ -179,20 +179,20 @@ Power grid
 The grid uses Metal5, TopMetal1 and TopMetal2, over Metal1 rails under the
 rows.
 
-========= =========== ============================================================
-Level     Layer       Straps
-========= =========== ============================================================
-Partition Metal1      rails of 0.44 um under every row
-Partition Metal5      over each SRAM only: 2 um wide at a pitch of 30 um, crossing
-                      the SRAMs' upright Metal4 supply pins
-Partition TopMetal1   4 um wide at a pitch of 60 um, upright; they are the
-                      partition's supply pins
-Top       Metal1      rails under every row of the strip
-Top       Metal5      over each SRAM, as in the partition
-Top       TopMetal1   4 um wide at a pitch of 60 um, upright, outside the partitions
-Top       TopMetal2   5 um wide at a pitch of 60 um, across the whole die; the top is
-                      fed on them, and they land on the partitions' TopMetal1 pins
-========= =========== ============================================================
+========= ========= ===============================================================
+Level     Layer     Straps
+========= ========= ===============================================================
+Partition Metal1    rails of 0.44 um under every row
+Partition Metal5    over each SRAM only: 2 um wide at a pitch of 30 um, crossing
+                    the SRAMs' upright Metal4 supply pins
+Partition TopMetal1 4 um wide at a pitch of 60 um, upright; they are the
+                    partition's supply pins
+Top       Metal1    rails under every row of the strip
+Top       Metal5    over each SRAM, as in the partition
+Top       TopMetal1 4 um wide at a pitch of 60 um, upright, outside the partitions
+Top       TopMetal2 5 um wide at a pitch of 60 um, across the whole die; the top is
+                    fed on them, and they land on the partitions' TopMetal1 pins
+========= ========= ===============================================================
 
 Over an SRAM the Metal5 pitch is 30 um because the VDD! bars along the pin
 edge are only 38.8 um long: each of them is crossed by two straps of each
@@ -222,15 +222,15 @@ partitions and the setup of the sequencer's input register at the top, about
 We give each side at least twice its estimate and share out the rest of the
 cycle between them.
 
-================================================ ====== ====================================
-Ports                                            Mode   Budget
-================================================ ====== ====================================
-``tpl_wr_*``, ``roi_*``, ``cmd_*``, ``rst_n``,   both   input 4.0 ns after the clock, hold 0
+============================================== ===== ======================================
+Ports                                          Mode  Budget
+============================================== ===== ======================================
+``tpl_wr_*``, ``roi_*``, ``cmd_*``, ``rst_n``, both  input 4.0 ns after the clock, hold 0
 ``scan_in[*]``
-``score_*``, ``scan_out[*]``                     both   output 4.5 ns before the clock, hold 0
-``scan_en``                                      shift  input 25.0 ns after the clock
-``test_mode``                                    both   held by case analysis
-================================================ ====== ====================================
+``score_*``, ``scan_out[*]``                   both  output 4.5 ns before the clock, hold 0
+``scan_en``                                    shift input 25.0 ns after the clock
+``test_mode``                                  both  held by case analysis
+============================================== ===== ======================================
 
 ``rst_n`` comes from the top's reset synchronizer and is released on a
 ``clk`` edge, so its recovery and removal checks take the data's budget. The

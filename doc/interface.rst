@@ -9,30 +9,30 @@ AXI4-Stream master, and the host reads and writes registers over the ring.
 Ports
 -----
 
-===================== ====== ========== ==========================================
-Port                  Dir    Clock      Function
-===================== ====== ========== ==========================================
-``clk``               in                image path clock, 8.333 ns
-``rst_n``             in                ``clk`` domain reset, active low, asynchronous assertion
-``ring_clk``          in                ring clock, 40 ns
-``ring_rst_n``        in                ring domain reset, active low, asynchronous assertion
-``s_axis_tdata[63:0]`` in    ``clk``    stream payload
-``s_axis_tvalid``     in     ``clk``    stream word valid
-``s_axis_tlast``      in     ``clk``    last word of a packet
-``s_axis_tready``     out    ``clk``    the matcher takes the word in this cycle
-``m_axis_tdata[63:0]`` out   ``clk``    result word
-``m_axis_tvalid``     out    ``clk``    result word valid
-``m_axis_tlast``      out    ``clk``    always 1 with ``m_axis_tvalid``: a result is one word
-``m_axis_tready``     in     ``clk``    the receiver takes the word in this cycle
-``ring_in_valid``     in     ``ring_clk`` a frame arrives
-``ring_in_data[31:0]`` in    ``ring_clk`` frame
-``ring_out_valid``    out    ``ring_clk`` a frame leaves
-``ring_out_data[31:0]`` out  ``ring_clk`` frame
-``scan_en``           in     both       scan shift enable
-``test_mode``         in                1 in scan test: clock gates open, resets held inactive
-``scan_in[8:0]``      in     both       scan chain inputs (chain 8 on ``ring_clk``)
-``scan_out[8:0]``     out    both       scan chain outputs
-===================== ====== ========== ==========================================
+======================= === ============ ========================================================
+Port                    Dir Clock        Function
+======================= === ============ ========================================================
+``clk``                 in               image path clock, 8.333 ns
+``rst_n``               in               ``clk`` domain reset, active low, asynchronous assertion
+``ring_clk``            in               ring clock, 40 ns
+``ring_rst_n``          in               ring domain reset, active low, asynchronous assertion
+``s_axis_tdata[63:0]``  in  ``clk``      stream payload
+``s_axis_tvalid``       in  ``clk``      stream word valid
+``s_axis_tlast``        in  ``clk``      last word of a packet
+``s_axis_tready``       out ``clk``      the matcher takes the word in this cycle
+``m_axis_tdata[63:0]``  out ``clk``      result word
+``m_axis_tvalid``       out ``clk``      result word valid
+``m_axis_tlast``        out ``clk``      always 1 with ``m_axis_tvalid``: a result is one word
+``m_axis_tready``       in  ``clk``      the receiver takes the word in this cycle
+``ring_in_valid``       in  ``ring_clk`` a frame arrives
+``ring_in_data[31:0]``  in  ``ring_clk`` frame
+``ring_out_valid``      out ``ring_clk`` a frame leaves
+``ring_out_data[31:0]`` out ``ring_clk`` frame
+``scan_en``             in  both         scan shift enable
+``test_mode``           in               1 in scan test: clock gates open, resets held inactive
+``scan_in[8:0]``        in  both         scan chain inputs (chain 8 on ``ring_clk``)
+``scan_out[8:0]``       out both         scan chain outputs
+======================= === ============ ========================================================
 
 Every input is captured by a flop, with at most an enable mux ahead of it,
 and every output comes from a flop, with one exception. ``m_axis_tready``
@@ -51,33 +51,35 @@ after a word with ``s_axis_tlast``.
 
 Header word:
 
-======== ===========================================================
-Bits     Field
-======== ===========================================================
-3:0      kind: 1 template, 2 region, any other value an unknown packet
-12:8     angle index 0 to 23 (template only)
-31:16    tag (region only)
-others   ignored
-======== ===========================================================
+====== =============================================================
+Bits   Field
+====== =============================================================
+3:0    kind: 1 template, 2 region, any other value an unknown packet
+12:8   angle index 0 to 23 (template only)
+31:16  tag (region only)
+others ignored
+====== =============================================================
 
 Payload words carry eight 8-bit pixels, the first pixel of the word in bits
 7:0 and the eighth in bits 63:56. Rows are sent top to bottom and each row
 left to right.
 
-========== ============== ============== ===========================
-Packet     Image          Payload words  Word ``i``
-========== ============== ============== ===========================
-template   32 x 32        128            row ``i / 4``, pixels ``8 * (i % 4)`` to ``+7``
-region     64 x 64        512            row ``i / 8``, pixels ``8 * (i % 8)`` to ``+7``
-========== ============== ============== ===========================
+======== ======= ============= ===============================================
+Packet   Image   Payload words Word ``i``
+======== ======= ============= ===============================================
+template 32 x 32 128           row ``i / 4``, pixels ``8 * (i % 4)`` to ``+7``
+region   64 x 64 512           row ``i / 8``, pixels ``8 * (i % 8)`` to ``+7``
+======== ======= ============= ===============================================
 
 Angles 0 to 11 are the templates near the nominal orientation and 12 to 23
 the same angles flipped for polarity. The host rotates and flips them before
 sending.
 
-Packets take effect in stream order. A template packet waits, with
-``s_axis_tready`` low after its header has been taken, until every region
-accepted before it has produced its result. Template words are then taken
+Packets take effect in stream order. A template packet waits until every
+region accepted before it has produced its result. Because
+``s_axis_tready`` comes from a flop, the header and at most two further
+words can be taken before it falls, and a two-word skid buffer holds them.
+Nothing is written until those results have been formed. Template words are then taken
 at one a cycle with one stall cycle for each of the 34 extra words that the
 matcher writes for the angle (32 half-resolution words and 2 sum words), so a
 template takes 162 cycles. Region words are taken at one a cycle while a
@@ -87,18 +89,18 @@ one waiting.
 Packet errors
 ~~~~~~~~~~~~~
 
-============================================ ==================================================
-Case                                         Outcome
-============================================ ==================================================
-template header, angle 0 to 23               the angle's valid bit is cleared at once
-template of exactly 128 words                sums written, valid bit set at its last word
-template shorter or longer than 128 words    consumed to ``s_axis_tlast``; the valid bit stays clear; writes stop after 128 words; error counted
-template header with angle 24 to 31          consumed, nothing written, no valid bit changed, error counted
-region of exactly 512 words, all 24 valid    matched, one result
-region of another length                     consumed, one result with the length error flag
-region while any template is not valid       consumed, one result with the template error flag
-packet of unknown kind                       consumed, no result, error counted
-============================================ ==================================================
+========================================= ===================================================================================================
+Case                                      Outcome
+========================================= ===================================================================================================
+template header, angle 0 to 23            the angle's valid bit is cleared at once
+template of exactly 128 words             sums written, valid bit set at its last word
+template shorter or longer than 128 words consumed to ``s_axis_tlast``; the valid bit stays clear; writes stop after 128 words; error counted
+template header with angle 24 to 31       consumed, nothing written, no valid bit changed, error counted
+region of exactly 512 words, all 24 valid matched, one result
+region of another length                  consumed, one result with the length error flag
+region while any template is not valid    consumed, one result with the template error flag
+packet of unknown kind                    consumed, no result, error counted
+========================================= ===================================================================================================
 
 Every region yields exactly one result, so results stay one for one with
 regions. A region that is both of the wrong length and early gets both
@@ -178,21 +180,21 @@ full-resolution offset 32 is never scored.
 Result word
 -----------
 
-======== =============================================================
-Bits     Field
-======== =============================================================
-15:0     tag of the region
-31:16    best refined score, signed Q1.15
-39:32    x offset, ``x - 16``, signed
-47:40    y offset, ``y - 16``, signed
-51:48    angle ``a % 12`` of the best score
-52       polarity: 1 when ``a`` is 12 or more
-53       presence: the best score is greater than or equal to THRESHOLD (signed)
-55:54    0
-56       length error: the region had the wrong number of words
-57       template error: a template was not valid at the region's header
-63:58    0
-======== =============================================================
+===== =======================================================================
+Bits  Field
+===== =======================================================================
+15:0  tag of the region
+31:16 best refined score, signed Q1.15
+39:32 x offset, ``x - 16``, signed
+47:40 y offset, ``y - 16``, signed
+51:48 angle ``a % 12`` of the best score
+52    polarity: 1 when ``a`` is 12 or more
+53    presence: the best score is greater than or equal to THRESHOLD (signed)
+55:54 0
+56    length error: the region had the wrong number of words
+57    template error: a template was not valid at the region's header
+63:58 0
+===== =======================================================================
 
 When an error bit is set, bits 55:16 are 0.
 
@@ -215,42 +217,42 @@ every other frame leaves unchanged.
 
 Frame:
 
-======== =============================================================
-Bits     Field
-======== =============================================================
-31:30    operation: 0 read, 1 write, 2 response, 3 reserved
-29:24    node address; this node is 0x21
-23:20    register
-19:16    status, in a response
-15:0     data: write data, or read data in a response
-======== =============================================================
+===== ==================================================
+Bits  Field
+===== ==================================================
+31:30 operation: 0 read, 1 write, 2 response, 3 reserved
+29:24 node address; this node is 0x21
+23:20 register
+19:16 status, in a response
+15:0  data: write data, or read data in a response
+===== ==================================================
 
 A response keeps the node address and register of its request. For a write
 its data field holds the written value.
 
-====== ======================================================
+====== ============================================================
 Status Meaning
-====== ======================================================
+====== ============================================================
 0      done
 1      no such register
 2      register is read-only
 3      refused: the ``clk`` domain is in reset, nothing was written
-====== ======================================================
+====== ============================================================
 
 Registers
 ~~~~~~~~~
 
-==== =========== ==== ======== ==============================================
-Reg  Name        Type Reset    Contents
-==== =========== ==== ======== ==============================================
-0    ID          RO   0x4E43   identifies the matcher
-1    THRESHOLD   RW   0x4000   presence threshold, signed Q1.15
-2    STATUS      RO   0        bit 0: the ``clk`` domain is out of reset and holds THRESHOLD
-3    RESULTS     RO   0        result words sent, modulo 2^16
-4    ERRORS      RO   0        error results and dropped packets, modulo 2^16
-5    VALID_LO    RO   0        valid bits of angles 15 to 0
-6    VALID_HI    RO   0        valid bits of angles 23 to 16 in bits 7:0
-==== =========== ==== ======== ==============================================
+=== ========= ==== ====== =============================================================
+Reg Name      Type Reset  Contents
+=== ========= ==== ====== =============================================================
+0   ID        RO   0x4E43 identifies the matcher
+1   THRESHOLD RW   0x4000 presence threshold, signed Q1.15
+2   STATUS    RO   0      bit 0: the ``clk`` domain is out of reset and holds THRESHOLD
+3   RESULTS   RO   0      result words sent, modulo 2^16
+4   ERRORS    RO   0      error results and dropped packets, modulo 2^16
+5   VALID_LO  RO   0      valid bits of angles 15 to 0
+6   VALID_HI  RO   0      valid bits of angles 23 to 16 in bits 7:0
+=== ========= ==== ====== =============================================================
 
 Registers 3 to 6 come from a snapshot that the ``clk`` domain sends whenever
 one of them changes and the previous snapshot has arrived. A read returns one
@@ -269,12 +271,12 @@ synchronizer in its own domain. Each domain learns of the other's reset
 only through its own synchronizer, so no flop of one domain is cleared
 asynchronously by the other's reset.
 
-=============== ==============================================================
-Reset           Minimum low time
-=============== ==============================================================
-``rst_n``       160 ns (4 ``ring_clk`` cycles, 20 ``clk`` cycles)
-``ring_rst_n``  160 ns
-=============== ==============================================================
+============== =================================================
+Reset          Minimum low time
+============== =================================================
+``rst_n``      160 ns (4 ``ring_clk`` cycles, 20 ``clk`` cycles)
+``ring_rst_n`` 160 ns
+============== =================================================
 
 The minimum covers the reset's own synchronizer and three cycles of the
 other domain's clock, so the other domain always sees the reset.
@@ -305,16 +307,16 @@ taken until ``s_axis_tready`` rises, and it is not lost.
 Where requests meet
 -------------------
 
-====================================================== ===========================================================
-Case                                                   Outcome
-====================================================== ===========================================================
-template header while earlier regions are queued       the template waits until they have all produced results
-region header with both region buffers in use          ``s_axis_tready`` low until the oldest component's result has been formed
-two ring writes to THRESHOLD before the first arrives  the copy takes the second value, the first may be skipped
-ring read of RESULTS while a snapshot is in flight     returns the old snapshot or the new one, whole
-ring write during ``rst_n``                            refused with status 3; the register keeps its value
-result ready while ``m_axis_tready`` is low            held; matching of the next component continues and waits only for a place in the two-word result buffer
-decimator writes and coarse reads on the half-resolution memory  reads go first; writes wait in a four-word queue, and the stream stalls while it is full
-integral build and coarse reads on the half-resolution memory    coarse reads go first
-template writes and extra half-resolution and sum words          the stream stalls one cycle for each extra word
-====================================================== ===========================================================
+======================================================= =======================================================================================================
+Case                                                    Outcome
+======================================================= =======================================================================================================
+template header while earlier regions are queued        the template waits until they have all produced results
+region header with both region buffers in use           ``s_axis_tready`` low until the oldest component's result has been formed
+two ring writes to THRESHOLD before the first arrives   the copy takes the second value, the first may be skipped
+ring read of RESULTS while a snapshot is in flight      returns the old snapshot or the new one, whole
+ring write during ``rst_n``                             refused with status 3; the register keeps its value
+result ready while ``m_axis_tready`` is low             held; matching of the next component continues and waits only for a place in the two-word result buffer
+decimator writes and coarse reads, half-resolution RAM  reads go first; writes wait in a four-word queue, and the stream stalls while it is full
+integral build and coarse reads, half-resolution RAM    coarse reads go first
+template writes and extra half-resolution and sum words the stream stalls one cycle for each extra word
+======================================================= =======================================================================================================

@@ -73,15 +73,15 @@ the window sums of the three offsets from the same broadcast words.
 Cycle budget
 ~~~~~~~~~~~~
 
-============================== ===========
-Item                           Cycles
-============================== ===========
-coarse passes                  24,576
-refinement passes              12,288
-nominal total                  36,864
-limit per component            40,000
-left for overheads             3,136
-============================== ===========
+=================== ======
+Item                Cycles
+=================== ======
+coarse passes       24,576
+refinement passes   12,288
+nominal total       36,864
+limit per component 40,000
+left for overheads  3,136
+=================== ======
 
 The overheads are the pipeline fill at the start of each phase, the last
 unload, the normalizer and sorter latency and the result. So each of the 96
@@ -106,14 +106,14 @@ Memories
 The 1024 x 64 macro of the first plan is withdrawn, and every memory is
 built from the kit's 512 x 64, 256 x 64 and 256 x 48 single-port macros.
 
-=========================== ================= ===================================================
-Memory                      Macros            Contents
-=========================== ================= ===================================================
-template store, each part.  2 x 512 x 64      972 words, address bit 9 selects the bank
-full-resolution region      2 x 512 x 64      one 4,096-byte region a bank, double buffered
-half-resolution region      1 x 256 x 64      128 words a region, two halves
-integral image              4 x 256 x 48      32 x 32 entries banked by quadrant (row bit 4, column bit 4)
-=========================== ================= ===================================================
+========================== ============ ============================================================
+Memory                     Macros       Contents
+========================== ============ ============================================================
+template store, each part. 2 x 512 x 64 972 words, address bit 9 selects the bank
+full-resolution region     2 x 512 x 64 one 4,096-byte region a bank, double buffered
+half-resolution region     1 x 256 x 64 128 words a region, two halves
+integral image             4 x 256 x 48 32 x 32 entries banked by quadrant (row bit 4, column bit 4)
+========================== ============ ============================================================
 
 That is 8 macros in the partitions and 7 at the top, 15 in all.
 
@@ -143,23 +143,23 @@ squares 26, so an entry uses 44 of the 48 bits.
 Units
 -----
 
-=================== ========= ======================================================
-Unit                Level     Work
-=================== ========= ======================================================
-``ncc_stream_in``   top       header decode, length checks, template and region writes, template sums
-``ncc_decimator``   top       2 x 2 mean with rounding, one line buffer
-``ncc_region_buffer`` top     region memories, write queue, broadcast to the partitions
-``ncc_integral``    top       integral image build and window sums
-``ncc_sequencer``   top       pass schedule, refinement, window sums of the refinement offsets
-``ncc_normalizer``  top       score, one a cycle
-``ncc_top4``        top       top-4 insertion, one score a cycle
-``ncc_result``      top       result word and output stream
-``ncc_ring_node``   top       ring node, registers and crossings to and from ``clk``
+===================== ========= =======================================================================
+Unit                  Level     Work
+===================== ========= =======================================================================
+``ncc_stream_in``     top       header decode, length checks, template and region writes, template sums
+``ncc_decimator``     top       2 x 2 mean with rounding, one line buffer
+``ncc_region_buffer`` top       region memories, write queue, broadcast to the partitions
+``ncc_integral``      top       integral image build and window sums
+``ncc_sequencer``     top       pass schedule, refinement, window sums of the refinement offsets
+``ncc_normalizer``    top       score, one a cycle
+``ncc_top4``          top       top-4 insertion, one score a cycle
+``ncc_result``        top       result word and output stream
+``ncc_ring_node``     top       ring node, registers and crossings to and from ``clk``
 ``ncc_template_bank`` partition template store, pin registers, bank mux, pixel select, broadcast
-``ncc_window``      partition region pixel window
-``ncc_lane``        partition 8 x 8 multiply, 26-bit accumulate, holding register, clock gate
-``ncc_corr_ctrl``   partition pass control and score unload
-=================== ========= ======================================================
+``ncc_window``        partition region pixel window
+``ncc_lane``          partition 8 x 8 multiply, 26-bit accumulate, holding register, clock gate
+``ncc_corr_ctrl``     partition pass control and score unload
+===================== ========= =======================================================================
 
 Every SRAM sits behind a wrapper (``ncc_sram_512x64``, ``ncc_sram_256x64``,
 ``ncc_sram_256x48``), as do the clock gate (``ncc_clock_gate``) and the
@@ -217,12 +217,12 @@ No chain ends on the first stage of a synchronizer. Scan shift runs at
 Modes
 ~~~~~
 
-====== ========================================= ==========================================
-Mode   Held by case analysis                     Timed
-====== ========================================= ==========================================
-func   ``scan_en = 0``, ``test_mode = 0``        ``clk`` at 8.333 ns, ``ring_clk`` at 40 ns
-shift  ``test_mode = 1``                         both clocks at 40 ns, ``scan_en`` free with an input delay
-====== ========================================= ==========================================
+===== ================================== ==========================================================
+Mode  Held by case analysis              Timed
+===== ================================== ==========================================================
+func  ``scan_en = 0``, ``test_mode = 0`` ``clk`` at 8.333 ns, ``ring_clk`` at 40 ns
+shift ``test_mode = 1``                  both clocks at 40 ns, ``scan_en`` free with an input delay
+===== ================================== ==========================================================
 
 Leaving ``scan_en`` free in shift times its tree from the pin to every scan
 flop, and the capture paths, which a constant in both modes would leave
@@ -242,13 +242,13 @@ are derived in :doc:`floorplan`.
 Size
 ----
 
-============== ============================ ==========
-Level          Planned cells                SRAMs
-============== ============================ ==========
-partition      16,500                       2
-top, own       15,000                       7
-whole          81,000                       15
-============== ============================ ==========
+========= ============= =====
+Level     Planned cells SRAMs
+========= ============= =====
+partition 16,500        2
+top, own  15,000        7
+whole     81,000        15
+========= ============= =====
 
 The estimates include the scan flops and up to about 2,000 hold delay cells
 over the 15 macros, since the SRAM inputs need 0.8 to 1.1 ns of hold at the
