@@ -1,0 +1,56 @@
+include = "signoff/ncc_correlator.limits.toml"
+design = "designs/ncc_correlator.json"
+
+[files]
+synth = "build/ncc_correlator/synth.v"
+def = "build/ncc_correlator/final.def"
+gds = "build/ncc_correlator/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ncc_correlator.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ncc_correlator.shift.sdc"]
+
+# Partition port budgets
+# Every partition port is registered at its edge, and the top's flops reach
+# these pins across the channel, so the top keeps 4.0 ns of each input cycle
+# and 4.5 ns of each output cycle (doc/floorplan.rst derives them).
+[[timing.port]]
+name = ["tpl_wr_*", "roi_*", "cmd_*", "rst_n", "scan_in*"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["score_*", "scan_out*"]
+output_ns = [0.0, 4.5]
+
+# scan_en is held by case analysis in func and timed in shift, where it
+# crosses the top's buffer tree at 40 ns
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and the test enables of inferred clock gates are added by the layout flow; the RTL ties scan_out low"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The bench runs the partition inside the top, whose other memories need
+# their models here too
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
