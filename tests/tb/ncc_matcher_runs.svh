@@ -115,6 +115,16 @@
         void'(send_region(paste(random_region(), templates[$urandom_range(23)], 2 * $urandom_range(15) + 1, $urandom_range(31), 2, 5)));
         for (int i = 0; i < 10; i++)
           void'(send_region(random_region(), (i == 5) ? REGION_WORDS + 3 : $urandom_range(20)));
+
+        // Angles 0, 6 and 12 tie in the coarse pass and fill the list in
+        // that order, so only the third entry's refinement finds the paste
+        templates[0] = random_template();
+        templates[6] = block_swapped(templates[0], 1);
+        templates[12] = block_swapped(templates[0], 3);
+        send_template(0, templates[0]);
+        send_template(6, templates[6]);
+        send_template(12, templates[12]);
+        void'(send_region(paste(random_region(), templates[12], 2 * $urandom_range(15), 2 * $urandom_range(15))));
         wait_idle();
         stop_reading = 1;
       end
@@ -204,6 +214,14 @@
     void'(send_region(random_region(), REGION_WORDS + 1));
     void'(send_region(random_region(), 1));
     void'(send_region(random_region(), 0));
+
+    // Lengths that a wrapping word counter would take for exact ones
+    void'(send_region(random_region(), 3 * REGION_WORDS));
+    send_template(9, random_template(), TEMPLATE_WORDS + 256);
+    send_template(11, random_template(), TEMPLATE_WORDS + 1024);
+    void'(send_region(random_region()));
+    send_template(9, templates[9]);
+    send_template(11, templates[11]);
     void'(send_region(paste(random_region(), fresh, 21, 9)));
     wait_idle();
     check_registers("after the errors");

@@ -198,6 +198,16 @@ module ncc_matcher_tb;
     return r;
   endfunction
 
+  // Swaps pixels inside every 2x2 block: across (1), down (2) or both (3).
+  // The half-resolution template stays the same, so the coarse scores tie.
+  function automatic template_t block_swapped(input template_t t, input int kind);
+    template_t s;
+    for (int y = 0; y < 32; y++)
+      for (int x = 0; x < 32; x++)
+        s[32 * y + x] = t[32 * (kind[1] ? y ^ 1 : y) + (kind[0] ? x ^ 1 : x)];
+    return s;
+  endfunction
+
   // Places a*T + b with its top left pixel at (x, y)
   function automatic region_t paste(input region_t r, input template_t t, input int x, input int y,
                                     input int scale = 1, input int offset = 0);

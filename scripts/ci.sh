@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# Checks of every landing
+set -u
+
+cd "$(dirname "$0")/.."
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export TMPDIR=/tmp
+
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+names=()
+verdicts=()
+times=()
+
+record() {
+    names+=("$1")
+    verdicts+=("$2")
+    times+=("$3")
+}
+
+# Runs one step under a time limit, with its output in build/ci/NAME.log.
+step() {
+    local name=$1 limit=$2
+    shift 2
+    local start=$SECONDS
+    echo "== $name: $*"
+    timeout --kill-after=1m "$limit" "$@" > "$logs/$name.log" 2>&1
+    local status=$?
+    local took=$((SECONDS - start))
+    if [ $status -eq 0 ]; then
+        tail -n 3 "$logs/$name.log"
+        record "$name" PASS $took
+    else
+        tail -n 25 "$logs/$name.log"
+        [ $status -eq 124 ] && echo "$name: timed out after $limit"
+        record "$name" "FAIL ($status)" $took
+    fi
+    return $status
+}
+
+skip() {
+    echo "== $1: not run, $2"
+    record "$1" "NOT RUN ($2)" 0
+}
+
+# Model and benches
+step model 10m python3 -m unittest discover -s tests/model
+for level in ncc_correlator ncc_matcher; do
+    step "signoff_$level" 60m signoff run signoff/$level.toml --only lock,design,bench,mutants
+done
+
+# Partition through global placement, with its equivalence proof
+if step flow 60m make ci; then
+    step early_ncc_correlator 20m signoff run signoff/ncc_correlator.toml --early build/ncc_correlator/stitch.def
+    step floorplan_ncc_correlator 5m python3 scripts/check_floorplan.py ncc_correlator build/ncc_correlator/stitch.def \
+        --floorplan build/ncc_correlator/floorplan.def --pending signoff/pending
+    step faults 10m scripts/check_faults.sh ncc_correlator build/ncc_correlator
+else
+    for name in early_ncc_correlator floorplan_ncc_correlator faults; do
+        skip $name "the flow failed"
+    done
+fi
+
+# Top level
+# Its early run reads the placed DEF where a make target has built one, and
+# the synthesized netlist otherwise.
+if step synth_ncc_matcher 60m make synth-ncc_matcher; then
+    top=build/ncc_matcher/synth.v
+    [ -s build/ncc_matcher/stitch.def ] && top=build/ncc_matcher/stitch.def
+    step early_ncc_matcher 20m signoff run signoff/ncc_matcher.toml --early $top
+else
+    skip early_ncc_matcher "the top was not synthesized"
+fi
+
+# Withdrawn macro in what was built and in the sources
+built=()
+for level in ncc_correlator ncc_matcher; do
+    [ -d build/$level ] && built+=(build/$level)
+done
+step withdrawn_built 5m scripts/check_withdrawn.sh "${built[@]}"
+if git ls-files --cached --others --exclude-standard > "$logs/files.txt" 2> /dev/null && [ -s "$logs/files.txt" ]; then
+    step withdrawn_sources 5m xargs -a "$logs/files.txt" -d '\n' scripts/check_withdrawn.sh
+else
+    echo "== withdrawn_sources: git lists no files"
+    record withdrawn_sources "FAIL (git lists no files)" 0
+fi
+
+# Summary
+echo
+echo "CI summary"
+failed=0
+for i in "${!names[@]}"; do
+    printf '  %-26s %-40s %5d s\n' "${names[$i]}" "${verdicts[$i]}" "${times[$i]}"
+    [ "${verdicts[$i]}" = PASS ] || failed=$((failed + 1))
+done
+echo "  total $SECONDS s"
+if [ $failed -gt 0 ]; then
+    echo "CI: FAIL ($failed of ${#names[@]} steps)"
+    exit 1
+fi
+echo "CI: PASS"
