@@ -16,7 +16,7 @@ SYNTH_SCAN_MARGIN   ?= 0.18
 
 define synth_run
 	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_RTL='$(RTL_$(1))' SYNTH_MACROS='$(MACROS_$(1))' \
-	SYNTH_BLACKBOX='$(BLOCKS_$(1))' SYNTH_BLOCK_LIBS='$(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block)_slow.lib)' \
+	SYNTH_BLACKBOX='$(BLOCKS_$(1))' SYNTH_BLOCK_LIBS='$(foreach block,$(BLOCKS_$(1)),$(call block_lib,$(block)))' \
 	SYNTH_SDC='constraints/$(1).func.sdc' SYNTH_THREADS='$(THREADS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
 	SYNTH_GATE_MIN_BITS='$(SYNTH_GATE_MIN_BITS)' SYNTH_SCAN_MARGIN='$(SYNTH_SCAN_MARGIN)' \
 	$(SYNTH) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
@@ -30,6 +30,18 @@ pnr_run = $(PNR) -threads $(THREADS) -no_splash -exit
 
 # Pictures
 view_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit
+
+# Stream
+# KLayout's Python merges the routed DEF with the cells' layouts: level,
+# DEF, GDS out, layouts to merge, LEF of macros and blocks.
+STREAM := $(PYTHON_EXE)
+
+define gds_run
+	$(STREAM) flow/scripts/gds.py --top $(1) --def $(2) --out $(3) \
+	    --tech $(KIT)/sg13g2.lyt --map $(KIT)/sg13g2.map \
+	    --lef $(KIT)/lef/sg13g2_tech.lef --lef $(KIT)/lef/sg13g2_stdcell.lef $(foreach lef,$(5),--lef $(lef)) \
+	    $(foreach gds,$(4),--gds $(gds))
+endef
 
 # Equivalence
 # The reference is the RTL as word-level cells, without the scan outputs that
@@ -67,3 +79,18 @@ define equiv_job
 endef
 
 equiv_run = $(EQUIV) --config job.yaml
+
+# Simulation
+# Four-state runs of a bench, which end with a non-zero status on $error.
+# Gate-level runs read the kit's cell models without their specify blocks,
+# and take their plusargs from a file. Arguments: top, files, defines, log,
+# and for gate level the plusargs file.
+SIM := poppy
+
+define sim_rtl_run
+	$(SIM) sim --top $(1) $(foreach define,$(3),+define+$(define)) $(2) > $(4) 2>&1
+endef
+
+define sim_gates_run
+	$(SIM) sim -nospecify --top $(1) $(foreach define,$(3),+define+$(define)) -f $(5) $(2) > $(4) 2>&1
+endef
