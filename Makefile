@@ -29,11 +29,17 @@ LEVELS := ncc_correlator ncc_matcher
 
 COMMON_SCRIPTS := flow/scripts/kit.tcl flow/scripts/open.tcl flow/scripts/save.tcl \
                   flow/scripts/netlist.tcl flow/scripts/report.tcl
-PARTITION_VIEWS := build/ncc_correlator/ncc_correlator.lef \
-                   build/ncc_correlator/ncc_correlator_slow.lib build/ncc_correlator/ncc_correlator_fast.lib
+# Partition views
+# The top is synthesized and placed on views of the placed partition, and
+# from its clock tree on, on those of the routed one, whose models carry the
+# partition's own clock latency.
+views_in  = $(1)/ncc_correlator.lef $(1)/ncc_correlator_slow.lib $(1)/ncc_correlator_fast.lib
+PLACED_VIEWS_DIR := build/ncc_correlator/placed
+FINAL_VIEWS_DIR  := build/ncc_correlator
+block_lib = $(PLACED_VIEWS_DIR)/$(1)_slow.lib
 
 .PHONY: all FORCE
-all: $(foreach level,$(LEVELS),build/$(level)/place.png) views
+all: $(foreach level,$(LEVELS),build/$(level)/place.png) views handoff ir
 
 # Content stamps
 # A stamp lists the hashes of a step's inputs and is rewritten only when one
@@ -51,7 +57,7 @@ constraints = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/o
 # Synthesis
 define synth_rules
 build/$(1)/synth.stamp: $(RTL_$(1)) tools/synth.tcl tools/tools.mk $(call constraints,$(1)) \
-                        $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(block)_slow.lib) FORCE
+                        $(foreach block,$(BLOCKS_$(1)),$(call block_lib,$(block))) FORCE
 	$$(call stamp,$(SYNTH_EFFORT) $(SYNTH_GATE_MIN_BITS) $(SYNTH_SCAN_MARGIN))
 
 build/$(1)/synth.v: build/$(1)/synth.stamp
@@ -65,45 +71,108 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # Layout stages
 # Stage n reads the checkpoint of stage n-1 (the netlist for the first) and
-# writes its own, as odb, DEF and Verilog.
+# writes its own, as odb, DEF and Verilog. The fourth argument is the folder
+# of the partition views that the top's stage reads.
 define stage_rules
 build/$(1)/$(2).stamp: $(3) flow/scripts/$(2).tcl flow/$(1).tcl $(COMMON_SCRIPTS) \
-                       $(call constraints,$(1)) $(if $(BLOCKS_$(1)),$(PARTITION_VIEWS)) FORCE
+                       $(call constraints,$(1)) $(if $(BLOCKS_$(1)),$(call views_in,$(4))) FORCE
 	$$(call stamp,$(2))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).stamp
-	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_INPUT=$(3) FLOW_BUILD=build/$(1) FLOW_VIEWS=build/ncc_correlator \
+	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_INPUT=$(3) FLOW_BUILD=build/$(1) FLOW_VIEWS=$(4) \
 	    $$(pnr_run) flow/scripts/$(2).tcl > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }
 
 .PHONY: $(2)-$(1)
 $(2)-$(1): build/$(1)/$(2).odb
 endef
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,build/$(level)/synth.v)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,build/$(level)/synth.v,$(PLACED_VIEWS_DIR))))
 $(foreach level,$(LEVELS),$(foreach pair,scan_swap:floorplan macros:scan_swap pins:macros pdn:pins stitch:pdn place:stitch,\
-    $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),build/$(level)/$(word 2,$(subst :, ,$(pair))).odb))))
+    $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),build/$(level)/$(word 2,$(subst :, ,$(pair))).odb,$(PLACED_VIEWS_DIR)))))
+
+# Clock tree to the final database
+# The ECO stage edits the routed database only where it still misses, and
+# passes it on unchanged otherwise.
+$(foreach level,$(LEVELS),$(foreach pair,cts:place global_route:cts route:global_route eco:route final:eco,\
+    $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),build/$(level)/$(word 2,$(subst :, ,$(pair))).odb,$(FINAL_VIEWS_DIR)))))
+
+# The final stage writes its netlist, DEF and constraints beside the odb.
+build/%/final.def build/%/final.v build/%/final.func.sdc build/%/final.shift.sdc: build/%/final.odb ;
+
+# Stream
+# The routed DEF merged with the layouts of the cells, the SRAMs and, at the
+# top, the partition.
+GDS_CELLS := $(KIT)/gds/sg13g2_stdcell.gds
+sram_gds   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(1).gds
+gds_inputs = $(GDS_CELLS) $(foreach macro,$(MACROS_$(1)),$(call sram_gds,$(macro))) \
+             $(foreach block,$(BLOCKS_$(1)),build/$(block)/final.gds)
+
+define gds_rules
+build/$(1)/final.gds: build/$(1)/final.def flow/scripts/gds.py $(call gds_inputs,$(1)) \
+                      $(foreach block,$(BLOCKS_$(1)),$(FINAL_VIEWS_DIR)/$(block).lef)
+	$$(call gds_run,$(1),build/$(1)/final.def,$$@,$(call gds_inputs,$(1)),\
+	    $(foreach macro,$(MACROS_$(1)),$(KIT)/lef/$(macro).lef) $(foreach block,$(BLOCKS_$(1)),$(FINAL_VIEWS_DIR)/$(block).lef)) \
+	    > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
+
+.PHONY: gds-$(1)
+gds-$(1): build/$(1)/final.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# Static IR drop of the final database, one supply a session
+define ir_rules
+build/$(1)/ir_$(2).txt: build/$(1)/final.odb flow/scripts/ir.tcl flow/$(1).tcl $(COMMON_SCRIPTS) \
+                        $(if $(BLOCKS_$(1)),$(call views_in,$(FINAL_VIEWS_DIR)))
+	FLOW_LEVEL=$(1) FLOW_STAGE=ir FLOW_INPUT=build/$(1)/final.odb FLOW_BUILD=build/$(1) FLOW_VIEWS=$(FINAL_VIEWS_DIR) \
+	    FLOW_NET=$(2) $$(pnr_run) flow/scripts/ir.tcl > build/$(1)/ir_$(2).log 2>&1 || { tail -20 build/$(1)/ir_$(2).log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach net,VDD VSS,$(eval $(call ir_rules,$(level),$(net)))))
+
+.PHONY: ir
+ir: $(foreach level,$(LEVELS),build/$(level)/ir_VDD.txt build/$(level)/ir_VSS.txt)
 
 # Pictures
 build/%/place.png: build/%/place.odb flow/scripts/image.tcl
-	FLOW_LEVEL=$* FLOW_INPUT=build/$*/place.def FLOW_VIEWS=build/ncc_correlator FLOW_OUTPUT=$@ \
+	FLOW_LEVEL=$* FLOW_INPUT=build/$*/place.def FLOW_VIEWS=$(PLACED_VIEWS_DIR) FLOW_OUTPUT=$@ \
 	    $(view_run) flow/scripts/image.tcl > build/$*/image.log 2>&1
 
-# Partition views for the top
-# The abstract comes from the placed partition, and each timing model from a
-# session of its own with one corner loaded.
-build/ncc_correlator/views.stamp: build/ncc_correlator/place.odb flow/scripts/views.tcl \
-                                  $(call constraints,ncc_correlator) FORCE
-	$(call stamp,views)
+build/%/final.png: build/%/final.odb flow/scripts/image.tcl
+	FLOW_LEVEL=$* FLOW_INPUT=build/$*/final.def FLOW_VIEWS=$(FINAL_VIEWS_DIR) FLOW_OUTPUT=$@ \
+	    $(view_run) flow/scripts/image.tcl > build/$*/final_image.log 2>&1
 
-build/ncc_correlator/ncc_correlator.lef: build/ncc_correlator/views.stamp
-	FLOW_LEVEL=ncc_correlator FLOW_INPUT=build/ncc_correlator/place.odb FLOW_BUILD=build/ncc_correlator FLOW_VIEW=lef \
-	    $(pnr_run) flow/scripts/views.tcl > build/ncc_correlator/views_lef.log 2>&1
+# Partition views
+# The abstract comes from the partition's database, and each timing model
+# from a session of its own with one corner loaded. The placed views serve
+# the top's first stages; the final ones are written from the routed
+# database and handed off.
+define view_rules
+$(1)/views.stamp: $(2) flow/scripts/views.tcl $(call constraints,ncc_correlator) FORCE
+	$$(call stamp,views)
 
-build/ncc_correlator/ncc_correlator_%.lib: build/ncc_correlator/views.stamp
-	FLOW_LEVEL=ncc_correlator FLOW_INPUT=build/ncc_correlator/place.odb FLOW_BUILD=build/ncc_correlator FLOW_VIEW=$* \
-	    $(pnr_run) flow/scripts/views.tcl > build/ncc_correlator/views_$*.log 2>&1
+$(1)/ncc_correlator.lef: $(1)/views.stamp
+	mkdir -p $(1)
+	FLOW_LEVEL=ncc_correlator FLOW_INPUT=$(2) FLOW_BUILD=$(1) FLOW_VIEW=lef \
+	    $$(pnr_run) flow/scripts/views.tcl > $(1)/views_lef.log 2>&1
+
+$(1)/ncc_correlator_%.lib: $(1)/views.stamp
+	mkdir -p $(1)
+	FLOW_LEVEL=ncc_correlator FLOW_INPUT=$(2) FLOW_BUILD=$(1) FLOW_VIEW=$$* \
+	    $$(pnr_run) flow/scripts/views.tcl > $(1)/views_$$*.log 2>&1
+endef
+$(eval $(call view_rules,$(PLACED_VIEWS_DIR),build/ncc_correlator/place.odb))
+$(eval $(call view_rules,$(FINAL_VIEWS_DIR),build/ncc_correlator/final.odb))
 
 .PHONY: views
-views: $(PARTITION_VIEWS) build/ncc_correlator/ncc_correlator_typ.lib
+views: $(call views_in,$(PLACED_VIEWS_DIR)) $(PLACED_VIEWS_DIR)/ncc_correlator_typ.lib
+
+# Hand-off
+# GDS, netlist and constraints of both levels, and the partition's abstract
+# and timing models; parasitics come from sign-off's extraction.
+HANDOFF := $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/final.v \
+               build/$(level)/final.func.sdc build/$(level)/final.shift.sdc build/$(level)/final.png) \
+           $(call views_in,$(FINAL_VIEWS_DIR)) $(FINAL_VIEWS_DIR)/ncc_correlator_typ.lib
+
+.PHONY: handoff
+handoff: $(HANDOFF)
 
 # Continuous integration
 # The partition through its first placement and stitched chains, held to the

@@ -151,6 +151,46 @@ enable, which comes from ``test_mode`` for the gates of the RTL and for those
 of synthesis alike. The tree itself, with its limits of 5.1 ns of insertion
 and 0.7 ns of skew through the hierarchy, is built in the clock tree stage.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built with the cells' fanout limit of 8 on every clock net,
+leaves included, and a skew bound of 0.25 ns in the partition and 0.3 ns at
+the top. Before the tree is built, each SRAM gets a leaf buffer of its own.
+The SRAM's clock pin hangs on it directly, and its 65 pin registers (45 at
+an integral macro) hang behind a second buffer, under which the tree fans
+them out. The read path then shares its clock with the SRAM down to that
+leaf, and the SRAM is clocked about 0.4 ns before its registers at the slow
+corner. That adds to the read's 1.1 ns of slack, and it takes the same time
+off the SRAM's input hold, which is 0.8 to 1.1 ns at the slow corner. The
+hold repair after the tree (both corners, 0.1 ns of margin) needed 131
+delay cells in a partition and 355 at the top, far below the 2,000 that
+were budgeted for a tree that clocks the SRAMs with their registers.
+
+The top's tree balances each partition's clock pin against the partition's
+own latency, which its timing model takes from the routed partition. The
+figures below are rising-edge arrivals at registers, midway between early
+and late, on extracted wires of the first run to GDS (``final.arrivals.txt``
+of each level). SRAM clock pins and clock gates are left out, since the
+SRAMs are early on purpose. Through the hierarchy, a partition register's
+arrival is its clock pin's arrival at the top plus its own in the partition.
+
+===================================== ================ ================
+Item                                  Slow corner      Fast corner
+===================================== ================ ================
+Partition registers, from its pin     1.548 to 1.694   0.654 to 0.729
+Partition clock pins at the top       0.779 to 0.849   0.341 to 0.386
+Top registers                         2.372 to 2.684   1.034 to 1.146
+All ``clk`` registers, hierarchy      2.327 to 2.684   0.995 to 1.146
+Insertion delay (limit 5.1 ns)        2.684            1.146
+Skew through the hierarchy (0.7 ns)   0.357            0.151
+``ring_clk`` registers                0.507 to 0.539   0.215 to 0.228
+===================================== ================ ================
+
+After the tree the constraints are read again with ``clock_tree_built`` set,
+so that the port budgets count from the tree's mean arrival, and setup and
+hold are repaired at both corners in both modes.
+
 Scan
 ----
 
@@ -199,6 +239,66 @@ edge are only 38.8 um long: each of them is crossed by two straps of each
 net. The static drop is shared between the levels as the specification does,
 1.0 % in the partition and 2.0 % at the top, which add up to the 3 % of each
 rail.
+
+The flow checks the static drop of each rail on the final database at the
+slow corner (1.08 V), with the timer's default switching activity. The
+partition is fed where the top's TopMetal2 straps cross its TopMetal1 pins,
+every 60 um along each pin. The top has no pad ring, so it is fed from an
+area array of bumps at a pitch of 140 um over the whole die, VDD and VSS
+alternating like a chessboard, and each bump lands on the nearest TopMetal2
+strap of its net. Bumps over the partitions then feed their TopMetal1 pins
+through one via, and those over the strip feed the top's own cells through
+its grid. The feed points are written to ``build/LEVEL/ir_NET.sources.*``.
+
+========= ====== ============= ============ =======
+Level     Rail   Power         Worst drop   Limit
+========= ====== ============= ============ =======
+Partition VDD    26 mW         0.19 %       1.0 %
+Partition VSS    26 mW         0.22 %       1.0 %
+Top       VDD    127 mW        0.44 %       2.0 %
+Top       VSS    127 mW        0.67 %       2.0 %
+========= ====== ============= ============ =======
+
+The top's figures leave out the partitions' current, since their timing
+models carry no power. Scaled up by the four partitions' 105 mW, the drop of
+the top would stay below 1.3 %. Sign-off reruns both levels with the
+workload's activity at the typical corner.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5 in the partition and up to TopMetal1 at
+the top. The global route keeps 65 % of Metal2, 50 % of Metal3 and 15 % of
+the layers above free for pin access and detours, and repair on the global
+routes keeps 10 % of each slew limit, because the routed wires to the top's
+integral SRAM addresses came out 5 % slower than their estimates. Antenna
+diodes go in on the global routes. At the top, each partition input gets a
+diode beside its pin and each gate that a partition drives one beside it,
+because the partition's abstract tells the router nothing of the gates or
+drivers behind its pins. Fill cells go in before the detailed route, and no
+decap cells are used.
+
+========================================= ============== ==============
+Item (first run to GDS)                   Partition      Top
+========================================= ============== ==============
+Global route overflow, real tracks        0              0
+Router violations                         0              0
+Antenna violations                        0              0
+Wire length                               799 mm         3,345 mm
+Utilization                               54 %           67 %
+Instances without fill                    14,193         44,116
+========================================= ============== ==============
+
+The kit's antenna deck, made stricter so that a driver joined only through
+a higher metal does not count as a diode, found no marker in either GDS of
+that run.
+
+The top's crowded place is the band along the partitions' north edges,
+where the broadcast and write buses run east to west over the ports: about
+2,000 gcell edges there use tracks that the layer adjustments hold back, and
+13 % of the top's wire lies off the tracks on the upper layers. A global
+route with repeaters on every net over 400 um made the routed top miss
+setup by 0.22 ns after the ECO, so the flow keeps to the slew margin alone.
 
 Partition port budgets
 ----------------------

@@ -43,3 +43,31 @@ set signal_layers      Metal2-TopMetal1
 set routing_adjustment 0.3
 set place_density      0.55
 set setup_margin       0.0
+
+# Clock tree
+set clock_buffers    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_fanout     8
+set clock_max_skew   0.3
+set sram_leaf_buffer sg13g2_buf_4
+set hold_margin      0.1
+
+# Global route
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode    sg13g2_antennanp
+set antenna_margin   10
+# Routed wires came out up to 5% slower at the SRAM address pins than their
+# global routes, so repair on the routes keeps 10% of each slew limit.
+set slew_margin      10
+
+# Detailed route
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# Sign-off extracts again and has read hold up to 25 ps apart from the
+# flow, so routed ends with less than 50 ps of hold are padded as well.
+set eco_setup_margin 0.0
+set eco_hold_margin  0.05
+
+# Power analysis
+set ir_limit_pct 2.0
+set bump_pitch   140.0

@@ -10,9 +10,12 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_placement -timing_driven -skip_initial_place -density $place_density
 
 # Repair
-# Ties get one each by place; scan_en and test_mode are under case analysis in
-# the functional mode, so their nets are buffered by name.
+# Every port gets a buffer of its own, so the level above sees one known
+# cell at each pin. Ties get one each by place. scan_en and test_mode are
+# under case analysis in the functional mode, so their nets are buffered by
+# name.
 estimate_parasitics -placement
+buffer_ports
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_design -case_ports

@@ -1,6 +1,13 @@
 # Timing and area of a checkpoint, for the run records
 
-estimate_parasitics -placement
+# Wires as the stage knows them: placed, globally routed or extracted
+if {![info exists wire_model]} {
+    set wire_model placement
+}
+if {$wire_model ne "extracted"} {
+    estimate_parasitics -$wire_model
+}
+
 set report $build_dir/$stage.timing.txt
 set summary [open $build_dir/$stage.summary.txt w]
 foreach scene [get_scenes] {
@@ -18,3 +25,55 @@ report_checks -path_delay min -scenes func_fast -group_path_count 5 >> $report
 report_checks -path_delay min -scenes func_slow -group_path_count 5 >> $report
 report_design_area > $build_dir/$stage.area.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/$stage.electrical.txt
+
+# Clock tree
+# Latency and skew first count the tree inside a partition too, as its
+# timing model gives it. The arrivals below it are those of the rising edge,
+# midway between early and late, at the registers alone: SRAMs are clocked
+# early on purpose, and a partition's own registers are added to its clock
+# pin's arrival from the partition's report.
+proc register_arrivals {scene clock} {
+    set registers {}
+    set blocks {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+        set master [get_property [$pin instance] ref_name]
+        if {[string match RM_IHPSG13_* $master] || [string match *lgcp* $master]} {
+            continue
+        }
+        with_output_to_variable text {
+            report_arrival -scene $scene -digits 4 $pin
+        }
+        if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] || $early eq "---"} {
+            continue
+        }
+        set arrival [expr {($early + $late) / 2}]
+        if {[get_property [$pin instance] is_hierarchical] || $master in $::blocks} {
+            lappend blocks [format "%s %.3f" [get_full_name $pin] $arrival]
+        } else {
+            lappend registers $arrival
+        }
+    }
+    set line [format "%-9s %-10s registers %5d  arrival %.3f to %.3f, spread %.3f" $clock $scene [llength $registers] \
+        [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+        [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
+    foreach block $blocks {
+        append line "\n          block clock pin $block"
+    }
+    return $line
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set clocks $build_dir/$stage.clock.txt
+    file delete $clocks
+    foreach scene {func_slow func_fast} {
+        report_clock_latency -scenes $scene -include_internal_latency -digits 3 >> $clocks
+        report_clock_skew -scenes $scene -include_internal_latency -digits 3 >> $clocks
+    }
+    set arrivals [open $build_dir/$stage.arrivals.txt w]
+    foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
+        foreach scene {func_slow func_fast} {
+            puts $arrivals [register_arrivals $scene $clock]
+        }
+    }
+    close $arrivals
+}

@@ -1,12 +1,13 @@
-# Abstract and timing models of the placed partition, one view a session
+# Abstract and timing models of the partition, one view a session
 
 source flow/scripts/kit.tcl
 source flow/$::env(FLOW_LEVEL).tcl
 
 set build_dir $::env(FLOW_BUILD)
 set view      $::env(FLOW_VIEW)
+set input     $::env(FLOW_INPUT)
 
-read_db $::env(FLOW_INPUT)
+read_db $input
 
 if {$view eq "lef"} {
     # Abstract
@@ -25,6 +26,11 @@ read_liberty [cell_lib $view]
 foreach macro $macros {
     read_liberty [sram_lib $macro $view]
 }
+
+# A routed partition is timed on its tree and its extracted wires, so the
+# model carries the partition's own clock latency to the top.
+set routed [expr {[file rootname [file tail $input]] eq "final"}]
+set ::clock_tree_built $routed
 read_sdc constraints/$design.func.sdc
 
 # The model must hold the scan and test arcs as well, which the functional
@@ -33,5 +39,9 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib

@@ -1,0 +1,23 @@
+# Final database, netlist and constraints for the hand-off
+
+set ::clock_tree_built 1
+source flow/scripts/open.tcl
+
+global_connect
+check_placement
+
+# Checks of the routed layout
+detailed_route -check_only -output_drc $build_dir/final.drc.txt
+set antennas [check_antennas -report_file $build_dir/final.antenna.txt]
+puts "final: $antennas antenna violations"
+
+source flow/scripts/save.tcl
+
+# Constraints as the tree leaves them, one file a mode
+foreach mode $modes {
+    write_sdc -mode $mode $build_dir/final.$mode.sdc
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set wire_model extracted
+source flow/scripts/report.tcl
