@@ -202,3 +202,6 @@ ci-equiv: build/ncc_correlator/stitch.odb build/ncc_correlator/synth.v flow/scri
 .PHONY: clean
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
+
+# Sign-off and the project's own checks
+include signoff.mk

@@ -1,0 +1,154 @@
+# Sign-off: every level rebuilt to GDS, the sign-off command on each, and the
+# project's own checks of what that command leaves out
+
+ifndef RTL_ncc_matcher
+$(error signoff.mk reads the levels' definitions of the Makefile: include it after them)
+endif
+
+OWN_DIR := build/own_checks
+# Checks that run others call make on the file that included this one.
+MAIN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+# Kit models for simulation
+# The SRAMs are simulated by the kit's behavioural models; none is on a chain.
+KIT_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+sram_models  = $(foreach macro,$(MACROS_$(1)),$(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v) \
+               $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Scan shift
+# The chains are traced in the routed netlists, and the bench shifts a lone 1
+# and a pseudo-random sequence through each, in shift mode on both clocks.
+SCAN_PARTITION_NETLIST ?= build/ncc_correlator/final.v
+SCAN_TOP_NETLIST       ?= build/ncc_matcher/final.v
+SCAN_DIR               ?= $(OWN_DIR)/scan
+
+scan_netlists_ncc_correlator = $(SCAN_PARTITION_NETLIST)
+scan_netlists_ncc_matcher    = $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST)
+scan_trace_ncc_correlator    = ncc_correlator $(SCAN_PARTITION_NETLIST)
+scan_trace_ncc_matcher       = ncc_matcher $(SCAN_TOP_NETLIST) --block $(SCAN_PARTITION_NETLIST)
+scan_defines_ncc_matcher     = SCAN_TOP
+
+define scan_rules
+.PHONY: scan-shift-$(1)
+scan-shift-$(1):
+	rm -rf $(SCAN_DIR)/$(1) && mkdir -p $(SCAN_DIR)/$(1)
+	python3 scripts/scan_shift.py trace $$(scan_trace_$(1)) $(SCAN_DIR)/$(1)/chains.args
+	$$(call sim_gates_run,ncc_scan_tb,$(CELL_MODELS) $$(call sram_models,$(1)) $$(scan_netlists_$(1)) tests/scan/ncc_scan_tb.sv,\
+	    $$(scan_defines_$(1)),$(SCAN_DIR)/$(1)/shift.log,$(SCAN_DIR)/$(1)/chains.args); status=$$$$?; \
+	python3 scripts/scan_shift.py check $(1) $(SCAN_DIR)/$(1)/chains.args $(SCAN_DIR)/$(1)/shift.log \
+	    && { [ $$$$status -eq 0 ] || { echo "scan-shift $(1): FAIL (the simulator exited with $$$$status)"; exit 1; }; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+.PHONY: scan-shift
+scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
+
+# Control outputs after reset
+# The top's RTL, and its routed netlist with the partition's, from an all-X
+# start through both resets.
+XCHECK_RTL        ?= $(RTL_ncc_matcher) $(filter-out $(RTL_ncc_matcher),$(RTL_ncc_correlator))
+XCHECK_NETLISTS   ?= build/ncc_correlator/final.v build/ncc_matcher/final.v
+XCHECK_DIR        ?= $(OWN_DIR)/xcheck
+xcheck_verdict     = grep "^xcheck" $(1); [ $$status -eq 0 ] && grep -q "^xcheck: PASS" $(1) \
+                     || { echo "xcheck $(2): FAIL (exit $$status)"; exit 1; }
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	mkdir -p $(XCHECK_DIR)
+	$(call sim_rtl_run,ncc_xcheck_tb,$(CELL_MODELS) $(call sram_models,ncc_matcher) $(XCHECK_RTL) tests/xcheck/ncc_xcheck_tb.sv,,\
+	    $(XCHECK_DIR)/rtl.log); status=$$?; $(call xcheck_verdict,$(XCHECK_DIR)/rtl.log,rtl)
+
+xcheck-netlist:
+	mkdir -p $(XCHECK_DIR)
+	: > $(XCHECK_DIR)/netlist.args
+	$(call sim_gates_run,ncc_xcheck_tb,$(CELL_MODELS) $(call sram_models,ncc_matcher) $(XCHECK_NETLISTS) tests/xcheck/ncc_xcheck_tb.sv,,\
+	    $(XCHECK_DIR)/netlist.log,$(XCHECK_DIR)/netlist.args); status=$$?; $(call xcheck_verdict,$(XCHECK_DIR)/netlist.log,netlist)
+
+# Flat timing
+# The top linked with its partitions from the routed netlists, with each
+# level's parasitics from the sign-off runs, one corner a session.
+FLAT_SPEF              ?= build/signoff
+FLAT_PARTITION_NETLIST ?= build/ncc_correlator/final.v
+FLAT_TOP_NETLIST       ?= build/ncc_matcher/final.v
+FLAT_DIR               ?= $(OWN_DIR)/flat
+FLAT_MAX_INSERTION_NS  := 5.1
+FLAT_MAX_SKEW_NS       := 0.7
+
+define flat_rules
+.PHONY: flat-timing-$(1)
+flat-timing-$(1):
+	mkdir -p $(FLAT_DIR)
+	FLAT_CORNER=$(1) FLAT_SPEF=$$(FLAT_SPEF) FLAT_REPORT=$(FLAT_DIR)/$(1).txt \
+	FLAT_PARTITION_NETLIST=$$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$$(FLAT_TOP_NETLIST) \
+	FLAT_MAX_INSERTION_NS=$(FLAT_MAX_INSERTION_NS) FLAT_MAX_SKEW_NS=$(FLAT_MAX_SKEW_NS) \
+	    $$(pnr_run) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1).log 2>&1; status=$$$$?; \
+	grep -h "^PASS\|^FAIL\|^flat-timing" $(FLAT_DIR)/$(1).txt; \
+	[ $$$$status -eq 0 ] && grep -q "^flat-timing $(1): PASS" $(FLAT_DIR)/$(1).txt \
+	    || { tail -5 $(FLAT_DIR)/$(1).log; echo "flat-timing $(1): FAIL (exit $$$$status)"; exit 1; }
+endef
+$(foreach corner,slow fast,$(eval $(call flat_rules,$(corner))))
+
+.PHONY: flat-timing
+flat-timing: flat-timing-slow flat-timing-fast
+
+# Withdrawn macro in every netlist and DEF built
+.PHONY: withdrawn
+withdrawn:
+	scripts/check_withdrawn.sh $(foreach level,$(LEVELS),build/$(level))
+
+# Planted faults
+# Each must turn a passing check into a failing one, with the reason that
+# the fault gives.
+FAULT_DIR := $(OWN_DIR)/faults
+
+define expect_failure
+	@if $(MAKE) -f $(MAIN_MAKEFILE) --no-print-directory $(2) > $(FAULT_DIR)/$(1).txt 2>&1; then \
+	    echo "MISSED $(1): the check passed"; exit 1; \
+	elif ! grep -q -e $(3) $(FAULT_DIR)/$(1).txt; then \
+	    echo "MISSED $(1): the check failed without saying $(3)"; tail -5 $(FAULT_DIR)/$(1).txt; exit 1; \
+	else \
+	    echo "CAUGHT $(1): $$(grep -m1 -e $(3) $(FAULT_DIR)/$(1).txt | cut -c1-140)"; \
+	fi
+endef
+
+.PHONY: own-faults
+own-faults:
+	rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/rtl
+	python3 tests/faults/plant_check_fault.py scan_enable_cut build/ncc_correlator/final.v $(FAULT_DIR)/scan_enable_cut.v
+	python3 tests/faults/plant_check_fault.py chain_cut build/ncc_correlator/final.v $(FAULT_DIR)/chain_cut.v
+	python3 tests/faults/plant_check_fault.py clock_root_delay build/ncc_correlator/final.v $(FAULT_DIR)/clock_root_delay.v
+	cp $(XCHECK_RTL) $(FAULT_DIR)/rtl/
+	python3 tests/faults/plant_check_fault.py unreset_valid rtl/ncc_result.sv $(FAULT_DIR)/rtl/ncc_result.sv
+	$(call expect_failure,scan_enable_cut,scan-shift-ncc_correlator SCAN_PARTITION_NETLIST=$(FAULT_DIR)/scan_enable_cut.v \
+	    SCAN_DIR=$(FAULT_DIR)/scan,'^scan chain [0-9]*: .*FAIL$$')
+	$(call expect_failure,scan_enable_cut_top,scan-shift-ncc_matcher SCAN_PARTITION_NETLIST=$(FAULT_DIR)/scan_enable_cut.v \
+	    SCAN_DIR=$(FAULT_DIR)/scan,'^scan chain [0-9]*: .*FAIL$$')
+	$(call expect_failure,chain_cut,scan-shift-ncc_correlator SCAN_PARTITION_NETLIST=$(FAULT_DIR)/chain_cut.v \
+	    SCAN_DIR=$(FAULT_DIR)/scan,'the chain reaches nothing')
+	$(call expect_failure,scan_missing_netlist,scan-shift-ncc_correlator SCAN_PARTITION_NETLIST=$(FAULT_DIR)/none.v \
+	    SCAN_DIR=$(FAULT_DIR)/scan,'No such file')
+	$(call expect_failure,unreset_valid,xcheck-rtl XCHECK_RTL="$(addprefix $(FAULT_DIR)/rtl/,$(notdir $(XCHECK_RTL)))" \
+	    XCHECK_DIR=$(FAULT_DIR)/xcheck,'^xcheck m_axis_tvalid: unknown')
+	$(call expect_failure,clock_root_delay,flat-timing-slow FLAT_PARTITION_NETLIST=$(FAULT_DIR)/clock_root_delay.v \
+	    FLAT_DIR=$(FAULT_DIR)/flat,'^FAIL skew/func_slow')
+	$(call expect_failure,flat_missing_spef,flat-timing-slow FLAT_SPEF=$(FAULT_DIR)/none FLAT_DIR=$(FAULT_DIR)/flat,'^FAIL spef/')
+
+# Sign-off
+# Every level is rebuilt to GDS with its views and hand-off. Then the
+# sign-off command runs whole on the partition and on the top, one at a
+# time, and the project's checks follow whatever it gave; -k runs every step
+# and fails the target if any fails. The command's runs stand in recipes of
+# their own, so that make -n only prints them.
+SIGNOFF_BUILD := $(foreach level,$(LEVELS),build/$(level)/final.gds) views handoff
+SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-run-$(level)) scan-shift xcheck flat-timing withdrawn
+
+.PHONY: signoff $(foreach level,$(LEVELS),signoff-run-$(level))
+signoff:
+	$(MAKE) -f $(MAIN_MAKEFILE) $(SIGNOFF_BUILD)
+	$(MAKE) -f $(MAIN_MAKEFILE) -j1 -k $(SIGNOFF_STEPS)
+
+$(foreach level,$(LEVELS),signoff-run-$(level)): signoff-run-%:
+	signoff run signoff/$*.toml

@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+"""Plants one deliberate fault in a copy of a routed netlist or of an RTL file,
+for the scan shift, X and flat timing checks."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SCAN_FLOP = re.compile(r"^ (sg13g2_sdf\w+) (\\\S+|\S+) +\((.*?)\);$", re.M | re.S)
+
+
+class NotPlanted(Exception):
+    pass
+
+
+def middle_flop(text):
+    flops = list(SCAN_FLOP.finditer(text))
+    if not flops:
+        raise NotPlanted("no scan flop")
+    return flops[len(flops) // 2]
+
+
+def edit_pin(text, flop, pin, value):
+    body = flop[3]
+    edited, count = re.subn(rf"\.{pin}\((\\\S+ |[^()]+)\)", f".{pin}({value})", body, count=1)
+    if count != 1:
+        raise NotPlanted(f"flop {flop[2]} has no {pin} pin")
+    return text[:flop.start(3)] + edited + text[flop.end(3):]
+
+
+# Netlist faults
+
+def scan_enable_cut(text):
+    # The flop stays on its chain but never shifts: it captures its
+    # functional input at every edge.
+    return edit_pin(text, middle_flop(text), "SCE", "1'b0")
+
+
+def chain_cut(text):
+    return edit_pin(text, middle_flop(text), "SCD", "1'b0")
+
+
+def clock_root_delay(text):
+    # The root buffer of the partition's clock tree becomes a delay cell with
+    # the same pins, so that its nets keep their parasitics.
+    return replace_once(text, r"^ sg13g2_buf_\d+ clkbuf_0_clk ", " sg13g2_dlygate4sd3_1 clkbuf_0_clk ",
+                        "root buffer clkbuf_0_clk")
+
+
+# RTL faults
+
+def unreset_valid(text):
+    # The result stream's valid register loses its reset value.
+    return replace_once(text, r"^(\s*)m_axis_tvalid <= 1'b0;\n", "", "reset of m_axis_tvalid")
+
+
+def replace_once(text, pattern, replacement, what):
+    result, count = re.subn(pattern, replacement, text, count=1, flags=re.M)
+    if count != 1:
+        raise NotPlanted(f"no {what} found")
+    return result
+
+
+FAULTS = {
+    "scan_enable_cut": scan_enable_cut,
+    "chain_cut": chain_cut,
+    "clock_root_delay": clock_root_delay,
+    "unreset_valid": unreset_valid,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("fault", choices=sorted(FAULTS))
+    parser.add_argument("input")
+    parser.add_argument("output")
+    args = parser.parse_args()
+    try:
+        text = Path(args.input).read_text()
+        planted = FAULTS[args.fault](text)
+    except (OSError, NotPlanted) as error:
+        print(f"{args.fault}: not planted in {args.input}: {error}", file=sys.stderr)
+        return 1
+    if planted == text:
+        print(f"{args.fault}: not planted in {args.input}: nothing changed", file=sys.stderr)
+        return 1
+    Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.output).write_text(planted)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
