@@ -242,19 +242,45 @@ are derived in :doc:`floorplan`.
 Size
 ----
 
-========= ============= =====
-Level     Planned cells SRAMs
-========= ============= =====
-partition 16,500        2
-top, own  15,000        7
-whole     81,000        15
-========= ============= =====
+========= ========== ================================= =====
+Level     First plan Planned now                       SRAMs
+========= ========== ================================= =====
+partition 16,500     11,300 synthesized, 14,200 routed 2
+top, own  15,000     33,800 synthesized, 44,100 routed 7
+whole     81,000     about 101,000 routed              15
+========= ========== ================================= =====
 
-The estimates include the scan flops and up to about 2,000 hold delay cells
-over the 15 macros, since the SRAM inputs need 0.8 to 1.1 ns of hold at the
-slow corner and about 0.4 ns at the fast one. The lane count is the
-parameter ``LANES`` (16). The first synthesis corrects these figures, and
-the runs record them.
+The first synthesis corrected the plan (run r01). The lane count is the
+parameter ``LANES``, and it stays at 16. A row pass scores the 16
+half-resolution offsets of one row, so lanes beyond 16 would have no offset
+to score and would only pad the partition, while fewer than 16 need two
+passes a row and lose the 40,000-cycle figure. A 16-lane partition comes to
+about 11,300 cells after synthesis and 14,200 after routing, which includes
+scan, the clock tree and 131 hold delay cells. The top is more than twice its
+first estimate, mostly because of the normalizer's five 18 x 18 products and
+nine divider stages (11,400 cells) and the stream input's twelve squarers for
+the template sums (5,300 cells). The routed counts above include the clock
+trees, the hold repair (486 delay cells in all, against 2,000 allowed for)
+and the port buffers.
+
+Outline
+~~~~~~~
+
+The partition's core is sized for 52% starting utilization of cells (as
+scan twins) and its two macros: 243,077 um2 of cells and 300,205 um2 of
+SRAM need 1,044,773 um2 of core. The core is as wide as a macro with a 36 um
+side channel on each side (856.80 um), so it is 323 rows tall, and the die is
+865.44 x 1,236.06 um. Four partitions with three 40 um channels make the top
+3,581.76 um wide, and the outline of 1.5:1 makes it 2,400.30 um tall, so the
+top's die is 3,590.88 x 2,400.30 um (8.62 mm2). These outlines were fixed at
+RTL freeze. :doc:`floorplan` gives the rest of the derivation.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit ``ec69682`` on. Both levels reached GDS and a
+whole sign-off run from it, and those runs called for no RTL change. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 Verification
 ------------

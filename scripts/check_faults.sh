@@ -80,7 +80,7 @@ ncc_correlator,ncc_matcher  unstitched           placed     chains        chain 
 ncc_correlator,ncc_matcher  sync_end             placed     sync_ends     chain 0 on fault_sync.stage[0]
 ncc_correlator,ncc_matcher  withdrawn_macro      placed     withdrawn     the withdrawn macro is used
 ncc_correlator,ncc_matcher  signal_layers        settings   layers        reaches TopMetal2
-ncc_correlator              utilization_outline  floorplan  utilization   of the core outside macros
+ncc_correlator              utilization_outline  floorplan  utilization   of the core in cells and macros
 TABLE
 
 # Withdrawn macro in a netlist and in a DEF

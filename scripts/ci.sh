@@ -48,7 +48,7 @@ skip() {
 # Model and benches
 step model 10m python3 -m unittest discover -s tests/model
 for level in ncc_correlator ncc_matcher; do
-    step "signoff_$level" 60m signoff run signoff/$level.toml --only lock,design,bench,mutants
+    step "signoff_$level" 60m signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants
 done
 
 # Partition through global placement, with its equivalence proof
