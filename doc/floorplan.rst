@@ -25,12 +25,12 @@ channel on either side, and as tall as the utilization asks.
 ========================================= ====================
 Item                                      Value
 ========================================= ====================
-Cell area, flops as scan twins            243,077 um2
+Cell area, flops as scan twins            245,924 um2
 Template macros, 2 x 784.48 x 191.34 um   300,205 um2
-Core area needed at 52 %                  1,044,773 um2
+Core area needed at 52 %                  1,050,248 um2
 Core width, 784.48 + 2 x 36 um, in sites  856.80 um
-Core height, 323 rows of 3.78 um          1,220.94 um
-Die, with margins of whole sites and rows 865.44 x 1,236.06 um
+Core height, 325 rows of 3.78 um          1,228.50 um
+Die, with margins of whole sites and rows 865.44 x 1,243.62 um
 ========================================= ====================
 
 The side channels are the only way between the lanes and the channel of the

@@ -267,10 +267,10 @@ Outline
 ~~~~~~~
 
 The partition's core is sized for 52% starting utilization of cells (as
-scan twins) and its two macros: 243,077 um2 of cells and 300,205 um2 of
-SRAM need 1,044,773 um2 of core. The core is as wide as a macro with a 36 um
-side channel on each side (856.80 um), so it is 323 rows tall, and the die is
-865.44 x 1,236.06 um. Four partitions with three 40 um channels make the top
+scan twins) and its two macros: 245,924 um2 of cells and 300,205 um2 of
+SRAM need 1,050,248 um2 of core. The core is as wide as a macro with a 36 um
+side channel on each side (856.80 um), so it is 325 rows tall, and the die is
+865.44 x 1,243.62 um. Four partitions with three 40 um channels make the top
 3,581.76 um wide, and the outline of 1.5:1 makes it 2,400.30 um tall, so the
 top's die is 3,590.88 x 2,400.30 um (8.62 mm2). These outlines were fixed at
 RTL freeze. :doc:`floorplan` gives the rest of the derivation.

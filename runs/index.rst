@@ -2,16 +2,23 @@ Runs
 ====
 
 One row per run that decided something. Timing is in ns at the slow corner
-in func mode unless a row says otherwise; hold before the clock tree is with
-ideal clocks and is repaired in the tree stage. Overflow is the placer's
-final density overflow, DRC the router's markers, area the die.
+in func mode. Hold is the worst of the slow and fast corners; before the
+clock tree it is with ideal clocks and is repaired in the tree stage.
+Overflow is the placer's final density overflow at placement and the
+global router's overflow on real tracks after it. DRC counts the router's
+markers after routing and the kit deck's markers at sign-off. Area is the
+die in mm2.
 
-=== ============== ========= ====== === ====== ======== === ==========
-Run Level          Stage     WNS    TNS Hold   Overflow DRC Area (mm2)
-=== ============== ========= ====== === ====== ======== === ==========
-r01 ncc_correlator placement +0.795 0.0 -0.235 0.099    --  1.070
+=== ============== ========= ====== === ====== ======== === =====
+Run Level          Stage     WNS    TNS Hold   Overflow DRC Area
+=== ============== ========= ====== === ====== ======== === =====
+r01 ncc_correlator placement +0.795 0.0 -0.235 0.099    --  1.076
 r01 ncc_matcher    placement +0.742 0.0 -0.678 0.099    --  8.619
-=== ============== ========= ====== === ====== ======== === ==========
+r02 ncc_correlator route     +0.937 0.0 +0.094 0        0   1.076
+r02 ncc_matcher    route     +0.459 0.0 +0.070 0        0   8.619
+r03 ncc_correlator sign-off  +0.946 0.0 +0.064 --       0   1.076
+r03 ncc_matcher    sign-off  +0.198 0.0 +0.071 --       --  8.619
+=== ============== ========= ====== === ====== ======== === =====
 
 Records
 -------
@@ -19,3 +26,5 @@ Records
 .. toctree::
 
    r01_first_placement
+   r02_first_gds
+   r03_whole_signoff

@@ -10,30 +10,33 @@ level (`ncc_matcher`) and four copies of one hardened partition
 is withdrawn, and every memory is built from 512 x 64, 256 x 64 and 256 x 48
 macros.
 
-<img src="runs/img/r01_ncc_matcher_place.png" width="480" alt="Top level placed, partitions along the south edge">
+<img src="runs/img/r02_ncc_matcher_final.png" width="480" alt="Routed top level, partitions along the south edge">
 
-**Status: not signed off.** The design is placed at full size at both
-levels. Clock tree, routing and a whole sign-off run are the next step. The
-figures below come from commit `dc9fcb9` (run r01 and the bench runs of that
-commit).
+**Status: not signed off.** Both levels are routed to GDS at full size, and
+whole sign-off runs have been made at both levels (run r03). The RTL is
+frozen. Open items are in `signoff/pending`. Figures come from commit
+`ec69682`, layouts of run r02 and sign-off runs of r03 unless a row says
+otherwise.
 
 ## Targets
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Cycles per component, sustained | at most 40,000 | 36,983 | bench, `+test=workload` |
-| Cycles per component, from idle | at most 40,000 | 37,538 | bench, `+test=workload` |
-| clk setup at slow, func, placed | 0 or more (this step: -0.42) | +0.795 partition, +0.742 top | r01 |
-| clk hold at slow and fast | 0 or more | not yet: repaired in the tree stage | r01 |
-| Scan shift at 25 MHz | 0 or more | +10.30 partition, +8.29 top, placed | r01 |
-| clk insertion delay through the hierarchy | at most 5.1 ns | no tree yet | |
-| clk skew through the hierarchy | at most 0.7 ns | no tree yet | |
-| Starting utilization, partition | 52% | 51.9% | r01 |
-| Channels between partitions | at most 40 um | 40.0 um | r01 |
-| Static IR drop per rail | 1.0% partition, 2.0% top | not measured yet | |
-| Withdrawn macro in any netlist | none | none | `scripts/check_withdrawn.sh` |
-| Cells, partition | 16,500 planned | 13,302 placed (`LANES` = 16) | r01 |
-| Cells, top's own | 15,000 planned | 33,768 synthesized | r01 |
+| Cycles per component, sustained | at most 40,000 | 36,983 | bench `+test=workload` |
+| Cycles per component, from idle | at most 40,000 | 37,538 | bench `+test=workload` |
+| clk setup, slow corner, func | 0 or more | +0.946 partition, +0.198 top, +0.196 flat | r03 sign-off, flat timing |
+| clk hold, slow and fast | 0 or more | +0.064 partition, +0.071 top, +0.042 flat (fast) | r03 sign-off, flat timing |
+| Scan shift at 25 MHz, setup | 0 or more | +10.93 partition, +8.19 flat | r03 |
+| clk insertion through the hierarchy | at most 5.1 ns | 2.976 ns (slow) | flat timing |
+| clk skew through the hierarchy | at most 0.7 ns | 0.436 ns (slow), 0.186 ns (fast) | flat timing |
+| Static IR drop per rail | 1.0% partition, 2.0% top | 0.026% partition (sign-off); top in r03 | r03 |
+| Starting utilization, partition | 52% | 51.9% | r01 floorplan |
+| Channels between partitions | at most 40 um | 40.0 um | floorplan check |
+| Outline | about 1.5:1 | 3,590.88 x 2,400.30 um (1.496:1) | r02 |
+| Withdrawn macro in any netlist | none | none in 106 files | `make withdrawn` |
+| DRC, LVS | clean | partition clean; top in r03 | r03 |
+| Cells, partition | 16,500 first plan | 11,368 synthesized, 14,189 routed (`LANES` = 16) | r03 |
+| Cells, top's own | 15,000 first plan | 33,768 synthesized, 44,116 routed | r01, r02 |
 
 ## Layout of the repository
 
@@ -63,12 +66,17 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 `make` builds every level from the committed files into `build/`, and
 `make ci` takes the partition through its first placement and proves the
-netlist equal to the RTL. The test command is:
+netlist equal to the RTL. `make handoff` writes the hand-off views
+([doc/integration.rst](doc/integration.rst)), and `make signoff` rebuilds
+every level to GDS, runs the sign-off command on the partition and then the
+top, and then the project's own checks: scan shift through every chain,
+unknown control outputs after reset, flat timing across the hierarchy and
+the withdrawn macro. The test command is:
 
     scripts/ci.sh
 
-It runs the model's unit test, `signoff run --only lock,design,bench,mutants`
-at both levels, the partition's flow through global placement with its
+It runs the model's unit test, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the partition's flow through global placement with its
 checks and equivalence proof, `signoff run --early` at both levels, the
 floorplan and scan check (`scripts/check_floorplan.py`) with its planted
 faults, and the withdrawn-macro check. `.ci/run` installs what is missing and
