@@ -43,6 +43,12 @@ the layout:
 - ``levels`` and ``record`` wait for a recorded partition run and a
   recorded top run.
 
+The top's DRC did not finish. The kit deck's main tables (front end, back
+end, wells) and four of its six groups of extra rules reported no marker;
+the other two groups of extra rules, which run on one core, were still
+running after 40 minutes when the run was stopped to make room for the
+recorded partition run.
+
 Other figures of the top run::
 
     PASS  slack        setup 0.198 ns func slow, hold 0.071 ns func fast
