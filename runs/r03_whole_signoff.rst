@@ -22,6 +22,11 @@ to write ``runs/signoff.csv``::
     PASS  drc          ran 862 KLayout rules
     FAIL  record       runs/signoff.csv has no row for ncc_correlator
 
+A rerun with ``--record`` wrote ``runs/signoff.csv``, and the run after it,
+on the same GDS and RTL, signed the partition off::
+
+    SIGNOFF PASS ncc_correlator: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
 The closest setup path is the SRAM read into its pin register: 6.77 ns from
 the macro's clock to its output at the slow corner, 0.95 ns to spare.
 

@@ -12,8 +12,11 @@ macros.
 
 <img src="runs/img/r02_ncc_matcher_final.png" width="480" alt="Routed top level, partitions along the south edge">
 
-**Status: not signed off.** Both levels are routed to GDS at full size, and
-whole sign-off runs have been made at both levels (run r03). The RTL is
+**Status: the partition `ncc_correlator` is signed off (`SIGNOFF PASS`,
+run r03); the top `ncc_matcher` is not.** Both levels are routed to GDS at
+full size. The top's open items are its recorded whole run and the
+four-state check of its routed netlist, whose scan outputs are unknown after
+reset. The RTL is
 frozen. Open items are in `signoff/pending`. Figures come from commit
 `ec69682`, layouts of run r02 and sign-off runs of r03 unless a row says
 otherwise.
