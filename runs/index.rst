@@ -17,7 +17,7 @@ r01 ncc_matcher    placement +0.742 0.0 -0.678 0.099    --  8.619
 r02 ncc_correlator route     +0.937 0.0 +0.094 0        0   1.076
 r02 ncc_matcher    route     +0.459 0.0 +0.070 0        0   8.619
 r03 ncc_correlator sign-off  +0.946 0.0 +0.064 --       0   1.076
-r03 ncc_matcher    sign-off  +0.198 0.0 +0.071 --       --  8.619
+r03 ncc_matcher    sign-off  +0.198 0.0 +0.071 --       0   8.619
 === ============== ========= ====== === ====== ======== === =====
 
 Records

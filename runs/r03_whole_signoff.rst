@@ -48,7 +48,21 @@ the layout:
 - ``levels`` and ``record`` wait for a recorded partition run and a
   recorded top run.
 
-The top's DRC did not finish. The kit deck's main tables (front end, back
+A second whole top run, with ``--record`` and the mended configuration,
+passed every check, DRC included (2,731 s, the kit deck's extra rules
+with it; density was not checked), and failed only because the pending
+rows for ``levels`` and ``record`` no longer had anything under them::
+
+    PASS  drc          3 of 3 items passed, 2731 s
+    PASS  goals        1 of 1 items passed
+    FAIL  levels       fail pending/*: nothing fails under the pending row ncc_matcher:levels: remove the row
+    FAIL  record       fail pending/*: nothing fails under the pending row ncc_matcher:record: remove the row
+    SIGNOFF FAIL ncc_matcher (not signed off): 29 passed; failed: levels, record
+
+The rows are removed, and ``levels`` alone then passes. A whole top run
+without them has not been made yet.
+
+In the first top run the DRC did not finish. The kit deck's main tables (front end, back
 end, wells) and four of its six groups of extra rules reported no marker;
 the other two groups of extra rules, which run on one core, were still
 running after 40 minutes when the run was stopped to make room for the

@@ -14,9 +14,10 @@ macros.
 
 **Status: the partition `ncc_correlator` is signed off (`SIGNOFF PASS`,
 run r03); the top `ncc_matcher` is not.** Both levels are routed to GDS at
-full size. The top's open items are its recorded whole run and the
-four-state check of its routed netlist, whose scan outputs are unknown after
-reset. The RTL is
+full size. The top's recorded whole run passed every check and failed only
+on two pending rows that had become stale, so a clean whole run is still to
+be made. The four-state check of the top's routed netlist fails: its scan
+outputs are unknown after reset. The RTL is
 frozen. Open items are in `signoff/pending`. Figures come from commit
 `ec69682`, layouts of run r02 and sign-off runs of r03 unless a row says
 otherwise.
@@ -32,12 +33,12 @@ otherwise.
 | Scan shift at 25 MHz, setup | 0 or more | +10.93 partition, +8.19 flat | r03 |
 | clk insertion through the hierarchy | at most 5.1 ns | 2.976 ns (slow) | flat timing |
 | clk skew through the hierarchy | at most 0.7 ns | 0.436 ns (slow), 0.186 ns (fast) | flat timing |
-| Static IR drop per rail | 1.0% partition, 2.0% top | 0.026% partition (sign-off); top in r03 | r03 |
+| Static IR drop per rail | 1.0% partition, 2.0% top | 0.026% partition, 0.05% top | r03 sign-off |
 | Starting utilization, partition | 52% | 51.9% | r01 floorplan |
 | Channels between partitions | at most 40 um | 40.0 um | floorplan check |
 | Outline | about 1.5:1 | 3,590.88 x 2,400.30 um (1.496:1) | r02 |
 | Withdrawn macro in any netlist | none | none in 106 files | `make withdrawn` |
-| DRC, LVS | clean | partition clean; top in r03 | r03 |
+| DRC, LVS | clean | clean at both levels | r03 sign-off |
 | Cells, partition | 16,500 first plan | 11,368 synthesized, 14,189 routed (`LANES` = 16) | r03 |
 | Cells, top's own | 15,000 first plan | 33,768 synthesized, 44,116 routed | r01, r02 |
 
