@@ -203,7 +203,7 @@ Level              Chains
 ================== ===============================================================
 Partition          two, each of half the flops taken from the west, down its west
                    half and back up its east half, so both ends lie on the north
-                   edge; 1,204 flops each
+                   edge; 1,205 and 1,203 flops
 Top, chains 0 to 7 one eighth of the top's ``clk`` flops each, taken from the west
                    and snaking from the pin down to the partition below, then on
                    through partition k/2, chain k mod 2
@@ -212,6 +212,18 @@ Top, chain 8       the ``ring_clk`` flops
 
 A synchronizer's first stage is always stitched directly ahead of its second
 stage, so its output feeds nothing but that stage and no chain ends on it.
+
+A chain's last flop drives a scan output in function mode too, so every chain
+ends on a flop whose value is known from reset on: one with a real reset,
+whose D cone and the enables of the clock gates ahead of it hold only ports,
+ties and other such flops (the greatest set closed under that rule, with
+cones of at most 200 gates). Flops fed from no port are taken first, then
+those fed from ports, which at the level above are valids that reset holds.
+The stitch takes the known flop nearest the chain's far end, from the chain's
+own share or else from its neighbour's, and fails where there is none. In the
+partition five flops qualify, the registered valids of the command, region
+and template inputs; chain 0 ends on ``roi_first_q``, chain 1 on
+``cmd_start_q``. Chain 8 at the top ends on ``u_ring.ring_alive``.
 
 Power grid
 ----------

@@ -211,8 +211,9 @@ Scan
 Every flop is a scan flop. Each partition has two chains. Top chains 0 to 7
 each run through one eighth of the top's ``clk`` flops and then through
 partition ``k / 2``, chain ``k % 2``. Chain 8 holds the ``ring_clk`` flops.
-No chain ends on the first stage of a synchronizer. Scan shift runs at
-25 MHz.
+No chain ends on the first stage of a synchronizer, and every chain ends on
+a flop whose value is known from reset on, so that no scan output is unknown
+in function mode. Scan shift runs at 25 MHz.
 
 Modes
 ~~~~~
