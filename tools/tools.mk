@@ -31,6 +31,12 @@ pnr_run = $(PNR) -threads $(THREADS) -no_splash -exit
 # Pictures
 view_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_splash -exit
 
+# Extraction of routed checkpoints
+# The open extractor in OpenROAD, as sign-off runs it: the router's own
+# extraction reads wires lighter and faster (see tools/README.rst).
+EXTRACTOR   := openroad
+extract_run  = $(EXTRACTOR) -no_splash -threads 1 -exit
+
 # Stream
 # KLayout's Python merges the routed DEF with the cells' layouts: level,
 # DEF, GDS out, layouts to merge, LEF of macros and blocks.
