@@ -74,12 +74,12 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # writes its own, as odb, DEF and Verilog. The fourth argument is the folder
 # of the partition views that the top's stage reads.
 define stage_rules
-build/$(1)/$(2).stamp: $(3) flow/scripts/$(2).tcl flow/$(1).tcl $(COMMON_SCRIPTS) \
+build/$(1)/$(2).stamp: $(3) $(5) flow/scripts/$(2).tcl flow/$(1).tcl $(COMMON_SCRIPTS) \
                        $(call constraints,$(1)) $(if $(BLOCKS_$(1)),$(call views_in,$(4))) FORCE
 	$$(call stamp,$(2))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).stamp
-	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_INPUT=$(3) FLOW_BUILD=build/$(1) FLOW_VIEWS=$(4) \
+	FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_INPUT=$(3) FLOW_BUILD=build/$(1) FLOW_VIEWS=$(4) FLOW_SPEF=$(5) \
 	    $$(pnr_run) flow/scripts/$(2).tcl > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }
 
 .PHONY: $(2)-$(1)
@@ -91,12 +91,28 @@ $(foreach level,$(LEVELS),$(foreach pair,scan_swap:floorplan macros:scan_swap pi
 
 # Clock tree to the final database
 # The ECO stage edits the routed database only where it still misses, and
-# passes it on unchanged otherwise.
-$(foreach level,$(LEVELS),$(foreach pair,cts:place global_route:cts route:global_route eco:route final:eco,\
+# passes it on unchanged otherwise. It and the final report time the routed
+# wires on the parasitics of the open extractor, the one that sign-off uses.
+$(foreach level,$(LEVELS),$(foreach pair,cts:place global_route:cts route:global_route,\
     $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),build/$(level)/$(word 2,$(subst :, ,$(pair))).odb,$(FINAL_VIEWS_DIR)))))
+routed_stage = $(call stage_rules,$(1),$(2),build/$(1)/$(3).odb,$(FINAL_VIEWS_DIR),build/$(1)/$(3).spef)
+$(foreach level,$(LEVELS),$(foreach pair,eco:route final:eco,\
+    $(eval $(call routed_stage,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
 
-# The final stage writes its netlist, DEF and constraints beside the odb.
+# Every stage writes its DEF beside the odb; the final stage its netlist and
+# constraints too.
+build/%/route.def: build/%/route.odb ;
+build/%/eco.def: build/%/eco.odb ;
 build/%/final.def build/%/final.v build/%/final.func.sdc build/%/final.shift.sdc: build/%/final.odb ;
+
+# Parasitics of a routed checkpoint
+define extract_rules
+build/$(1)/%.spef build/$(1)/%_slow.spef build/$(1)/%_typ.spef build/$(1)/%_fast.spef: build/$(1)/%.def flow/scripts/extract.tcl flow/scripts/kit.tcl flow/$(1).tcl \
+                   $(foreach block,$(BLOCKS_$(1)),$(FINAL_VIEWS_DIR)/$(block).lef)
+	FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_OUTPUT=$$@ FLOW_VIEWS=$(FINAL_VIEWS_DIR) \
+	    $$(extract_run) flow/scripts/extract.tcl > $$(@:.spef=_extract.log) 2>&1 || { tail -20 $$(@:.spef=_extract.log); exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call extract_rules,$(level))))
 
 # Stream
 # The routed DEF merged with the layouts of the cells, the SRAMs and, at the
@@ -145,7 +161,7 @@ build/%/final.png: build/%/final.odb flow/scripts/image.tcl
 # the top's first stages; the final ones are written from the routed
 # database and handed off.
 define view_rules
-$(1)/views.stamp: $(2) flow/scripts/views.tcl $(call constraints,ncc_correlator) FORCE
+$(1)/views.stamp: $(2) $(3) flow/scripts/views.tcl $(call constraints,ncc_correlator) FORCE
 	$$(call stamp,views)
 
 $(1)/ncc_correlator.lef: $(1)/views.stamp
@@ -155,11 +171,11 @@ $(1)/ncc_correlator.lef: $(1)/views.stamp
 
 $(1)/ncc_correlator_%.lib: $(1)/views.stamp
 	mkdir -p $(1)
-	FLOW_LEVEL=ncc_correlator FLOW_INPUT=$(2) FLOW_BUILD=$(1) FLOW_VIEW=$$* \
+	FLOW_LEVEL=ncc_correlator FLOW_INPUT=$(2) FLOW_BUILD=$(1) FLOW_VIEW=$$* FLOW_SPEF=$(3) \
 	    $$(pnr_run) flow/scripts/views.tcl > $(1)/views_$$*.log 2>&1
 endef
 $(eval $(call view_rules,$(PLACED_VIEWS_DIR),build/ncc_correlator/place.odb))
-$(eval $(call view_rules,$(FINAL_VIEWS_DIR),build/ncc_correlator/final.odb))
+$(eval $(call view_rules,$(FINAL_VIEWS_DIR),build/ncc_correlator/final.odb,build/ncc_correlator/final.spef))
 
 .PHONY: views
 views: $(call views_in,$(PLACED_VIEWS_DIR)) $(PLACED_VIEWS_DIR)/ncc_correlator_typ.lib

@@ -89,10 +89,10 @@ flat-timing-$(1):
 	[ $$$$status -eq 0 ] && grep -q "^flat-timing $(1): PASS" $(FLAT_DIR)/$(1).txt \
 	    || { tail -5 $(FLAT_DIR)/$(1).log; echo "flat-timing $(1): FAIL (exit $$$$status)"; exit 1; }
 endef
-$(foreach corner,slow fast,$(eval $(call flat_rules,$(corner))))
+$(foreach corner,slow typ fast,$(eval $(call flat_rules,$(corner))))
 
 .PHONY: flat-timing
-flat-timing: flat-timing-slow flat-timing-fast
+flat-timing: flat-timing-slow flat-timing-typ flat-timing-fast
 
 # Withdrawn macro in every netlist and DEF built
 .PHONY: withdrawn

@@ -63,9 +63,10 @@ set slew_margin      10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-# Sign-off extracts again and has read hold up to 25 ps apart from the
-# flow, so routed ends with less than 50 ps of hold are padded as well.
-set eco_setup_margin 0.0
+# The ECO times on the sign-off extractor's parasitics, but the nets it
+# routes again are judged only at sign-off, so ends with less than 50 ps of
+# setup or hold are mended as well.
+set eco_setup_margin 0.05
 set eco_hold_margin  0.05
 
 # Power analysis

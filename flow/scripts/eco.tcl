@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_corner_spefs $::env(FLOW_SPEF)
 
 proc worst {kind} {
     set slack 1e9
@@ -33,7 +33,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical} {
     remove_fillers
     global_route -start_incremental
     if {$electrical} {
-        repair_design
+        repair_design -slew_margin 5 -cap_margin 5
     }
     if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves

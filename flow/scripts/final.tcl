@@ -18,6 +18,7 @@ foreach mode $modes {
     write_sdc -mode $mode $build_dir/final.$mode.sdc
 }
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+# The ECO's wires, unchanged here, as the open extractor reads them
+read_corner_spefs $::env(FLOW_SPEF)
 set wire_model extracted
 source flow/scripts/report.tcl

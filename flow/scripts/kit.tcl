@@ -33,6 +33,23 @@ proc sram_lef {macro} {
     return $platform_dir/lef/$macro.lef
 }
 
+# Extracted wires by corner
+# Sign-off times the slow corner with 12% more capacitance than the nominal
+# extraction and the fast corner with 12% less; resistance stays nominal.
+set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc corner_spef {nominal corner} {
+    return [file rootname $nominal]_$corner.spef
+}
+
+proc read_corner_spefs {nominal} {
+    # Each scene gets the file of its corner, the last word of its name.
+    foreach scene [get_scenes] {
+        set name [$scene name]
+        read_spef -corner $name [corner_spef $nominal [lindex [split $name _] end]]
+    }
+}
+
 # Scan twins of the flops that synthesis may use
 set scan_twins {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1

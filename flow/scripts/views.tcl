@@ -27,8 +27,9 @@ foreach macro $macros {
     read_liberty [sram_lib $macro $view]
 }
 
-# A routed partition is timed on its tree and its extracted wires, so the
-# model carries the partition's own clock latency to the top.
+# A routed partition is timed on its tree and its wires as the open extractor
+# reads them, so the model carries the partition's own clock latency to the
+# top as sign-off sees it.
 set routed [expr {[file rootname [file tail $input]] eq "final"}]
 set ::clock_tree_built $routed
 read_sdc constraints/$design.func.sdc
@@ -40,7 +41,7 @@ unset_case_analysis [get_ports test_mode]
 
 source $platform_dir/setRC.tcl
 if {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    read_spef [corner_spef $::env(FLOW_SPEF) $view]
 } else {
     estimate_parasitics -placement
 }
