@@ -51,7 +51,9 @@
       "+test=reset_clk +seed=5",
       "+test=reset_ring +seed=6",
       "+test=reset_both +seed=7",
-      "+test=ring +seed=8"
+      "+test=ring +seed=8",
+      "+test=rebuild +seed=9",
+      "+test=held +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -37,7 +37,8 @@ Testbench
 The testbench (``tests/tb``) computes its own expected results from the
 specification and compares each committed case with the model's expected
 words as well. It stands the matcher once as ``dut`` and tests the
-partitions where they stand.
+partitions where they stand. In every run the receiver also checks that a
+result word it has not taken stays on ``m_axis`` unchanged.
 
 ============ ===================================================================================================================================
 Run          Checks
@@ -52,29 +53,48 @@ reset_clk    ``rst_n`` alone at 160 ns in mid-traffic, refused ring write, THRES
 reset_ring   ``ring_rst_n`` alone in each cycle of a write and of a status read
 reset_both   both resets together from a random start and in mid-traffic
 ring         every register, statuses 1 and 2, foreign frames, one-cycle pass-through
+rebuild      long regions, each followed at once by a matched one, so the integral build restarts at six points of a half-built image, some with reads in flight
+held         receiver stopped for two components: error results fill the result buffer, a formed result waits behind them, the next refinement waits for a place
 ============ ===================================================================================================================================
 
-Sign-off figures of commit ``ec69682``: every run passes on the RTL, and on
-the synthesized and routed netlists from three random starts and from all
-ones. Lines and branches are 100% covered at the partition. Mutants: 27 of
-30 and 16 of 20 in control logic are caught at both levels.
+Sign-off figures of commit ``ec69682``, before ``rebuild`` and ``held`` were
+added: every run passes on the RTL, and on the synthesized and routed
+netlists from three random starts and from all ones, and lines and branches
+are 100% covered at the partition.
+
+With the twelve runs above, every run passes on the RTL at both levels, and
+lines and branches are 100% covered at both levels. Mutants: 27 of 30 and 17
+of 20 in control logic are caught at the top, and 27 of 30 and 16 of 20 at
+the partition. Together the runs took 36.8 s at the top and 36.7 s at the
+partition on a busy machine, against the 40 s allowed. ``rebuild`` and
+``held`` have not been run on the netlists yet.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 Each survivor stays listed until a test catches it; the design is not
-changed to remove one.
+changed to remove one. The sequencer's ``next_ready`` stuck at 1 in the
+wait state, which let a refinement start before the previous result had
+left, is now caught by ``held``. The sign-off analysis neither proved the
+survivors below equivalent nor set them aside. Read against the RTL, none
+of them changes a port of the matcher in zero-delay simulation; for the
+last one this holds only from the all-ones start that the mutant runs use.
 
-==================================================== =============================================================================================
-Mutant                                               Status
-==================================================== =============================================================================================
-lane clock gate enable stuck at 1 (two draws)        the gate only saves power, and the registers behind it load the same values; no port shows it
-clock gate of one lane clocked on the inverted clock a half-cycle shift that zero-delay simulation is not expected to expose; not analysed further
-integral read condition ``issue_pass != LAST_PASS``  open: no test reaches a difference yet
-``build_start`` of the sequencer not reset           open: no test reaches a difference yet
-integral ``active`` stuck at 1                       open: no test reaches a difference yet
-sequencer ``next_ready`` stuck at 1                  open: no test reaches a difference yet
-==================================================== =============================================================================================
+========= ======================================================= =======================================================================================================================
+Level     Mutant                                                  Why the bench does not see it
+========= ======================================================= =======================================================================================================================
+top       lane clock gate enable stuck at 1 (two draws)           the gate only saves power, and the registers behind it load the same values
+top       clock gate of one lane clocked on the inverted clock    the lane takes the same values half a cycle early; unloads read its holding register long after it settles and long before it is overwritten
+top       integral read condition ``issue_pass != LAST_PASS``     in the last pass the left half also reads the row above and drops the entry; the read gives way to window reads, and no window uses row 31
+top       ``build_start`` of the sequencer not reset              its inputs are 0 in reset, so it clears at the first ``clk`` edge of the reset, before the integral unit leaves reset
+top       integral ``active`` stuck at 1 after the last pass      by then every word is fetched and every pass issued, so ``active`` gates nothing; the next build sets it anyway
+partition template macro pin register also loaded after a write   writes come only while no pass runs, and every read loads the register again before its word is used
+partition bit 5 of lane 13's holding register stuck at 0          moves coarse scores at ``cx = 13`` of angles 0 to 5 by a few counts; only a tie for a place in the top-4 list would show it, and no run builds one there
+partition ``cmd_start_q`` not reset                               its input is 0 in reset, so it clears at the first ``clk`` edge of the reset
+partition lane ``product_valid`` stuck at 1 (lanes 2 and 13)      each pass's first product restarts the sum and its last loads the holding register; lane 13 also loads it in refinement, in beats that are not scored
+partition lane 11 accumulator loaded in every lane clock cycle    the extra loads come before a pass's first product, which restarts the sum
+partition pass lane mask never loaded                             from the all-ones start of the mutant runs every lane also runs in refinement, in beats that are not scored; from zeros or a random start every matching run fails
+========= ======================================================= =======================================================================================================================
 
 Project checks
 --------------

@@ -658,3 +658,84 @@
     end
     check_registers("after the ring run");
   endtask
+
+  // Long regions, each followed at once by a matched region whose header
+  // comes while the long one's integral build still runs, so the build
+  // starts again from a half-built image. The build reads the
+  // half-resolution memory in bursts that repeat every 16 cycles, and the
+  // lengths move the restart across the build in steps of 67 cycles, 3 more
+  // than four periods, so that at least one restart finds reads in flight.
+  task automatic run_rebuild();
+    int lengths[6];
+
+    cycle_limit = 400000;
+    start_clean();
+    load_templates();
+    wait_idle();
+
+    foreach (lengths[k])
+      lengths[k] = REGION_WORDS + 1 + 67 * k;
+
+    foreach (lengths[i]) begin
+      int headers;
+      longint results;
+      longint took;
+      headers = source.header_cycles.size();
+      results = sink.taken;
+      void'(send_region(random_region(), lengths[i]));
+      void'(send_region(paste(random_region(), templates[$urandom_range(23)], $urandom_range(32), $urandom_range(32))));
+      wait_idle();
+      took = sink.result_cycles[results + 1] - source.header_cycles[headers + 1];
+      $display("region of %0d words, the next header %0d cycles after its own, result %0d cycles after that",
+               lengths[i], source.header_cycles[headers + 1] - source.header_cycles[headers], took);
+      if (took > COMPONENT_LIMIT)
+        mismatch($sformatf("the region behind one of %0d words took %0d cycles, over %0d", lengths[i], took, COMPONENT_LIMIT));
+    end
+    check_registers("after the restarted builds");
+  endtask
+
+  // The receiver stops for longer than two components. Two error results
+  // fill the result buffer, the matched region behind them forms its result
+  // and holds it, and the next region runs its coarse phase and must then
+  // wait for a place before its refinement starts.
+  task automatic run_held();
+    longint first;
+    longint taken_before;
+    int reads;
+
+    cycle_limit = 400000;
+    start_clean();
+    load_templates();
+    wait_idle();
+
+    taken_before = sink.since_reset;
+    sink.ready_mode = READY_NEVER;
+    void'(send_region(random_region(), 0));
+    void'(send_region(random_region(), $urandom_range(40, 1)));
+    first = source.next_index();
+    void'(send_region(paste(random_region(), templates[$urandom_range(23)], $urandom_range(32), $urandom_range(32))));
+    void'(send_region(paste(random_region(), templates[$urandom_range(23)], $urandom_range(32), $urandom_range(32))));
+    wait_taken(first + 1);
+
+    // No word leaves while the receiver is stopped, and RESULTS says so
+    reads = 0;
+    while (source.cycle < source.taken_cycles[first] + 2 * COMPONENT_LIMIT) begin
+      bit answered;
+      logic [3:0] status;
+      logic [15:0] value;
+      repeat (200) @(posedge ring_clk);
+      ring_read(REG_RESULTS, answered, status, value);
+      if (!answered || status != 0)
+        mismatch($sformatf("read of RESULTS while results are held: answered %0d status %0d", answered, status));
+      else if (value !== 16'(taken_before))
+        mismatch($sformatf("RESULTS reads %0d while results are held, with %0d taken", value, taken_before));
+      reads++;
+    end
+    if (m_axis_tvalid !== 1'b1)
+      mismatch("no result word offered after two components with the receiver stopped");
+    $display("a result held for %0d cycles, %0d reads of RESULTS", sink.held, reads);
+
+    sink.ready_mode = READY_ALWAYS;
+    wait_idle();
+    check_registers("after the held results");
+  endtask

@@ -515,6 +515,8 @@ module ncc_matcher_tb;
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
       "ring": run_ring();
+      "rebuild": run_rebuild();
+      "held": run_held();
       default: abandon($sformatf("no run is called %s", test));
     endcase
     finish_run();

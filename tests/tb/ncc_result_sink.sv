@@ -32,6 +32,10 @@ module ncc_result_sink
   int since_reset = 0;
   longint result_cycles[$];
 
+  // Word offered at the last edge and not taken
+  bit offered = 0;
+  logic [63:0] offered_word;
+
   initial m_axis_tready = 1;
 
   function void expect_result(input expected_t e);
@@ -58,11 +62,14 @@ module ncc_result_sink
     model_check.delete();
     model_words.delete();
     since_reset = 0;
+    offered = 0;
   endfunction
 
   function bit next_ready();
     if (ready_mode == READY_ALWAYS)
       return 1;
+    if (ready_mode == READY_NEVER)
+      return 0;
     if (phase_left == 0) begin
       phase_kind = $urandom_range(4);
       phase_left = (phase_kind == 1) ? $urandom_range(2000, 1) : $urandom_range(600, 1);
@@ -84,6 +91,14 @@ module ncc_result_sink
       mismatch("m_axis_tvalid is unknown");
     if (judge && m_axis_tvalid === 1'b1 && !m_axis_tready)
       held++;
+
+    // A word that was not taken stays on the port, unchanged, until it is
+    if (judge && offered && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== offered_word))
+      mismatch($sformatf("result word %016h offered and not taken, then valid %b with %016h",
+                         offered_word, m_axis_tvalid, m_axis_tdata));
+    offered = judge && m_axis_tvalid === 1'b1 && !m_axis_tready;
+    offered_word = m_axis_tdata;
+
     if (judge && m_axis_tvalid === 1'b1 && m_axis_tready) begin
       taken++;
       since_reset++;

@@ -62,10 +62,11 @@ package ncc_score_pkg;
     realtime at;
   } answer_t;
 
-  // Receiver's m_axis_tready: always high, or random phases
+  // Receiver's m_axis_tready: always high, random phases, or held low
   typedef enum int {
     READY_ALWAYS,
-    READY_RANDOM
+    READY_RANDOM,
+    READY_NEVER
   } ready_mode_t;
 
   // Mismatches of the whole run
