@@ -20,11 +20,11 @@ ncc_matcher,core_area_um2,8.54429e+06
 ncc_matcher,die_area_um2,8.61919e+06
 ncc_matcher,excepted_endpoints,168
 ncc_matcher,exceptions,9
-ncc_matcher,hold_slack_ns,0.070559
+ncc_matcher,hold_slack_ns,0.082393
 ncc_matcher,max_delays_ns,8.333
 ncc_matcher,period_ns,8.333
 ncc_matcher,power_mw,93.5773
-ncc_matcher,setup_slack_ns,0.197654
+ncc_matcher,setup_slack_ns,0.369187
 ncc_matcher,synth_cells,35390
 ncc_matcher,timed_endpoints,33081
 ncc_matcher,wire_length_um,3.34529e+06
