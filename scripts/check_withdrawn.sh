@@ -39,9 +39,18 @@ for file in "${files[@]}"; do
         failed=$((failed + 1))
         continue
     fi
+    # An empty netlist or DEF is a broken build; an empty source, such as a
+    # list of open items with none left, names nothing.
     if [ ! -s "$file" ]; then
-        echo "FAIL $file: empty"
-        failed=$((failed + 1))
+        case "$file" in
+            *.v|*.def)
+                echo "FAIL $file: empty"
+                failed=$((failed + 1))
+                ;;
+            *)
+                echo "PASS $file (empty)"
+                ;;
+        esac
         continue
     fi
     count=$(grep -c -F -e "$withdrawn" -- "$file")
