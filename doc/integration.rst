@@ -24,7 +24,9 @@ extracted parasitics                          ``build/signoff/LEVEL/parasitics/C
 The parasitics come from the sign-off command's own extraction, so they are
 the ones that its timing used. The partition's timing models are written one
 corner per session, from constraints without a driving cell, so the fast
-model carries the fast corner's clock to output.
+model carries the fast corner's clock to output. Each is timed on the
+partition's routed wires as the sign-off extraction gives them at that
+corner, so the models agree with the partition's own sign-off.
 
 Clock and reset
 ---------------

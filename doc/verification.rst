@@ -57,17 +57,13 @@ rebuild      long regions, each followed at once by a matched one, so the integr
 held         receiver stopped for two components: error results fill the result buffer, a formed result waits behind them, the next refinement waits for a place
 ============ ===================================================================================================================================
 
-Sign-off figures of commit ``ec69682``, before ``rebuild`` and ``held`` were
-added: every run passes on the RTL, and on the synthesized and routed
-netlists from three random starts and from all ones, and lines and branches
-are 100% covered at the partition.
-
-With the twelve runs above, every run passes on the RTL at both levels, and
-lines and branches are 100% covered at both levels. Mutants: 27 of 30 and 17
-of 20 in control logic are caught at the top, and 27 of 30 and 16 of 20 at
-the partition. Together the runs took 36.8 s at the top and 36.7 s at the
-partition on a busy machine, against the 40 s allowed. ``rebuild`` and
-``held`` have not been run on the netlists yet.
+Sign-off figures of run r04, with the twelve runs above: every run passes on
+the RTL at both levels, and on the synthesized and routed netlists from three
+random starts and from all ones. Lines and branches are 100% covered at both
+levels. Mutants: 27 of 30 and 17 of 20 in control logic are caught at the
+top, and 27 of 30 and 16 of 20 at the partition. Together the runs took
+36.8 s at the top and 36.7 s at the partition on a busy machine, against
+the 40 s allowed.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -107,8 +103,8 @@ Check                          What it holds
 ``scripts/check_withdrawn.sh`` no withdrawn macro in any netlist, DEF or source file
 ``make scan-shift``            a walking one and a pseudo-random pattern through every chain of the routed netlists
 ``make xcheck``                no unknown control output after both resets, from an all-X start, on the RTL and the routed netlists
-``make flat-timing``           setup and hold of both levels linked, clk insertion and skew through the hierarchy
+``make flat-timing``           setup and hold of both levels linked, clk insertion and skew through the hierarchy, at each corner
 ============================== ==============================================================================================================
 
-What is not run: the typical corner in flat timing, ``ring_clk`` insertion
-in flat timing, and gate-level simulation with delays.
+What is not run: ``ring_clk`` insertion in flat timing, and gate-level
+simulation with delays.

@@ -7,18 +7,23 @@ clock tree it is with ideal clocks and is repaired in the tree stage.
 Overflow is the placer's final density overflow at placement and the
 global router's overflow on real tracks after it. DRC counts the router's
 markers after routing and the kit deck's markers at sign-off. Area is the
-die in mm2.
+die in mm2. The first r04 row of the top is the first run from a clean
+checkout, before the flow timed on sign-off's extraction; the last two rows
+are the second.
 
-=== ============== ========= ====== === ====== ======== === =====
-Run Level          Stage     WNS    TNS Hold   Overflow DRC Area
-=== ============== ========= ====== === ====== ======== === =====
-r01 ncc_correlator placement +0.795 0.0 -0.235 0.099    --  1.076
-r01 ncc_matcher    placement +0.742 0.0 -0.678 0.099    --  8.619
-r02 ncc_correlator route     +0.937 0.0 +0.094 0        0   1.076
-r02 ncc_matcher    route     +0.459 0.0 +0.070 0        0   8.619
-r03 ncc_correlator sign-off  +0.946 0.0 +0.064 --       0   1.076
-r03 ncc_matcher    sign-off  +0.198 0.0 +0.071 --       0   8.619
-=== ============== ========= ====== === ====== ======== === =====
+=== ============== ========= ====== ====== ====== ======== === =====
+Run Level          Stage     WNS    TNS    Hold   Overflow DRC Area
+=== ============== ========= ====== ====== ====== ======== === =====
+r01 ncc_correlator placement +0.795 0.0    -0.235 0.099    --  1.076
+r01 ncc_matcher    placement +0.742 0.0    -0.678 0.099    --  8.619
+r02 ncc_correlator route     +0.937 0.0    +0.094 0        0   1.076
+r02 ncc_matcher    route     +0.459 0.0    +0.070 0        0   8.619
+r03 ncc_correlator sign-off  +0.946 0.0    +0.064 --       0   1.076
+r03 ncc_matcher    sign-off  +0.198 0.0    +0.071 --       0   8.619
+r04 ncc_matcher    sign-off  -0.002 -0.002 +0.047 --       0   8.619
+r04 ncc_correlator sign-off  +1.028 0.0    +0.062 --       0   1.076
+r04 ncc_matcher    sign-off  +0.369 0.0    +0.082 --       0   8.619
+=== ============== ========= ====== ====== ====== ======== === =====
 
 Records
 -------
@@ -28,3 +33,4 @@ Records
    r01_first_placement
    r02_first_gds
    r03_whole_signoff
+   r04_clean_signoff

@@ -10,17 +10,15 @@ level (`ncc_matcher`) and four copies of one hardened partition
 is withdrawn, and every memory is built from 512 x 64, 256 x 64 and 256 x 48
 macros.
 
-<img src="runs/img/r02_ncc_matcher_final.png" width="480" alt="Routed top level, partitions along the south edge">
+<img src="runs/img/r04_ncc_matcher_final.png" width="480" alt="Routed top level, partitions along the south edge">
 
-**Status: the partition `ncc_correlator` is signed off (`SIGNOFF PASS`,
-run r03); the top `ncc_matcher` is not.** Both levels are routed to GDS at
-full size. The top's recorded whole run passed every check and failed only
-on two pending rows that had become stale, so a clean whole run is still to
-be made. The four-state check of the top's routed netlist fails: its scan
-outputs are unknown after reset. The RTL is
-frozen. Open items are in `signoff/pending`. Figures come from commit
-`ec69682`, layouts of run r02 and sign-off runs of r03 unless a row says
-otherwise.
+**Status: both levels are signed off.** `make signoff`, run from a clean
+checkout of commit `2e1d1e9`, rebuilt the partition `ncc_correlator` and the
+top `ncc_matcher` to GDS and gave `SIGNOFF PASS` for each, and the project's
+own checks (scan shift, the four-state run after reset, flat timing at three
+corners, the withdrawn macro) passed on the same layouts (run r04). The RTL
+is frozen. No item is open in `signoff/pending`. Figures come from r04
+unless a row says otherwise.
 
 ## Targets
 
@@ -28,19 +26,19 @@ otherwise.
 |---|---|---|---|
 | Cycles per component, sustained | at most 40,000 | 36,983 | bench `+test=workload` |
 | Cycles per component, from idle | at most 40,000 | 37,538 | bench `+test=workload` |
-| clk setup, slow corner, func | 0 or more | +0.946 partition, +0.198 top, +0.196 flat | r03 sign-off, flat timing |
-| clk hold, slow and fast | 0 or more | +0.064 partition, +0.071 top, +0.042 flat (fast) | r03 sign-off, flat timing |
-| Scan shift at 25 MHz, setup | 0 or more | +10.93 partition, +8.19 flat | r03 |
-| clk insertion through the hierarchy | at most 5.1 ns | 2.976 ns (slow) | flat timing |
-| clk skew through the hierarchy | at most 0.7 ns | 0.436 ns (slow), 0.186 ns (fast) | flat timing |
-| Static IR drop per rail | 1.0% partition, 2.0% top | 0.026% partition, 0.05% top | r03 sign-off |
+| clk setup, slow corner, func | 0 or more | +1.028 partition, +0.369 top, +0.370 flat | r04 sign-off, flat timing |
+| clk hold, slow and fast | 0 or more | +0.062 partition, +0.082 top, +0.009 flat (fast) | r04 sign-off, flat timing |
+| Scan shift at 25 MHz, setup | 0 or more | +11.96 partition, +7.67 flat | r04 |
+| clk insertion through the hierarchy | at most 5.1 ns | 3.374 ns (slow), 2.091 (typical), 1.361 (fast) | flat timing, r04 |
+| clk skew through the hierarchy | at most 0.7 ns | 0.429 ns (slow), 0.268 (typical), 0.167 (fast) | flat timing, r04 |
+| Static IR drop per rail | 1.0% partition, 2.0% top | 0.025% partition, 0.054% top | r04 sign-off |
 | Starting utilization, partition | 52% | 51.9% | r01 floorplan |
 | Channels between partitions | at most 40 um | 40.0 um | floorplan check |
 | Outline | about 1.5:1 | 3,590.88 x 2,400.30 um (1.496:1) | r02 |
-| Withdrawn macro in any netlist | none | none in 106 files | `make withdrawn` |
-| DRC, LVS | clean | clean at both levels | r03 sign-off |
-| Cells, partition | 16,500 first plan | 11,368 synthesized, 14,189 routed (`LANES` = 16) | r03 |
-| Cells, top's own | 15,000 first plan | 33,768 synthesized, 44,116 routed | r01, r02 |
+| Withdrawn macro in any netlist | none | none in 89 built files | `make withdrawn`, r04 |
+| DRC, LVS | clean | clean at both levels | r04 sign-off |
+| Cells, partition | 16,500 first plan | 11,368 synthesized, 14,112 placed (`LANES` = 16) | r04 |
+| Cells, top's own | 15,000 first plan | 33,697 synthesized, 43,665 placed | r04 |
 
 ## Layout of the repository
 
@@ -63,7 +61,8 @@ The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` at both levels signs the design off. Synthesis, layout,
 simulation and the equivalence check run on the tools named in
 [tools/README.rst](tools/README.rst), which also gives their versions and the
-step each one runs. OpenROAD draws the pictures and KLayout merges the GDS.
+step each one runs. OpenROAD draws the pictures and extracts the routed layouts, and KLayout
+merges the GDS.
 The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 ## Building and testing
