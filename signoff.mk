@@ -67,6 +67,19 @@ xcheck-netlist:
 	$(call sim_gates_run,ncc_xcheck_tb,$(CELL_MODELS) $(call sram_models,ncc_matcher) $(XCHECK_NETLISTS) tests/xcheck/ncc_xcheck_tb.sv,,\
 	    $(XCHECK_DIR)/netlist.log,$(XCHECK_DIR)/netlist.args); status=$$?; $(call xcheck_verdict,$(XCHECK_DIR)/netlist.log,netlist)
 
+# SRAM read latency
+# Each wrapper size on the kit's model, in clk cycles; EXPECTED_LATENCY is
+# the specification's figure.
+LATENCY_DIR ?= $(OWN_DIR)/latency
+SRAM_WRAPPERS := rtl/ncc_sram_512x64.sv rtl/ncc_sram_256x64.sv rtl/ncc_sram_256x48.sv
+
+.PHONY: sram-latency
+sram-latency:
+	mkdir -p $(LATENCY_DIR)
+	$(call sim_rtl_run,ncc_sram_latency_tb,$(call sram_models,ncc_matcher) $(SRAM_WRAPPERS) tests/latency/ncc_sram_latency_tb.sv,\
+	    $(LATENCY_DEFINES),$(LATENCY_DIR)/rtl.log); status=$$?; grep "^latency\|^FAIL\|^sram-latency" $(LATENCY_DIR)/rtl.log; \
+	[ $$status -eq 0 ] && grep -q "^sram-latency: PASS" $(LATENCY_DIR)/rtl.log || { echo "sram-latency: FAIL (exit $$status)"; exit 1; }
+
 # Flat timing
 # The top linked with its partitions from the routed netlists, with each
 # level's parasitics from the sign-off runs, one corner a session.
@@ -130,6 +143,8 @@ own-faults:
 	    SCAN_DIR=$(FAULT_DIR)/scan,'the chain reaches nothing')
 	$(call expect_failure,scan_missing_netlist,scan-shift-ncc_correlator SCAN_PARTITION_NETLIST=$(FAULT_DIR)/none.v \
 	    SCAN_DIR=$(FAULT_DIR)/scan,'No such file')
+	$(call expect_failure,sram_latency_off,sram-latency LATENCY_DEFINES=EXPECTED_LATENCY=3 LATENCY_DIR=$(FAULT_DIR)/latency,\
+	    '^FAIL 512x64: read 0 took 2 cycles')
 	$(call expect_failure,unreset_valid,xcheck-rtl XCHECK_RTL="$(addprefix $(FAULT_DIR)/rtl/,$(notdir $(XCHECK_RTL)))" \
 	    XCHECK_DIR=$(FAULT_DIR)/xcheck,'^xcheck m_axis_tvalid: unknown')
 	$(call expect_failure,clock_root_delay,flat-timing-slow FLAT_PARTITION_NETLIST=$(FAULT_DIR)/clock_root_delay.v \
@@ -143,7 +158,7 @@ own-faults:
 # and fails the target if any fails. The command's runs stand in recipes of
 # their own, so that make -n only prints them.
 SIGNOFF_BUILD := $(foreach level,$(LEVELS),build/$(level)/final.gds) views handoff
-SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-run-$(level)) scan-shift xcheck flat-timing withdrawn
+SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-run-$(level)) scan-shift xcheck sram-latency flat-timing withdrawn
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-run-$(level))
 signoff:

@@ -56,9 +56,23 @@ Memory read latency
 -------------------
 
 Every memory keeps the read latency of the withdrawn macro with its bank
-select. In the partition a template pixel reaches the lane input register
-four cycles after its address is registered (address register, macro, pin
-register, bank mux and pixel select, broadcast register), as the
-partition's testbench measures. At the slow corner the 512 x 64 macro gives
-its word 6.77 ns after its clock (derated, sign-off run of commit
-``fe76520``), and the pin register captures it with 0.95 ns of slack.
+select. Each SRAM wrapper returns its word two cycles after the read is
+presented: the macro samples the request at the first edge and its pin
+register captures the word at the second. ``make sram-latency`` measures this
+on the kit's models for all three sizes (16 reads each, run r04). In the
+partition a template pixel reaches the lane input register four cycles after
+its address is registered (address register, macro, pin register, bank mux
+and pixel select, broadcast register), as the partition's testbench measures.
+
+At the slow corner the macros give their words as below, from flat timing
+on the sign-off parasitics of run r04 (``make flat-timing``, slow corner).
+The pin register takes each word with the slack given.
+
+=============================== ======== ====== =============== ==========
+Memory                          Macro    Copies Clock to output Read slack
+=============================== ======== ====== =============== ==========
+template banks (each partition) 512 x 64 8      6.77 ns         1.03 ns
+region buffer, full resolution  512 x 64 2      6.78-6.82 ns    0.92 ns
+region buffer, half resolution  256 x 64 1      5.56 ns         1.66 ns
+integral image banks            256 x 48 4      5.61-5.66 ns    0.84 ns
+=============================== ======== ====== =============== ==========

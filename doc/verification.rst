@@ -103,6 +103,7 @@ Check                          What it holds
 ``scripts/check_withdrawn.sh`` no withdrawn macro in any netlist, DEF or source file
 ``make scan-shift``            a walking one and a pseudo-random pattern through every chain of the routed netlists
 ``make xcheck``                no unknown control output after both resets, from an all-X start, on the RTL and the routed netlists
+``make sram-latency``          read latency of each SRAM wrapper size on the kit's model, in cycles
 ``make flat-timing``           setup and hold of both levels linked, clk insertion and skew through the hierarchy, at each corner
 ============================== ==============================================================================================================
 

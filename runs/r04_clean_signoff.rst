@@ -137,5 +137,12 @@ counts from the mean clock arrival at the registers, and the flat netlist
 adds the partitions' own registers to that mean, which we take to be the
 cause; it was not traced further.
 
+Added after this run and run on its layouts and parasitics: ``make
+sram-latency`` passes with two cycles for each wrapper size, and flat timing
+now lists each SRAM's clock to output and read slack (slow corner: 6.77 to
+6.82 ns for 512 x 64, 5.56 ns for 256 x 64, 5.61 to 5.66 ns for 256 x 48;
+worst read slack 0.84 ns, an integral bank). The integration notes carry
+the table.
+
 Not checked here: ``ring_clk`` insertion in flat timing, and gate-level
 simulation with delays.

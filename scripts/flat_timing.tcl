@@ -200,4 +200,41 @@ set sram_arrivals [lmap entry $srams {lindex $entry 2}]
 puts $report [format "arrivals SRAMs    %5d pins, %.3f to %.3f ns" [llength $srams] \
     [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
 
+# SRAM reads, for the integration notes
+# Clock to output is the latest read data arrival less the late clock
+# arrival at the macro; slack is that of the worst path from its data pins.
+proc late_arrival {pin} {
+    global scene
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 4 $pin
+    }
+    set late {}
+    foreach {-> value} [regexp -all -inline {\(clk \^\) [rf] \S+:(\S+)} $text] {
+        if {[string is double -strict $value]} {
+            lappend late $value
+        }
+    }
+    if {![llength $late]} {
+        return ""
+    }
+    return [tcl::mathfunc::max {*}$late]
+}
+
+foreach cell [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {get_full_name $cell}]] {
+    set clock [late_arrival [get_pins $cell/A_CLK]]
+    set outputs {}
+    foreach pin [get_pins $cell/A_DOUT*] {
+        set arrival [late_arrival $pin]
+        if {$arrival ne ""} {
+            lappend outputs $arrival
+        }
+    }
+    set paths [find_timing_paths -path_delay max -scene $scene -through [get_pins $cell/A_DOUT*]]
+    if {$clock eq "" || ![llength $outputs] || ![llength $paths]} {
+        verdict sram/$cell 0 "no timed read of [get_property [get_cells $cell] ref_name]"
+        continue
+    }
+    puts $report [format "sram %-40s %-32s clock to output %.3f ns, read slack %.3f ns" $cell         [get_property [get_cells $cell] ref_name] [expr {[tcl::mathfunc::max {*}$outputs] - $clock}]         [get_property [lindex $paths 0] slack]]
+}
+
 finish

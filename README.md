@@ -73,8 +73,8 @@ netlist equal to the RTL. `make handoff` writes the hand-off views
 ([doc/integration.rst](doc/integration.rst)), and `make signoff` rebuilds
 every level to GDS, runs the sign-off command on the partition and then the
 top, and then the project's own checks: scan shift through every chain,
-unknown control outputs after reset, flat timing across the hierarchy and
-the withdrawn macro. The test command is:
+unknown control outputs after reset, the SRAM wrappers' read latency, flat
+timing across the hierarchy and the withdrawn macro. The test command is:
 
     scripts/ci.sh
 
