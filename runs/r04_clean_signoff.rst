@@ -134,8 +134,10 @@ sign-off figure (+0.082 ns). Its six worst ends are all first flops of top
 chains, timed from ``scan_in`` with the port budget of the constraints,
 and the worst of them reads +0.082 ns at sign-off. That budget
 counts from the mean clock arrival at the registers, and the flat netlist
-adds the partitions' own registers to that mean, which we take to be the
-cause; it was not traced further.
+adds the partitions' own registers to that mean. On the worst end the
+input delay counts from 1.087 ns in flat timing and from 1.161 ns at
+sign-off, while the capturing clock edge (1.292 ns with uncertainty) and
+the hold time are the same in both, which accounts for the whole 74 ps.
 
 Added after this run and run on its layouts and parasitics: ``make
 sram-latency`` passes with two cycles for each wrapper size, and flat timing
