@@ -28,3 +28,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0                    # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 865.44 x 1,243.62 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1076300

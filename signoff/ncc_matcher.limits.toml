@@ -55,3 +55,12 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_component_cycles"   # FIGURE component_cycles from the sustained workload
 max = 40000
+
+[[goal]]
+figure = "bench_isolated_cycles"    # FIGURE isolated_cycles: one component from idle, templates loaded
+max = 40000
+
+# Outline fixed at RTL freeze: 3,590.88 x 2,400.30 um, four partitions and three 40 um channels wide, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 8619200
