@@ -155,40 +155,83 @@ build/%/final.png: build/%/final.odb flow/scripts/image.tcl
 	FLOW_LEVEL=$* FLOW_INPUT=build/$*/final.def FLOW_VIEWS=$(FINAL_VIEWS_DIR) FLOW_OUTPUT=$@ \
 	    $(view_run) flow/scripts/image.tcl > build/$*/final_image.log 2>&1
 
-# Partition views
-# The abstract comes from the partition's database, and each timing model
-# from a session of its own with one corner loaded. The placed views serve
-# the top's first stages; the final ones are written from the routed
-# database and handed off.
+# Views of a level
+# The abstract and the supply netlist come from the level's database, and
+# each timing model from a session of its own with one corner loaded. The
+# partition's placed views serve the top's first stages; the final ones of
+# both levels are written from the routed databases and handed off.
+# Arguments: level, folder, database, parasitics, folder of the blocks' views.
 define view_rules
-$(1)/views.stamp: $(2) $(3) flow/scripts/views.tcl $(call constraints,ncc_correlator) FORCE
+$(2)/views.stamp: $(3) $(4) flow/scripts/views.tcl $(call constraints,$(1)) \
+                  $(foreach block,$(BLOCKS_$(1)),$(5)/$(block)_slow.lib $(5)/$(block)_typ.lib $(5)/$(block)_fast.lib) FORCE
 	$$(call stamp,views)
 
-$(1)/ncc_correlator.lef: $(1)/views.stamp
-	mkdir -p $(1)
-	FLOW_LEVEL=ncc_correlator FLOW_INPUT=$(2) FLOW_BUILD=$(1) FLOW_VIEW=lef \
-	    $$(pnr_run) flow/scripts/views.tcl > $(1)/views_lef.log 2>&1
+$(2)/$(1).lef: $(2)/views.stamp
+	mkdir -p $(2)
+	FLOW_LEVEL=$(1) FLOW_INPUT=$(3) FLOW_BUILD=$(2) FLOW_VIEWS=$(5) FLOW_VIEW=lef \
+	    $$(pnr_run) flow/scripts/views.tcl > $(2)/views_lef.log 2>&1
 
-$(1)/ncc_correlator_%.lib: $(1)/views.stamp
-	mkdir -p $(1)
-	FLOW_LEVEL=ncc_correlator FLOW_INPUT=$(2) FLOW_BUILD=$(1) FLOW_VIEW=$$* FLOW_SPEF=$(3) \
-	    $$(pnr_run) flow/scripts/views.tcl > $(1)/views_$$*.log 2>&1
+$(2)/$(1).pg.v: $(2)/views.stamp
+	mkdir -p $(2)
+	FLOW_LEVEL=$(1) FLOW_INPUT=$(3) FLOW_BUILD=$(2) FLOW_VIEWS=$(5) FLOW_VIEW=pg \
+	    $$(pnr_run) flow/scripts/views.tcl > $(2)/views_pg.log 2>&1
+
+$(2)/$(1)_%.lib: $(2)/views.stamp $(if $(4),$(basename $(4))_%.spef)
+	mkdir -p $(2)
+	FLOW_LEVEL=$(1) FLOW_INPUT=$(3) FLOW_BUILD=$(2) FLOW_VIEWS=$(5) FLOW_VIEW=$$* FLOW_SPEF=$(4) \
+	    $$(pnr_run) flow/scripts/views.tcl > $(2)/views_$$*.log 2>&1
 endef
-$(eval $(call view_rules,$(PLACED_VIEWS_DIR),build/ncc_correlator/place.odb))
-$(eval $(call view_rules,$(FINAL_VIEWS_DIR),build/ncc_correlator/final.odb,build/ncc_correlator/final.spef))
+$(eval $(call view_rules,ncc_correlator,$(PLACED_VIEWS_DIR),build/ncc_correlator/place.odb))
+$(eval $(call view_rules,ncc_correlator,$(FINAL_VIEWS_DIR),build/ncc_correlator/final.odb,build/ncc_correlator/final.spef))
+$(eval $(call view_rules,ncc_matcher,build/ncc_matcher,build/ncc_matcher/final.odb,build/ncc_matcher/final.spef,$(FINAL_VIEWS_DIR)))
 
 .PHONY: views
 views: $(call views_in,$(PLACED_VIEWS_DIR)) $(PLACED_VIEWS_DIR)/ncc_correlator_typ.lib
 
 # Hand-off
-# GDS, netlist and constraints of both levels, and the partition's abstract
-# and timing models; parasitics come from sign-off's extraction.
-HANDOFF := $(foreach level,$(LEVELS),build/$(level)/final.gds build/$(level)/final.v \
-               build/$(level)/final.func.sdc build/$(level)/final.shift.sdc build/$(level)/final.png) \
-           $(call views_in,$(FINAL_VIEWS_DIR)) $(FINAL_VIEWS_DIR)/ncc_correlator_typ.lib
+# One folder a level with its GDS (the top's with the partitions merged in),
+# abstract, timing models, routed netlists with and without supplies,
+# parasitics and constraints of every corner and mode, then checked whole.
+CORNERS := slow typ fast
+HANDOFF_DIR := build/handoff
+
+handoff_sources = build/$(1)/final.gds build/$(1)/$(1).lef build/$(1)/final.v build/$(1)/$(1).pg.v \
+                  $(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).lib build/$(1)/final_$(corner).spef) \
+                  build/$(1)/final.func.sdc build/$(1)/final.shift.sdc
+
+define handoff_rules
+.PHONY: handoff-$(1)
+handoff-$(1): $(call handoff_sources,$(1))
+	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+	cp build/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp build/$(1)/$(1).lef build/$(1)/$(1).pg.v $(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	cp build/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	$(foreach corner,$(CORNERS),cp build/$(1)/final_$(corner).spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef;)
+	$(foreach mode,func shift,cp build/$(1)/final.$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc;)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 .PHONY: handoff
-handoff: $(HANDOFF)
+handoff: $(foreach level,$(LEVELS),handoff-$(level) build/$(level)/final.png)
+	python3 scripts/check_handoff.py $(HANDOFF_DIR) $(LEVELS) > $(HANDOFF_DIR)/check.txt; status=$$?; \
+	    cat $(HANDOFF_DIR)/check.txt; exit $$status
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory model-compare
+
+# The top's timing models against the routed top, at the slow and fast
+# corners, on the arcs of each interface
+COMPARE_DIR := $(HANDOFF_DIR)/compare
+
+.PHONY: model-compare
+model-compare: handoff-ncc_matcher
+	rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)
+	for corner in slow fast; do for side in routed model; do \
+	    FLOW_CORNER=$$corner FLOW_SIDE=$$side FLOW_BUILD=$(COMPARE_DIR) FLOW_VIEWS=$(FINAL_VIEWS_DIR) \
+	    FLOW_MODEL=$(HANDOFF_DIR)/ncc_matcher/ncc_matcher_$$corner.lib \
+	    $(pnr_run) flow/scripts/model_compare.tcl > $(COMPARE_DIR)/$${side}_$$corner.log 2>&1 \
+	    || { tail -5 $(COMPARE_DIR)/$${side}_$$corner.log; exit 1; }; done; done
+	python3 scripts/compare_model.py $(foreach corner,slow fast,$(corner) $(COMPARE_DIR)/routed_$(corner).txt \
+	    $(COMPARE_DIR)/model_$(corner).txt) > $(HANDOFF_DIR)/model_compare.txt; status=$$?; \
+	    cat $(HANDOFF_DIR)/model_compare.txt; exit $$status
 
 # Continuous integration
 # The partition through its first placement and stitched chains, held to the

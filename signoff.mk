@@ -150,6 +150,7 @@ own-faults:
 	$(call expect_failure,clock_root_delay,flat-timing-slow FLAT_PARTITION_NETLIST=$(FAULT_DIR)/clock_root_delay.v \
 	    FLAT_DIR=$(FAULT_DIR)/flat,'^FAIL skew/func_slow')
 	$(call expect_failure,flat_missing_spef,flat-timing-slow FLAT_SPEF=$(FAULT_DIR)/none FLAT_DIR=$(FAULT_DIR)/flat,'^FAIL spef/')
+	python3 scripts/check_handoff_faults.py $(HANDOFF_DIR) $(FAULT_DIR)/handoff
 
 # Sign-off
 # Every level is rebuilt to GDS with its views and hand-off. Then the
@@ -165,5 +166,8 @@ signoff:
 	$(MAKE) -f $(MAIN_MAKEFILE) $(SIGNOFF_BUILD)
 	$(MAKE) -f $(MAIN_MAKEFILE) -j1 -k $(SIGNOFF_STEPS)
 
+# SIGNOFF_FLAGS=--release holds the release bars.
+SIGNOFF_FLAGS ?=
+
 $(foreach level,$(LEVELS),signoff-run-$(level)): signoff-run-%:
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)

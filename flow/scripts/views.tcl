@@ -1,19 +1,26 @@
-# Abstract and timing models of the partition, one view a session
+# Abstract, timing models and supply netlist of a level, one view a session
 
 source flow/scripts/kit.tcl
 source flow/$::env(FLOW_LEVEL).tcl
 
 set build_dir $::env(FLOW_BUILD)
+set views_dir $::env(FLOW_VIEWS)
 set view      $::env(FLOW_VIEW)
 set input     $::env(FLOW_INPUT)
 
 read_db $input
 
+# Abstract
+# Every layer that the level uses is blocked over its whole outline; the
+# level above reaches it only at its pins and its supply straps.
 if {$view eq "lef"} {
-    # Abstract
-    # Every layer that the partition uses is blocked over its whole outline;
-    # the top reaches it only at its pins.
     write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+    exit
+}
+
+# Netlist with supply connections, for the chip's LVS
+if {$view eq "pg"} {
+    write_verilog -include_pwr_gnd $build_dir/$design.pg.v
     exit
 }
 
@@ -26,10 +33,13 @@ read_liberty [cell_lib $view]
 foreach macro $macros {
     read_liberty [sram_lib $macro $view]
 }
+foreach block $blocks {
+    read_liberty $views_dir/${block}_$view.lib
+}
 
-# A routed partition is timed on its tree and its wires as the open extractor
-# reads them, so the model carries the partition's own clock latency to the
-# top as sign-off sees it.
+# A routed level is timed on its tree and its wires as the open extractor
+# reads them, so the model carries the level's own clock latency to the
+# level above as sign-off sees it.
 set routed [expr {[file rootname [file tail $input]] eq "final"}]
 set ::clock_tree_built $routed
 read_sdc constraints/$design.func.sdc
