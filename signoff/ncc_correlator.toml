@@ -54,3 +54,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# Lane clock and unload checks, bound inside the partitions
+[[extra_bench]]
+top = "ncc_matcher_tb"
+files = ["rtl/ncc_sync.sv", "rtl/ncc_reset_sync.sv", "rtl/ncc_sram_256x64.sv", "rtl/ncc_sram_256x48.sv", "rtl/ncc_decimator.sv", "rtl/ncc_stream_in.sv", "rtl/ncc_region_buffer.sv", "rtl/ncc_integral.sv", "rtl/ncc_normalizer.sv", "rtl/ncc_top4.sv", "rtl/ncc_result.sv", "rtl/ncc_ring_node.sv", "rtl/ncc_sequencer.sv", "rtl/ncc_matcher.sv", "tests/tb/ncc_score_pkg.sv", "tests/tb/ncc_stream_source.sv", "tests/tb/ncc_result_sink.sv", "tests/tb/ncc_ring_host.sv", "tests/tb/ncc_matcher_tb.sv", "tests/tb/ncc_lane_checks.sv"]
+inc = ["tests/tb"]
+plusargs = ["+test=hres_phase +seed=21 +partition_watch"]
