@@ -42,7 +42,7 @@ tree.
 The top's models were compared with the routed top on the arcs of each
 interface, both timed with propagated clocks, the project's derates and a
 20 fF load (``make model-compare``, ``build/handoff/model_compare.txt``).
-Every arc agrees within 4.4 ps at the slow and the fast corner.
+Every arc agrees within 4.4 ps at the slow and the fast corner (runs r05).
 
 Pins
 ----
@@ -174,6 +174,10 @@ What the views leave out
 - The constraints hold the port budgets of the specification and the
   derates of the project (5 % on cells and wires, early and late). The chip's
   own derates and uncertainties replace them.
+- The timing models' clock-to-output arcs carry no derate, while their setup
+  and hold arcs have the project's derates built in. The chip's timing must
+  apply its cell derate to the models, as ``make model-compare`` does; left
+  out, the top's clock-to-output arcs read 0.22 ns short at the slow corner.
 - ``ring_clk`` insertion is not measured through the hierarchy, since only
   the top has ``ring_clk`` flops.
 - No timing with delays was simulated on the netlists. The gate-level runs

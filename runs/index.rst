@@ -23,6 +23,8 @@ r03 ncc_matcher    sign-off  +0.198 0.0    +0.071 --       0   8.619
 r04 ncc_matcher    sign-off  -0.002 -0.002 +0.047 --       0   8.619
 r04 ncc_correlator sign-off  +1.028 0.0    +0.062 --       0   1.076
 r04 ncc_matcher    sign-off  +0.369 0.0    +0.082 --       0   8.619
+r05 ncc_correlator release   +1.028 0.0    +0.062 --       0   1.076
+r05 ncc_matcher    release   +0.369 0.0    +0.082 --       0   8.619
 === ============== ========= ====== ====== ====== ======== === =====
 
 Records
@@ -34,3 +36,4 @@ Records
    r02_first_gds
    r03_whole_signoff
    r04_clean_signoff
+   r05_release
