@@ -8,16 +8,17 @@
 module ncc_decimator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        in_valid,
   input  logic [63:0] in_data,
   input  logic        in_odd_row,
   input  logic [2:0]  in_word,
-  output logic        out_pixels,
   output logic        out_valid,
   output logic [63:0] out_data
 );
 
   logic [35:0] line_buffer [8];
+  logic        out_clk;
   logic [35:0] row_pairs;
   logic [35:0] above_pairs;
   logic [31:0] means;
@@ -34,26 +35,43 @@ module ncc_decimator (
     end
   end
 
-  // Line buffer
-  always_ff @(posedge clk) begin
-    if (in_valid && !in_odd_row) begin
-      line_buffer[in_word] <= row_pairs;
+  // Line buffer, one clock gate per entry
+  // Only even rows write, which halves the buffer's clocking. Writing on odd rows as well
+  // would change nothing, since every entry is rewritten before it is read again.
+  for (genvar w = 0; w < 8; w++) begin : g_line
+    logic        entry_clk;
+    logic [35:0] entry;
+
+    ncc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (in_valid & ~in_odd_row & (in_word == 3'(w))),
+      .test_enable(test_mode),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= row_pairs;
     end
+
+    assign line_buffer[w] = entry;
   end
 
   // Output word
-  always_ff @(posedge clk) begin
-    if (in_valid && in_odd_row) begin
-      out_data <= {means, out_data[63:32]};
-    end
+  ncc_clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (in_valid & in_odd_row),
+    .test_enable(test_mode),
+    .gclk       (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= {means, out_data[63:32]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_pixels <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      out_pixels <= in_valid & in_odd_row;
       out_valid <= in_valid & in_odd_row & in_word[0];
     end
   end

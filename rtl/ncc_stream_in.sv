@@ -1,15 +1,16 @@
 // Image stream input
 
 // Words enter a two-entry skid FIFO behind a registered s_axis_tready, and packets are
-// decoded at its head. Template words go to the partitions' store with one stall cycle for
-// each half-resolution or sums word that shares the write port. Region words go to the
-// full-resolution bank and, decimated, to the half-resolution queue. A table of the two
-// region banks feeds the sequencer, and a template header waits at the head of the FIFO
-// until every earlier region has its result.
+// decoded at its head. Region words are taken one a cycle and go to the full-resolution
+// bank and, decimated, to the half-resolution queue. Template words are taken one every
+// four cycles while a quarter of their pixels is squared in each cycle for the sums, and
+// their half-resolution words use the store's write port in between. A template header
+// waits at the head until every earlier region has its result.
 
 module ncc_stream_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic [63:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -50,6 +51,13 @@ module ncc_stream_in (
   localparam logic [3:0] KIND_TEMPLATE = 4'd1;
   localparam logic [3:0] KIND_REGION = 4'd2;
 
+  // Cycles per template word (2 or 4), and the pixels squared in each of them
+  localparam int SHARES = 4;
+  localparam int SHARE_BITS = $clog2(SHARES);
+  localparam int FULL_PIXELS = 8 / SHARES;
+  localparam int HALF_PIXELS = 4 / SHARES;
+  localparam logic [SHARE_BITS-1:0] SHARE_LAST = SHARE_BITS'(SHARES - 1);
+
   typedef enum logic [1:0] {
     PACKET_HEADER,
     PACKET_TEMPLATE,
@@ -57,16 +65,8 @@ module ncc_stream_in (
     PACKET_DROP
   } packet_state_t;
 
-  typedef enum logic [1:0] {
-    EXTRA_NONE,
-    EXTRA_HALF,
-    EXTRA_FULL_SUMS,
-    EXTRA_HALF_SUMS
-  } extra_t;
-
   // Skid FIFO
-  logic [63:0] skid_data [2];
-  logic [1:0]  skid_last;
+  logic [64:0] skid_words [2];
   logic        skid_wr_ptr;
   logic        skid_rd_ptr;
   logic [1:0]  skid_count;
@@ -75,6 +75,7 @@ module ncc_stream_in (
   logic        pop;
 
   // Packet decode
+  logic        head_clk;
   packet_state_t state;
   logic [63:0] head_data;
   logic        head_last;
@@ -85,24 +86,27 @@ module ncc_stream_in (
   logic [9:0]  word_count;
   logic        header_pop;
   logic        payload_pop;
+  logic        template_pop;
+  logic        template_done;
   logic        template_exact;
   logic        region_makes_half;
-  logic        template_makes_half;
   logic        half_room;
   logic        region_header;
   logic        template_waits;
   logic        template_at_head;
 
-  // Template angle and write port schedule
+  // Template angle and pacing
   logic [1:0]  tpl_part;
   logic [2:0]  tpl_local;
-  logic [4:0]  tpl_angle;
-  logic [1:0]  stall_left;
+  logic        full_active;
+  logic [SHARE_BITS-1:0] full_share;
+  logic        half_active;
+  logic [SHARE_BITS-1:0] half_share;
   logic        sums_due;
-  extra_t      extra_next;
-  extra_t      extra_q;
+  logic        pace_hold;
 
   // First pipeline stage
+  logic        p1_clk;
   logic        p1_template;
   logic        p1_region;
   logic [8:0]  p1_index;
@@ -113,19 +117,17 @@ module ncc_stream_in (
   logic        p1_makes_half;
 
   // Decimator output and its tags
-  logic        dec_pixels;
+  logic        dec_in_valid;
+  logic        dec_tag_clk;
   logic        dec_valid;
   logic [63:0] dec_data;
   logic [6:0]  half_addr_q;
   logic        half_bank_q;
   logic        half_region_q;
-  logic        half_template_q;
   logic        half_first_q;
 
   // Half-resolution queue
-  logic [63:0] hres_data [2];
-  logic [6:0]  hres_addr [2];
-  logic [1:0]  hres_half;
+  logic [71:0] hres_entries [2];
   logic        hres_wr_ptr;
   logic        hres_rd_ptr;
   logic [1:0]  hres_count;
@@ -133,23 +135,25 @@ module ncc_stream_in (
   logic        hres_inflight;
 
   // Template sums
-  logic [8:0]  pair_sum [4];
-  logic [9:0]  quad_sum [2];
-  logic [15:0] pixel_square [8];
-  logic [16:0] square_pair [4];
-  logic [10:0] pixel_sum;
-  logic        full_sums_valid;
-  logic        full_sums_first;
+  logic        full_sums_clk;
+  logic [8*FULL_PIXELS-1:0] full_pixels;
+  logic [10:0] full_share_sum;
+  logic [18:0] full_share_sumsq;
+  logic        full_first;
   logic [17:0] full_sum;
   logic [26:0] full_sumsq;
-  logic [8:0]  half_pair_sum [2];
-  logic [15:0] half_square [4];
-  logic [16:0] half_square_pair [2];
-  logic [9:0]  half_pixel_sum;
-  logic        half_sums_valid;
-  logic        half_sums_first;
+  logic        half_sums_clk;
+  logic [8*HALF_PIXELS-1:0] half_pixels;
+  logic [9:0]  half_share_sum;
+  logic [17:0] half_share_sumsq;
+  logic        half_first;
   logic [15:0] half_sum;
   logic [23:0] half_sumsq;
+
+  // Template store writes
+  logic        half_write;
+  logic        full_sums_write;
+  logic        half_sums_write;
 
   // Region banks
   logic [1:0]  bank_busy;
@@ -167,15 +171,26 @@ module ncc_stream_in (
   logic        release_bank;
 
   // Skid FIFO
-  // While tready is high the entry at the write pointer is free, so the data flops take
-  // the pins with an enable alone and tvalid only moves the pointers.
+  // Each entry is clocked only when a word moves into it. Its gate takes s_axis_tvalid
+  // from the pin through a single AND, well inside the pin's input budget.
   assign push = s_axis_tvalid & s_axis_tready;
 
-  always_ff @(posedge clk) begin
-    if (s_axis_tready) begin
-      skid_data[skid_wr_ptr] <= s_axis_tdata;
-      skid_last[skid_wr_ptr] <= s_axis_tlast;
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    logic        entry_clk;
+    logic [64:0] entry;
+
+    ncc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (push & (skid_wr_ptr == 1'(e))),
+      .test_enable(test_mode),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {s_axis_tlast, s_axis_tdata};
     end
+
+    assign skid_words[e] = entry;
   end
 
   always_comb begin
@@ -206,8 +221,8 @@ module ncc_stream_in (
   end
 
   // Head of the FIFO
-  assign head_data = skid_data[skid_rd_ptr];
-  assign head_last = skid_last[skid_rd_ptr];
+  assign head_data = skid_words[skid_rd_ptr][63:0];
+  assign head_last = skid_words[skid_rd_ptr][64];
   assign head_valid = skid_count != 2'd0;
   assign head_kind = head_data[3:0];
   assign head_angle = head_data[12:8];
@@ -221,7 +236,6 @@ module ncc_stream_in (
   assign template_waits = (head_kind == KIND_TEMPLATE) & head_angle_ok & ~head_last;
   assign template_at_head = head_valid & (state == PACKET_HEADER) & (head_kind == KIND_TEMPLATE) & head_angle_ok;
   assign template_exact = word_count == 10'd127;
-  assign template_makes_half = (word_count[9:7] == 3'd0) & word_count[2] & word_count[0];
   assign region_makes_half = ~word_count[9] & word_count[3] & word_count[0];
 
   // A half word from a word popped now reaches the queue two cycles later, and at most one
@@ -229,10 +243,16 @@ module ncc_stream_in (
   assign hres_inflight = p1_makes_half | (dec_valid & half_region_q);
   assign half_room = (hres_count == 2'd0) | ((hres_count == 2'd1) & ~hres_inflight);
 
+  // Template pacing
+  // A template word stays in the first stage until its last share is squared. After the
+  // exact last word the next header also waits for the two sums writes, which still use
+  // the template's angle.
+  assign pace_hold = (full_active & (full_share != SHARE_LAST)) | (sums_due & (full_active | half_active));
+
   // Pop decision
   always_comb begin
     pop = 1'b0;
-    if (head_valid && stall_left == 2'd0) begin
+    if (head_valid && !pace_hold) begin
       case (state)
         PACKET_HEADER: pop = region_header ? ~bank_busy[next_bank] : ~(template_waits & regions_held);
         PACKET_REGION: pop = ~region_makes_half | half_room;
@@ -243,9 +263,19 @@ module ncc_stream_in (
 
   assign header_pop = pop & (state == PACKET_HEADER);
   assign payload_pop = pop & (state != PACKET_HEADER);
+  assign template_pop = payload_pop & (state == PACKET_TEMPLATE) & (word_count[9:7] == 3'd0);
+  assign template_done = payload_pop & (state == PACKET_TEMPLATE) & head_last & template_exact;
 
   // Packet state
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Nothing here changes without a word at the head, so the group stops with an empty FIFO.
+  ncc_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_valid),
+    .test_enable(test_mode),
+    .gclk       (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= PACKET_HEADER;
       word_count <= 10'd0;
@@ -273,22 +303,21 @@ module ncc_stream_in (
   end
 
   // Template angle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge head_clk) begin
     if (header_pop && head_kind == KIND_TEMPLATE) begin
-      tpl_angle <= head_angle;
       tpl_part <= 2'(head_angle / 5'd6);
       tpl_local <= 3'(head_angle % 5'd6);
     end
   end
 
   // Valid bits
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       tpl_valid <= 24'd0;
     end else if (template_at_head) begin
       tpl_valid[head_angle] <= 1'b0;
-    end else if (payload_pop && state == PACKET_TEMPLATE && head_last && template_exact) begin
-      tpl_valid[tpl_angle] <= 1'b1;
+    end else if (template_done) begin
+      tpl_valid[5'(6 * tpl_part) + 5'(tpl_local)] <= 1'b1;
     end
   end
 
@@ -305,39 +334,30 @@ module ncc_stream_in (
     end
   end
 
-  // Write port schedule
-  // Each template word that completes a half-resolution word is followed by one stall
-  // cycle, and the exact last word by three: half word, full sums, half sums.
-  always_comb begin
-    extra_next = EXTRA_NONE;
-    if (stall_left != 2'd0) begin
-      if (!sums_due || stall_left == 2'd3) begin
-        extra_next = EXTRA_HALF;
-      end else if (stall_left == 2'd2) begin
-        extra_next = EXTRA_FULL_SUMS;
-      end else begin
-        extra_next = EXTRA_HALF_SUMS;
-      end
-    end
-  end
-
+  // Template shares and sums schedule
+  // The half-resolution shares run one cycle behind the full-resolution ones, on the
+  // decimator's output. The two sums words follow the last shares of the exact last word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stall_left <= 2'd0;
+      full_active <= 1'b0;
+      full_share <= '0;
+      half_active <= 1'b0;
+      half_share <= '0;
       sums_due <= 1'b0;
-      extra_q <= EXTRA_NONE;
     end else begin
-      extra_q <= extra_next;
-      if (payload_pop && state == PACKET_TEMPLATE && template_makes_half) begin
-        if (head_last && template_exact) begin
-          stall_left <= 2'd3;
-          sums_due <= 1'b1;
-        end else begin
-          stall_left <= 2'd1;
-          sums_due <= 1'b0;
-        end
-      end else if (stall_left != 2'd0) begin
-        stall_left <= stall_left - 2'd1;
+      if (template_pop) begin
+        full_active <= 1'b1;
+        full_share <= '0;
+      end else if (full_active) begin
+        full_active <= full_share != SHARE_LAST;
+        full_share <= full_share + SHARE_BITS'(1);
+      end
+      half_active <= full_active & p1_odd_row;
+      half_share <= full_share;
+      if (template_done) begin
+        sums_due <= 1'b1;
+      end else if (half_sums_write) begin
+        sums_due <= 1'b0;
       end
     end
   end
@@ -345,15 +365,22 @@ module ncc_stream_in (
   // First pipeline stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p1_template <= 1'b0;
       p1_region <= 1'b0;
     end else begin
-      p1_template <= payload_pop & (state == PACKET_TEMPLATE) & (word_count[9:7] == 3'd0);
       p1_region <= payload_pop & (state == PACKET_REGION) & ~word_count[9];
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign p1_template = full_active & (full_share == '0);
+
+  ncc_clock_gate u_p1_gate (
+    .clk        (clk),
+    .enable     (head_valid & (state != PACKET_HEADER)),
+    .test_enable(test_mode),
+    .gclk       (p1_clk)
+  );
+
+  always_ff @(posedge p1_clk) begin
     if (payload_pop) begin
       p1_data <= head_data;
       p1_index <= word_count[8:0];
@@ -372,14 +399,16 @@ module ncc_stream_in (
   assign roi_wr_data = p1_data;
 
   // Decimator
+  assign dec_in_valid = p1_template | p1_region;
+
   ncc_decimator u_decimator (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (p1_template | p1_region),
+    .test_mode (test_mode),
+    .in_valid  (dec_in_valid),
     .in_data   (p1_data),
     .in_odd_row(p1_odd_row),
     .in_word   (p1_word),
-    .out_pixels(dec_pixels),
     .out_valid (dec_valid),
     .out_data  (dec_data)
   );
@@ -387,34 +416,47 @@ module ncc_stream_in (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_region_q <= 1'b0;
-      half_template_q <= 1'b0;
     end else begin
       half_region_q <= p1_region;
-      half_template_q <= p1_template;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (p1_template || p1_region) begin
-      half_addr_q <= p1_region ? {p1_index[8:4], p1_index[2:1]} : {2'b00, p1_index[6:3], p1_index[1]};
-      half_bank_q <= p1_bank;
-      half_first_q <= p1_index[6:0] == 7'd4;
-    end
+  ncc_clock_gate u_dec_tag_gate (
+    .clk        (clk),
+    .enable     (dec_in_valid),
+    .test_enable(test_mode),
+    .gclk       (dec_tag_clk)
+  );
+
+  always_ff @(posedge dec_tag_clk) begin
+    half_addr_q <= p1_region ? {p1_index[8:4], p1_index[2:1]} : {2'b00, p1_index[6:3], p1_index[1]};
+    half_bank_q <= p1_bank;
+    half_first_q <= p1_index[6:0] == 7'd4;
   end
 
   // Half-resolution queue
   assign hres_push = dec_valid & half_region_q;
   assign hres_wr_en = (hres_count != 2'd0) & hres_wr_ready;
-  assign hres_wr_data = hres_data[hres_rd_ptr];
-  assign hres_wr_addr = hres_addr[hres_rd_ptr];
-  assign hres_wr_half = hres_half[hres_rd_ptr];
+  assign hres_wr_data = hres_entries[hres_rd_ptr][63:0];
+  assign hres_wr_addr = hres_entries[hres_rd_ptr][70:64];
+  assign hres_wr_half = hres_entries[hres_rd_ptr][71];
 
-  always_ff @(posedge clk) begin
-    if (hres_push) begin
-      hres_data[hres_wr_ptr] <= dec_data;
-      hres_addr[hres_wr_ptr] <= half_addr_q;
-      hres_half[hres_wr_ptr] <= half_bank_q;
+  for (genvar e = 0; e < 2; e++) begin : g_hres
+    logic        entry_clk;
+    logic [71:0] entry;
+
+    ncc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (hres_push & (hres_wr_ptr == 1'(e))),
+      .test_enable(test_mode),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {half_bank_q, half_addr_q, dec_data};
     end
+
+    assign hres_entries[e] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -438,103 +480,79 @@ module ncc_stream_in (
   end
 
   // Full-resolution template sums
+  assign full_pixels = p1_data[8*FULL_PIXELS*full_share +: 8*FULL_PIXELS];
+  assign full_first = (p1_index[6:0] == 7'd0) & (full_share == '0);
+
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      pair_sum[i] = {1'b0, p1_data[16*i +: 8]} + {1'b0, p1_data[16*i+8 +: 8]};
-    end
-    for (int i = 0; i < 8; i++) begin
-      pixel_square[i] = 16'(p1_data[8*i +: 8]) * 16'(p1_data[8*i +: 8]);
-    end
-    for (int i = 0; i < 2; i++) begin
-      quad_sum[i] = {1'b0, pair_sum[2*i]} + {1'b0, pair_sum[2*i+1]};
+    full_share_sum = '0;
+    full_share_sumsq = '0;
+    for (int i = 0; i < FULL_PIXELS; i++) begin
+      full_share_sum = full_share_sum + 11'(full_pixels[8*i +: 8]);
+      full_share_sumsq = full_share_sumsq + 19'(full_pixels[8*i +: 8]) * 19'(full_pixels[8*i +: 8]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      square_pair[i] <= {1'b0, pixel_square[2*i]} + {1'b0, pixel_square[2*i+1]};
-    end
-    pixel_sum <= {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]};
-    full_sums_first <= p1_index[6:0] == 7'd0;
-  end
+  ncc_clock_gate u_full_sums_gate (
+    .clk        (clk),
+    .enable     (full_active),
+    .test_enable(test_mode),
+    .gclk       (full_sums_clk)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      full_sums_valid <= 1'b0;
-    end else begin
-      full_sums_valid <= p1_template;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (full_sums_valid) begin
-      full_sum <= (full_sums_first ? 18'd0 : full_sum) + 18'(pixel_sum);
-      full_sumsq <= (full_sums_first ? 27'd0 : full_sumsq) + 27'(square_pair[0]) + 27'(square_pair[1]) + 27'(square_pair[2]) + 27'(square_pair[3]);
-    end
+  always_ff @(posedge full_sums_clk) begin
+    full_sum <= (full_first ? 18'd0 : full_sum) + 18'(full_share_sum);
+    full_sumsq <= (full_first ? 27'd0 : full_sumsq) + 27'(full_share_sumsq);
   end
 
   // Half-resolution template sums
+  assign half_pixels = dec_data[32 + 8*HALF_PIXELS*half_share +: 8*HALF_PIXELS];
+  assign half_first = half_first_q & (half_share == '0);
+
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      half_pair_sum[i] = {1'b0, dec_data[32+16*i +: 8]} + {1'b0, dec_data[40+16*i +: 8]};
-    end
-    for (int i = 0; i < 4; i++) begin
-      half_square[i] = 16'(dec_data[32+8*i +: 8]) * 16'(dec_data[32+8*i +: 8]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      half_square_pair[i] <= {1'b0, half_square[2*i]} + {1'b0, half_square[2*i+1]};
-    end
-    half_pixel_sum <= {1'b0, half_pair_sum[0]} + {1'b0, half_pair_sum[1]};
-    half_sums_first <= half_first_q;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      half_sums_valid <= 1'b0;
-    end else begin
-      half_sums_valid <= dec_pixels & half_template_q;
+    half_share_sum = '0;
+    half_share_sumsq = '0;
+    for (int i = 0; i < HALF_PIXELS; i++) begin
+      half_share_sum = half_share_sum + 10'(half_pixels[8*i +: 8]);
+      half_share_sumsq = half_share_sumsq + 18'(half_pixels[8*i +: 8]) * 18'(half_pixels[8*i +: 8]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (half_sums_valid) begin
-      half_sum <= (half_sums_first ? 16'd0 : half_sum) + 16'(half_pixel_sum);
-      half_sumsq <= (half_sums_first ? 24'd0 : half_sumsq) + 24'(half_square_pair[0]) + 24'(half_square_pair[1]);
-    end
+  ncc_clock_gate u_half_sums_gate (
+    .clk        (clk),
+    .enable     (half_active),
+    .test_enable(test_mode),
+    .gclk       (half_sums_clk)
+  );
+
+  always_ff @(posedge half_sums_clk) begin
+    half_sum <= (half_first ? 16'd0 : half_sum) + 16'(half_share_sum);
+    half_sumsq <= (half_first ? 24'd0 : half_sumsq) + 24'(half_share_sumsq);
   end
 
   // Template store writes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tpl_wr_en <= 1'b0;
-    end else begin
-      tpl_wr_en <= p1_template | (extra_q != EXTRA_NONE);
-    end
-  end
+  // The matcher registers these before the partitions. A template word is written in the
+  // cycle after its pop, its half-resolution word in the next one, and the two sums words
+  // after the last shares.
+  assign half_write = dec_valid & ~half_region_q;
+  assign full_sums_write = sums_due & ~full_active & half_active;
+  assign half_sums_write = sums_due & ~full_active & ~half_active;
 
-  always_ff @(posedge clk) begin
-    tpl_wr_part <= tpl_part;
+  assign tpl_wr_en = p1_template | half_write | full_sums_write | half_sums_write;
+  assign tpl_wr_part = tpl_part;
+
+  always_comb begin
     if (p1_template) begin
-      tpl_wr_addr <= {tpl_local, p1_index[6:0]};
-      tpl_wr_data <= p1_data;
+      tpl_wr_addr = {tpl_local, p1_index[6:0]};
+      tpl_wr_data = p1_data;
+    end else if (half_write) begin
+      tpl_wr_addr = {2'b11, tpl_local, half_addr_q[4:0]};
+      tpl_wr_data = dec_data;
+    end else if (full_sums_write) begin
+      tpl_wr_addr = {6'b111100, tpl_local, 1'b0};
+      tpl_wr_data = {5'd0, full_sumsq, 14'd0, full_sum};
     end else begin
-      case (extra_q)
-        EXTRA_HALF: begin
-          tpl_wr_addr <= {2'b11, tpl_local, half_addr_q[4:0]};
-          tpl_wr_data <= dec_data;
-        end
-        EXTRA_FULL_SUMS: begin
-          tpl_wr_addr <= {6'b111100, tpl_local, 1'b0};
-          tpl_wr_data <= {5'd0, full_sumsq, 14'd0, full_sum};
-        end
-        default: begin
-          tpl_wr_addr <= {6'b111100, tpl_local, 1'b1};
-          tpl_wr_data <= {8'd0, half_sumsq, 16'd0, half_sum};
-        end
-      endcase
+      tpl_wr_addr = {6'b111100, tpl_local, 1'b1};
+      tpl_wr_data = {8'd0, half_sumsq, 16'd0, half_sum};
     end
   end
 
@@ -584,10 +602,25 @@ module ncc_stream_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_pop && head_kind == KIND_REGION) begin
-      bank_tag[next_bank] <= head_data[31:16];
+  // Region tags
+  // The next free bank's tag takes every header that waits at the head. The region header
+  // that claims the bank is the last one written, since the bank is busy from then on.
+  for (genvar b = 0; b < 2; b++) begin : g_tag
+    logic        tag_clk;
+    logic [15:0] tag;
+
+    ncc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (head_valid & (state == PACKET_HEADER) & (next_bank == 1'(b)) & ~bank_busy[b]),
+      .test_enable(test_mode),
+      .gclk       (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag <= head_data[31:16];
     end
+
+    assign bank_tag[b] = tag;
   end
 
   // Component queue
