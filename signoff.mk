@@ -80,6 +80,36 @@ sram-latency:
 	    $(LATENCY_DEFINES),$(LATENCY_DIR)/rtl.log); status=$$?; grep "^latency\|^FAIL\|^sram-latency" $(LATENCY_DIR)/rtl.log; \
 	[ $$status -eq 0 ] && grep -q "^sram-latency: PASS" $(LATENCY_DIR)/rtl.log || { echo "sram-latency: FAIL (exit $$status)"; exit 1; }
 
+# Normalizer against the model
+# The unit bench feeds the normalizer the model's vectors at its full item
+# rate and with gaps, and compares every score and its cycle.
+NORM_DIR ?= $(OWN_DIR)/normalizer
+NORM_RTL ?= rtl/ncc_normalizer.sv
+
+.PHONY: normalizer-test
+normalizer-test:
+	mkdir -p $(NORM_DIR)
+	python3 tests/normalizer/make_vectors.py $(NORM_DIR)/vectors.hex
+	$(call sim_rtl_run,ncc_normalizer_tb,$(CELL_MODELS) rtl/ncc_clock_gate.sv $(NORM_RTL) tests/normalizer/ncc_normalizer_tb.sv \
+	    +vectors=$(NORM_DIR)/vectors.hex,,$(NORM_DIR)/rtl.log); status=$$?; grep "^normalizer" $(NORM_DIR)/rtl.log | head -5; \
+	[ $$status -eq 0 ] && grep -q "^normalizer: PASS" $(NORM_DIR)/rtl.log || { echo "normalizer-test: FAIL (exit $$status)"; exit 1; }
+
+# Paced unload
+# The sustained workload with watchers bound inside the sequencer: no pass
+# ends before the unload before it and its scores, no lane buffer word is
+# overwritten before its lane is fed, and items are two cycles apart.
+PACE_RTL ?= $(XCHECK_RTL)
+PACE_DIR ?= $(OWN_DIR)/pace
+PACE_BENCH := tests/tb/ncc_score_pkg.sv tests/tb/ncc_stream_source.sv tests/tb/ncc_result_sink.sv \
+              tests/tb/ncc_ring_host.sv tests/tb/ncc_matcher_tb.sv tests/checks/ncc_pace_checks.sv
+
+.PHONY: pace-checks
+pace-checks:
+	mkdir -p $(PACE_DIR)
+	$(call sim_rtl_run,ncc_matcher_tb,+incdir+tests/tb $(CELL_MODELS) $(call sram_models,ncc_matcher) $(PACE_RTL) $(PACE_BENCH) \
+	    +test=workload,,$(PACE_DIR)/rtl.log); status=$$?; grep "^pace checks\|^FIGURE\|^BENCH" $(PACE_DIR)/rtl.log; \
+	[ $$status -eq 0 ] && grep -q "^pace checks: .* 0 failures" $(PACE_DIR)/rtl.log || { echo "pace-checks: FAIL (exit $$status)"; exit 1; }
+
 # Flat timing
 # The top linked with its partitions from the routed netlists, with each
 # level's parasitics from the sign-off runs, one corner a session.
@@ -150,6 +180,12 @@ own-faults:
 	$(call expect_failure,clock_root_delay,flat-timing-slow FLAT_PARTITION_NETLIST=$(FAULT_DIR)/clock_root_delay.v \
 	    FLAT_DIR=$(FAULT_DIR)/flat,'^FAIL skew/func_slow')
 	$(call expect_failure,flat_missing_spef,flat-timing-slow FLAT_SPEF=$(FAULT_DIR)/none FLAT_DIR=$(FAULT_DIR)/flat,'^FAIL spef/')
+	python3 tests/faults/plant_check_fault.py positive_saturation rtl/ncc_normalizer.sv $(FAULT_DIR)/rtl/ncc_normalizer.sv
+	$(call expect_failure,positive_saturation,normalizer-test NORM_RTL=$(FAULT_DIR)/rtl/ncc_normalizer.sv NORM_DIR=$(FAULT_DIR)/normalizer,\
+	    '^normalizer: ')
+	python3 tests/faults/plant_check_fault.py items_every_cycle rtl/ncc_sequencer.sv $(FAULT_DIR)/rtl/ncc_sequencer.sv
+	$(call expect_failure,items_every_cycle,pace-checks PACE_RTL="$(subst rtl/ncc_sequencer.sv,$(FAULT_DIR)/rtl/ncc_sequencer.sv,$(XCHECK_RTL))" \
+	    PACE_DIR=$(FAULT_DIR)/pace,'pace checks: two normalizer items')
 	python3 scripts/check_handoff_faults.py $(HANDOFF_DIR) $(FAULT_DIR)/handoff
 
 # Sign-off
@@ -159,7 +195,8 @@ own-faults:
 # and fails the target if any fails. The command's runs stand in recipes of
 # their own, so that make -n only prints them.
 SIGNOFF_BUILD := $(foreach level,$(LEVELS),build/$(level)/final.gds) views handoff
-SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-run-$(level)) scan-shift xcheck sram-latency flat-timing withdrawn
+SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-run-$(level)) scan-shift xcheck sram-latency normalizer-test pace-checks \
+                 flat-timing withdrawn
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-run-$(level))
 signoff:

@@ -102,17 +102,14 @@ module ncc_matcher (
   logic        score_last;
   logic [43:0] score_data;
 
+  logic        norm_template;
   logic        norm_valid;
   logic        norm_fine;
+  logic [17:0] norm_sum;
+  logic [25:0] norm_sumsq;
   logic [25:0] norm_swt;
-  logic [17:0] norm_sw;
-  logic [25:0] norm_sww;
-  logic [17:0] norm_st;
-  logic [25:0] norm_stt;
-  logic [15:0] norm_tag;
   logic        norm_out_valid;
   logic [15:0] norm_out_score;
-  logic [15:0] norm_out_tag;
 
   logic        top4_clk;
   logic        top4_clear;
@@ -311,17 +308,14 @@ module ncc_matcher (
     .score_valid   (score_valid),
     .score_last    (score_last),
     .score_data    (score_data),
+    .norm_template (norm_template),
     .norm_valid    (norm_valid),
     .norm_fine     (norm_fine),
+    .norm_sum      (norm_sum),
+    .norm_sumsq    (norm_sumsq),
     .norm_swt      (norm_swt),
-    .norm_sw       (norm_sw),
-    .norm_sww      (norm_sww),
-    .norm_st       (norm_st),
-    .norm_stt      (norm_stt),
-    .norm_tag      (norm_tag),
     .norm_out_valid(norm_out_valid),
     .norm_out_score(norm_out_score),
-    .norm_out_tag  (norm_out_tag),
     .top4_clear    (top4_clear),
     .top4_valid    (top4_valid),
     .top4_score    (top4_score),
@@ -446,20 +440,17 @@ module ncc_matcher (
 
   // Normalizer
   ncc_normalizer u_normalizer (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .in_valid  (norm_valid),
-    .in_fine   (norm_fine),
-    .in_swt    (norm_swt),
-    .in_sw     (norm_sw),
-    .in_sww    (norm_sww),
-    .in_st     (norm_st),
-    .in_stt    (norm_stt),
-    .in_tag    (norm_tag),
-    .out_valid (norm_out_valid),
-    .out_score (norm_out_score),
-    .out_tag   (norm_out_tag)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .in_template(norm_template),
+    .in_valid   (norm_valid),
+    .in_fine    (norm_fine),
+    .in_sum     (norm_sum),
+    .in_sumsq   (norm_sumsq),
+    .in_swt     (norm_swt),
+    .out_valid  (norm_out_valid),
+    .out_score  (norm_out_score)
   );
 
   // Top-4 list, clocked only when it takes a score or is cleared

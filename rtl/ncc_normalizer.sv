@@ -1,37 +1,60 @@
 // Score normalizer
 //
-// Turns the five sums of one window into its signed Q1.15 score, one score a
-// cycle and 16 cycles later, with the tag carried alongside. We reduce num,
-// varW and varT to 18-bit mantissas with exponents, and the square, the product
-// and the division then work on 18 bits. The divider is a restoring one with
-// two quotient bits a stage. The clock stops while no score is in flight.
+// Turns the sums of one window into its signed Q1.15 score, taking an item
+// every second cycle and giving the score 13 cycles after it. A template item
+// brings St, Stt and N of the scores that follow, and we keep its varT as a
+// mantissa and exponent. Each score uses the two multipliers and the
+// leading-one shifter twice, and a restoring divider of three units, each
+// holding a score for two cycles, forms q0 >> 1. The clock stops while no
+// item is in flight.
 
 module ncc_normalizer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        in_template,
   input  logic        in_valid,
   input  logic        in_fine,
+  input  logic [17:0] in_sum,
+  input  logic [25:0] in_sumsq,
   input  logic [25:0] in_swt,
-  input  logic [17:0] in_sw,
-  input  logic [25:0] in_sww,
-  input  logic [17:0] in_st,
-  input  logic [25:0] in_stt,
-  input  logic [15:0] in_tag,
   output logic        out_valid,
-  output logic [15:0] out_score,
-  output logic [15:0] out_tag
+  output logic [15:0] out_score
 );
 
-  localparam int DIV_STEPS = 17;
-  localparam int STEPS_PER_STAGE = 2;
-  localparam int DIV_STAGES = (DIV_STEPS + STEPS_PER_STAGE - 1) / STEPS_PER_STAGE;
-  localparam int LATENCY = 6 + DIV_STAGES + 1;
+  localparam int UNITS = 3;
+  localparam int LATENCY = 7 + 2 * UNITS;
 
   typedef struct packed {
     logic [5:0]  zeros;
     logic [16:0] fraction;
   } mantissa_t;
+
+  typedef struct packed {
+    logic [17:0] remainder;
+    logic [15:0] quotient;
+  } division_t;
+
+  typedef struct packed {
+    logic [3:0] shift;
+    logic       saturated;
+    logic       zero;
+    logic       negative;
+  } side_t;
+
+  // Steps a cycle of each divider unit, 16 in all
+  function automatic int unit_steps(input int u);
+    return (u < 2) ? 3 : 2;
+  endfunction
+
+  function automatic int steps_before(input int u);
+    int steps;
+    steps = 0;
+    for (int v = 0; v < u; v++) begin
+      steps += 2 * unit_steps(v);
+    end
+    return steps;
+  endfunction
 
   // Leading-one shift to bit 35
   // We keep only the 17 mantissa bits below the leading one, and the exponent
@@ -55,284 +78,284 @@ module ncc_normalizer (
     return '{zeros: zeros, fraction: shifted[34:18]};
   endfunction
 
-  // Restoring step against {1, fraction}
-  function automatic logic [18:0] divide_step(input logic [18:0] partial, input logic [16:0] fraction);
+  // Restoring steps against {1, fraction}
+  // Each step doubles the remainder and shifts in low_bit, which is 0 but
+  // in the first step of a division.
+  function automatic division_t divide(input division_t state, input logic [16:0] fraction, input int steps,
+                                       input logic low_bit);
+    logic [18:0] partial;
     logic [19:0] difference;
-    difference = {1'b0, partial} - {3'b001, fraction};
-    return difference[19] ? {1'b0, partial[17:0]} : {1'b1, difference[17:0]};
+    for (int k = 0; k < steps; k++) begin
+      partial = {state.remainder, (k == 0) & low_bit};
+      difference = {1'b0, partial} - {3'b001, fraction};
+      state.remainder = difference[19] ? partial[17:0] : difference[17:0];
+      state.quotient = {state.quotient[14:0], ~difference[19]};
+    end
+    return state;
   endfunction
 
-  // Clock gate
+  // Item positions
+  // score_pipe[k] marks a score in its cycle k + 1 after in_valid, and
+  // template_pipe[k] a template item likewise.
   logic               gclk;
-  logic [LATENCY-1:0] valid_pipe;
-  logic [15:0]        tag_pipe [LATENCY];
+  logic [LATENCY-1:0] score_pipe;
+  logic [1:0]         template_pipe;
 
   ncc_clock_gate u_clock_gate (
     .clk        (clk),
-    .enable     (in_valid | (|valid_pipe)),
+    .enable     (in_valid | in_template | (|score_pipe) | (|template_pipe)),
     .test_enable(test_mode),
     .gclk       (gclk)
   );
 
-  // Valid and tag alongside the data
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_pipe <= '0;
+      score_pipe <= '0;
+      template_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
+      score_pipe <= {score_pipe[LATENCY-2:0], in_valid};
+      template_pipe <= {template_pipe[0], in_template};
     end
   end
 
-  always_ff @(posedge gclk) begin
-    tag_pipe[0] <= in_tag;
-    for (int k = 1; k < LATENCY; k++) begin
-      tag_pipe[k] <= tag_pipe[k-1];
-    end
+  assign out_valid = score_pipe[LATENCY-1];
+
+  // Template of the scores that follow
+  // A template item replaces St and N at once and varT two cycles later. A
+  // score reads N in its cycles 0 and 1, St in cycle 1 and varT in cycles 3
+  // and 4, so the scores offered before the template item keep the values of
+  // the previous one. These registers have clock gates of their own.
+  logic        template_clk;
+  logic        var_t_clk;
+  logic [17:0] held_st;
+  logic        held_fine;
+  mantissa_t   held_var_t;
+  logic        held_var_t_zero;
+
+  ncc_clock_gate u_template_gate (
+    .clk        (clk),
+    .enable     (in_template),
+    .test_enable(test_mode),
+    .gclk       (template_clk)
+  );
+
+  ncc_clock_gate u_var_t_gate (
+    .clk        (clk),
+    .enable     (template_pipe[1]),
+    .test_enable(test_mode),
+    .gclk       (var_t_clk)
+  );
+
+  always_ff @(posedge template_clk) begin
+    held_st <= in_sum;
+    held_fine <= in_fine;
   end
 
-  assign out_valid = valid_pipe[LATENCY-1];
-  assign out_tag = tag_pipe[LATENCY-1];
+  // First multiplier
+  // Cycle 0 of an item forms N*Sww - Sw*Sw, or N*Stt - St*St for a template
+  // item, and cycle 1 of a score N*Swt - Sw*St, each as a high part with N*X
+  // and a low partial product, which the next cycle subtracts. The score's
+  // sums are still at the ports in cycle 1.
+  logic        first_second;
+  logic [17:0] first_b;
+  logic [25:0] first_x;
+  logic        first_fine;
+  logic [35:0] first_scaled;
+  logic [26:0] first_high;
+  logic [36:0] s1_high;
+  logic [26:0] s1_low;
 
-  // Stage 1: partial products
-  logic [26:0] s1_swst_low;
-  logic [26:0] s1_swst_high;
-  logic [26:0] s1_swsw_low;
-  logic [26:0] s1_swsw_high;
-  logic [26:0] s1_stst_low;
-  logic [26:0] s1_stst_high;
-  logic [25:0] s1_swt;
-  logic [25:0] s1_sww;
-  logic [25:0] s1_stt;
-  logic        s1_fine;
-
-  always_ff @(posedge gclk) begin
-    s1_swst_low <= in_sw * in_st[8:0];
-    s1_swst_high <= in_sw * in_st[17:9];
-    s1_swsw_low <= in_sw * in_sw[8:0];
-    s1_swsw_high <= in_sw * in_sw[17:9];
-    s1_stst_low <= in_st * in_st[8:0];
-    s1_stst_high <= in_st * in_st[17:9];
-    s1_swt <= in_swt;
-    s1_sww <= in_sww;
-    s1_stt <= in_stt;
-    s1_fine <= in_fine;
-  end
-
-  // Stage 2: products
-  logic [35:0] s2_swst;
-  logic [35:0] s2_swsw;
-  logic [35:0] s2_stst;
-  logic [25:0] s2_swt;
-  logic [25:0] s2_sww;
-  logic [25:0] s2_stt;
-  logic        s2_fine;
+  assign first_second = score_pipe[0];
+  assign first_b = first_second ? held_st : in_sum;
+  assign first_x = first_second ? in_swt : in_sumsq;
+  assign first_fine = in_template ? in_fine : held_fine;
+  assign first_scaled = first_fine ? {first_x, 10'd0} : {2'd0, first_x, 8'd0};
+  assign first_high = in_sum * first_b[17:9];
 
   always_ff @(posedge gclk) begin
-    s2_swst <= {s1_swst_high, 9'd0} + 36'(s1_swst_low);
-    s2_swsw <= {s1_swsw_high, 9'd0} + 36'(s1_swsw_low);
-    s2_stst <= {s1_stst_high, 9'd0} + 36'(s1_stst_low);
-    s2_swt <= s1_swt;
-    s2_sww <= s1_sww;
-    s2_stt <= s1_stt;
-    s2_fine <= s1_fine;
+    s1_high <= {1'b0, first_scaled} - {1'b0, first_high, 9'd0};
+    s1_low <= in_sum * first_b[8:0];
   end
 
-  // Stage 3: num, varW and varT
-  // We subtract both ways and keep the positive difference, which gives |num|
-  // without a negation in the next stage. A negative variance cannot come from
-  // real pixels, and we treat it as zero.
-  logic [35:0] scaled_swt;
-  logic [35:0] scaled_sww;
-  logic [35:0] scaled_stt;
-  logic [36:0] num_up;
-  logic [35:0] num_down;
-  logic [36:0] var_w;
-  logic [36:0] var_t;
-  logic [35:0] s3_num_abs;
-  logic        s3_num_negative;
-  logic [35:0] s3_var_w;
-  logic        s3_var_w_negative;
-  logic [35:0] s3_var_t;
-  logic        s3_var_t_negative;
+  // Difference and its magnitude
+  // We subtract both ways and keep the positive one, which gives |num|
+  // without a negation afterwards.
+  logic [36:0] difference_up;
+  logic [36:0] difference_down;
+  logic [35:0] s2_magnitude;
+  logic        s2_negative;
 
-  assign scaled_swt = s2_fine ? {s2_swt, 10'd0} : {2'd0, s2_swt, 8'd0};
-  assign scaled_sww = s2_fine ? {s2_sww, 10'd0} : {2'd0, s2_sww, 8'd0};
-  assign scaled_stt = s2_fine ? {s2_stt, 10'd0} : {2'd0, s2_stt, 8'd0};
-  assign num_up = {1'b0, scaled_swt} - {1'b0, s2_swst};
-  assign num_down = s2_swst - scaled_swt;
-  assign var_w = {1'b0, scaled_sww} - {1'b0, s2_swsw};
-  assign var_t = {1'b0, scaled_stt} - {1'b0, s2_stst};
+  assign difference_up = s1_high - 37'(s1_low);
+  assign difference_down = 37'(s1_low) - s1_high;
 
   always_ff @(posedge gclk) begin
-    s3_num_abs <= num_up[36] ? num_down : num_up[35:0];
-    s3_num_negative <= num_up[36];
-    s3_var_w <= var_w[35:0];
-    s3_var_w_negative <= var_w[36];
-    s3_var_t <= var_t[35:0];
-    s3_var_t_negative <= var_t[36];
+    s2_magnitude <= difference_up[36] ? difference_down[35:0] : difference_up[35:0];
+    s2_negative <= difference_up[36];
   end
 
-  // Stage 4: mantissas and exponents
-  mantissa_t num_norm;
-  mantissa_t var_w_norm;
-  mantissa_t var_t_norm;
-  mantissa_t s4_num;
-  mantissa_t s4_var_w;
-  mantissa_t s4_var_t;
-  logic      s4_zero;
-  logic      s4_negative;
+  // Leading-one shifter
+  // Cycle 2 normalizes varW, or varT of a template item, and cycle 3 |num|. A
+  // negative variance cannot come from real pixels, and we treat it as zero.
+  mantissa_t magnitude_norm;
+  logic      magnitude_zero;
+  mantissa_t s3_norm;
+  logic      s3_zero;
+  logic      s3_negative;
 
-  assign num_norm = normalize(s3_num_abs);
-  assign var_w_norm = normalize(s3_var_w);
-  assign var_t_norm = normalize(s3_var_t);
+  assign magnitude_norm = normalize(s2_magnitude);
+  assign magnitude_zero = s2_magnitude == '0;
 
   always_ff @(posedge gclk) begin
-    s4_num <= num_norm;
-    s4_var_w <= var_w_norm;
-    s4_var_t <= var_t_norm;
-    s4_zero <= (s3_num_abs == '0) | (s3_var_w == '0) | s3_var_w_negative | (s3_var_t == '0) | s3_var_t_negative;
-    s4_negative <= s3_num_negative;
+    s3_norm <= magnitude_norm;
+    s3_zero <= magnitude_zero | (s2_negative & ~score_pipe[2]);
+    s3_negative <= s2_negative;
   end
 
-  // Stage 5: partial products of mn*mn and mw*mt
-  // With e = 18 - zeros, 2*en - ew - et reduces to the sum of shifts below.
-  logic [17:0]       mn;
-  logic [17:0]       mw;
-  logic [17:0]       mt;
-  logic [26:0]       s5_nn_low;
-  logic [26:0]       s5_nn_high;
-  logic [26:0]       s5_wt_low;
-  logic [26:0]       s5_wt_high;
+  always_ff @(posedge var_t_clk) begin
+    held_var_t <= magnitude_norm;
+    held_var_t_zero <= magnitude_zero | s2_negative;
+  end
+
+  // varW's exponent and zero, kept while |num| is normalized
+  logic [5:0] s4_var_w_zeros;
+  logic       s4_var_w_zero;
+
+  always_ff @(posedge gclk) begin
+    s4_var_w_zeros <= s3_norm.zeros;
+    s4_var_w_zero <= s3_zero;
+  end
+
+  // Second multiplier: mw*mt in cycle 3, mn*mn in cycle 4
+  logic [17:0] second_a;
+  logic [17:0] second_b;
+  logic [26:0] s4_low;
+  logic [26:0] s4_high;
+
+  assign second_a = {1'b1, s3_norm.fraction};
+  assign second_b = score_pipe[3] ? second_a : {1'b1, held_var_t.fraction};
+
+  always_ff @(posedge gclk) begin
+    s4_low <= second_a * second_b[8:0];
+    s4_high <= second_a * second_b[17:9];
+  end
+
+  // Exponent and zero of the score
+  // With e = 18 - zeros, ew + et - 2*en reduces to the sum of shifts below.
   logic signed [7:0] s5_exponent;
   logic              s5_zero;
   logic              s5_negative;
 
-  assign mn = {1'b1, s4_num.fraction};
-  assign mw = {1'b1, s4_var_w.fraction};
-  assign mt = {1'b1, s4_var_t.fraction};
+  always_ff @(posedge gclk) begin
+    s5_exponent <= $signed({1'b0, s3_norm.zeros, 1'b0}) - $signed({2'd0, s4_var_w_zeros}) - $signed({2'd0, held_var_t.zeros});
+    s5_zero <= s3_zero | s4_var_w_zero | held_var_t_zero;
+    s5_negative <= s3_negative;
+  end
+
+  // Second normalization
+  // Both products lie in [2^34, 2^36), so one bit of shift is enough. mq
+  // waits a cycle for mp, which goes straight into the first divider unit.
+  logic [35:0] product;
+  logic [16:0] product_norm;
+  logic [16:0] s5_mq;
+  logic        s5_q_top;
+
+  assign product = {s4_high, 9'd0} + 36'(s4_low);
+  assign product_norm = product[35] ? product[34:18] : product[33:17];
 
   always_ff @(posedge gclk) begin
-    s5_nn_low <= mn * mn[8:0];
-    s5_nn_high <= mn * mn[17:9];
-    s5_wt_low <= mw * mt[8:0];
-    s5_wt_high <= mw * mt[17:9];
-    s5_exponent <= $signed({2'd0, s4_var_w.zeros}) + $signed({2'd0, s4_var_t.zeros}) - $signed({1'b0, s4_num.zeros, 1'b0});
-    s5_zero <= s4_zero;
-    s5_negative <= s4_negative;
+    s5_mq <= product_norm;
+    s5_q_top <= product[35];
   end
 
-  // Stage 6: second normalization
-  // Both products lie in [2^34, 2^36), so one bit of shift is enough.
-  logic [35:0]       product_p;
-  logic [35:0]       product_q;
-  logic [16:0]       s6_mp;
-  logic [16:0]       s6_mq;
-  logic              s6_p_top;
-  logic              s6_q_top;
-  logic signed [7:0] s6_exponent;
-  logic              s6_zero;
-  logic              s6_negative;
+  // Exponent difference
+  // The rule's q0 has 17 bits, but q drops its lowest bit whenever d < 1 and
+  // saturates otherwise, so we divide for q0 >> 1 alone, which is q at d = 0,
+  // and keep -d as the shift.
+  logic signed [7:0] negative_d;
+  side_t             side;
 
-  assign product_p = {s5_nn_high, 9'd0} + 36'(s5_nn_low);
-  assign product_q = {s5_wt_high, 9'd0} + 36'(s5_wt_low);
+  assign negative_d = s5_exponent - $signed({7'd0, product[35]}) + $signed({7'd0, s5_q_top});
+  assign side.shift = negative_d[3:0];
+  assign side.saturated = negative_d < 8'sd0;
+  assign side.zero = s5_zero | (negative_d >= 8'sd16);
+  assign side.negative = s5_negative;
+
+  // Division
+  // Unit u takes a score in cycle 5 + 2u and steps it in cycles 6 + 2u and
+  // 7 + 2u, the second time into the next unit's registers. The divisor and
+  // side bits are held for both cycles behind a clock gate of the unit.
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit
+    localparam int STEPS = unit_steps(u);
+    localparam int HELD = steps_before(u) + STEPS;
+
+    logic            enter;
+    logic            unit_clk;
+    logic [17:0]     remainder;
+    logic [HELD-1:0] quotient;
+    logic [16:0]     divisor;
+    side_t           held_side;
+    logic            low_bit;
+    division_t       after;
+
+    assign enter = score_pipe[4 + 2 * u];
+    assign after = divide('{remainder: remainder, quotient: 16'(quotient)}, divisor, STEPS, low_bit);
+
+    ncc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (enter),
+      .test_enable(test_mode),
+      .gclk       (unit_clk)
+    );
+
+    if (u == 0) begin : g_load
+      logic first_bit;
+
+      assign low_bit = first_bit & score_pipe[5];
+
+      always_ff @(posedge unit_clk) begin
+        first_bit <= product_norm[0];
+        divisor <= s5_mq;
+        held_side <= side;
+      end
+
+      always_ff @(posedge gclk) begin
+        remainder <= enter ? {2'b01, product_norm[16:1]} : after.remainder;
+        quotient <= enter ? '0 : after.quotient[HELD-1:0];
+      end
+    end else begin : g_load
+      assign low_bit = 1'b0;
+
+      always_ff @(posedge unit_clk) begin
+        divisor <= g_unit[u-1].divisor;
+        held_side <= g_unit[u-1].held_side;
+      end
+
+      always_ff @(posedge gclk) begin
+        remainder <= enter ? g_unit[u-1].after.remainder : after.remainder;
+        quotient <= enter ? g_unit[u-1].after.quotient[HELD-1:0] : after.quotient[HELD-1:0];
+      end
+    end
+  end
+
+  logic [15:0] s12_quotient;
+  side_t       s12_side;
 
   always_ff @(posedge gclk) begin
-    s6_mp <= product_p[35] ? product_p[34:18] : product_p[33:17];
-    s6_mq <= product_q[35] ? product_q[34:18] : product_q[33:17];
-    s6_p_top <= product_p[35];
-    s6_q_top <= product_q[35];
-    s6_exponent <= s5_exponent;
-    s6_zero <= s5_zero;
-    s6_negative <= s5_negative;
+    s12_quotient <= g_unit[UNITS-1].after.quotient;
+    s12_side <= g_unit[UNITS-1].held_side;
   end
 
-  // Exponent difference d
-  logic signed [7:0] difference;
-  logic              saturate;
-  logic              underflow;
-
-  assign difference = s6_exponent + $signed({7'd0, s6_p_top}) - $signed({7'd0, s6_q_top});
-  assign saturate = difference >= 8'sd2;
-  assign underflow = difference <= -8'sd16;
-
-  // Stages 7 to 15: division
-  for (genvar s = 0; s < DIV_STAGES; s++) begin : g_div
-    logic [17:0] remainder_in;
-    logic [16:0] divisor_in;
-    logic [16:0] quotient_in;
-    logic [17:0] remainder_out;
-    logic [16:0] quotient_out;
-    logic [16:0] quotient;
-    logic [4:0]  shift;
-    logic        saturated;
-    logic        zero;
-    logic        negative;
-
-    if (s == 0) begin : g_first
-      assign remainder_in = {1'b1, s6_mp};
-      assign divisor_in = s6_mq;
-      assign quotient_in = '0;
-
-      always_ff @(posedge gclk) begin
-        shift <= 5'(8'sd1 - difference);
-        saturated <= saturate;
-        zero <= s6_zero | underflow;
-        negative <= s6_negative;
-      end
-    end else begin : g_next
-      assign remainder_in = g_div[s-1].g_carry.remainder;
-      assign divisor_in = g_div[s-1].g_carry.divisor;
-      assign quotient_in = g_div[s-1].quotient;
-
-      always_ff @(posedge gclk) begin
-        shift <= g_div[s-1].shift;
-        saturated <= g_div[s-1].saturated;
-        zero <= g_div[s-1].zero;
-        negative <= g_div[s-1].negative;
-      end
-    end
-
-    // The first step compares mp itself and every later one the doubled remainder.
-    always_comb begin
-      logic [18:0] step;
-      remainder_out = remainder_in;
-      quotient_out = quotient_in;
-      for (int k = 0; k < STEPS_PER_STAGE; k++) begin
-        if (s * STEPS_PER_STAGE + k < DIV_STEPS) begin
-          step = divide_step((s == 0 && k == 0) ? {1'b0, remainder_out} : {remainder_out, 1'b0}, divisor_in);
-          remainder_out = step[17:0];
-          quotient_out = {quotient_out[15:0], step[18]};
-        end
-      end
-    end
-
-    always_ff @(posedge gclk) begin
-      quotient <= quotient_out;
-    end
-
-    // Remainder and divisor for the next stage
-    if (s < DIV_STAGES - 1) begin : g_carry
-      logic [17:0] remainder;
-      logic [16:0] divisor;
-
-      always_ff @(posedge gclk) begin
-        remainder <= remainder_out;
-        divisor <= divisor_in;
-      end
-    end
-  end
-
-  // Stage 16: shift, saturation and sign
-  logic [16:0] shifted;
+  // Shift, saturation and sign
+  logic [15:0] shifted;
   logic        over;
 
-  assign shifted = g_div[DIV_STAGES-1].quotient >> g_div[DIV_STAGES-1].shift;
-  assign over = g_div[DIV_STAGES-1].saturated | shifted[16] | shifted[15];
+  assign shifted = s12_quotient >> s12_side.shift;
+  assign over = s12_side.saturated | shifted[15];
 
   always_ff @(posedge gclk) begin
-    if (g_div[DIV_STAGES-1].zero) begin
+    if (s12_side.zero) begin
       out_score <= '0;
-    end else if (g_div[DIV_STAGES-1].negative) begin
+    end else if (s12_side.negative) begin
       out_score <= over ? 16'h8000 : 16'(-{1'b0, shifted[14:0]});
     end else begin
       out_score <= over ? 16'h7fff : {1'b0, shifted[14:0]};

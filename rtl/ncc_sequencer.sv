@@ -5,9 +5,9 @@
 // partition that holds its angle. Region words of each template row are
 // broadcast one row slot ahead, so passes run back to back, and the first
 // row of the next pass is fetched in the last slot of the current one. The
-// unload engine empties each finished pass into the normalizer with its
-// window sums, and the score engine feeds the top-4 list, keeps the best
-// refined score and pushes the result.
+// unload engine empties each finished pass into the normalizer, an item every
+// second cycle with its window sums, and the score engine feeds the top-4
+// list, keeps the best refined score and pushes the result.
 
 module ncc_sequencer (
   input  logic        clk,
@@ -44,17 +44,14 @@ module ncc_sequencer (
   input  logic        score_valid,
   input  logic        score_last,
   input  logic [43:0] score_data,
+  output logic        norm_template,
   output logic        norm_valid,
   output logic        norm_fine,
+  output logic [17:0] norm_sum,
+  output logic [25:0] norm_sumsq,
   output logic [25:0] norm_swt,
-  output logic [17:0] norm_sw,
-  output logic [25:0] norm_sww,
-  output logic [17:0] norm_st,
-  output logic [25:0] norm_stt,
-  output logic [15:0] norm_tag,
   input  logic        norm_out_valid,
   input  logic [15:0] norm_out_score,
-  input  logic [15:0] norm_out_tag,
   output logic        top4_clear,
   output logic        top4_valid,
   output logic [15:0] top4_score,
@@ -91,13 +88,20 @@ module ncc_sequencer (
   } issue_t;
 
   // Unload timing
-  // Window sums return 5 cycles after their request and a lane's beat 4
-  // cycles after the unload command plus its place, so the requests of a
-  // partition start one cycle ahead of its command.
-  localparam int WS_LATENCY = 5;
-  localparam int UNLOAD_LEAD = WS_LATENCY - 4;
+  // The normalizer takes an item every second cycle, so the unload works in
+  // slots of two steps, 17 slots for each partition. Slot 17p + j sends
+  // partition p its command (j = 0) and requests the window sums of lane j,
+  // which the integral unit returns six steps later. Slot 17p + b + FEED_LAG
+  // loads beat b into the normalizer's inputs, the sums word as a template
+  // item and lane b - 1 with the window sums that have just returned. Beat b
+  // reaches us 4 + b steps after the command, so the sums word is taken as
+  // it arrives and lane b - 1 waits b steps in the lane buffer.
   localparam int BEATS = 17;
-  localparam logic [6:0] UNLOAD_END = 7'(3 * BEATS + UNLOAD_LEAD + 15);
+  localparam int FEED_LAG = 2;
+  localparam logic [7:0] FEED_FIRST = 8'(2 * FEED_LAG + 1);
+  localparam logic [7:0] ASK_END = 8'(2 * BEATS * 4);
+  localparam logic [7:0] COARSE_END = 8'(FEED_FIRST + 2 * (4 * BEATS - 1));
+  localparam logic [7:0] FINE_END = 8'(FEED_FIRST + 2 * 3);
   localparam logic [12:0] COARSE_SCORES = 13'd6144;
   localparam logic [5:0] FINE_SCORES = 6'd36;
 
@@ -156,19 +160,24 @@ module ncc_sequencer (
   logic        unload_pending;
   logic [2:0]  unload_wait;
   logic        unload_active;
-  logic [6:0]  unload_step;
+  logic [7:0]  unload_step;
   logic        unload_go;
-  logic [1:0]  unload_part;
-  logic [4:0]  unload_offset;
+  logic        unload_end;
+  logic        slot;
+  logic        ask;
+  logic [1:0]  ask_part;
+  logic [4:0]  ask_beat;
+  logic        feed;
+  logic [4:0]  feed_beat;
+  logic [2:0]  feed_lane;
 
   // Score engine
-  logic        beat_valid;
-  logic        beat_last;
   logic [43:0] beat_data;
-  logic [4:0]  beat_index;
-  logic [1:0]  beat_part;
-  logic [17:0] part_sum;
-  logic [25:0] part_sumsq;
+  logic [4:0]  pin_index;
+  logic [7:0]  lane_write;
+  logic [25:0] lane_buffer [8];
+  logic        norm_clk;
+  logic [5:0]  out_index;
   logic [12:0] coarse_count;
   logic [5:0]  fine_count;
   logic        fine_out;
@@ -409,7 +418,7 @@ module ncc_sequencer (
       end else if (coarse_count == COARSE_SCORES - 1'b1 && top4_valid) begin
         coarse_done <= 1'b1;
       end
-      if (unload_active && unload_step == UNLOAD_END && unload.coarse && unload.local_angle == 3'd5 && unload.cy == 4'd15) begin
+      if (unload_end && unload.coarse && unload.local_angle == 3'd5 && unload.cy == 4'd15) begin
         coarse_phase <= 1'b0;
       end
       if (start_now && !planned.coarse && planned.entry == 2'd0 && planned.row == 2'd0) begin
@@ -507,6 +516,11 @@ module ncc_sequencer (
   // last slot, once its last product is in the holding registers. A coarse
   // unload also waits for the integral rows under its windows.
   assign unload_go = unload_pending & (unload_wait == 3'd0) & (~unload.coarse | ({1'b0, build_rows} > 7'(unload.cy) + 7'd15));
+  assign unload_end = unload_active & (unload_step == (unload.coarse ? COARSE_END : FINE_END));
+  assign slot = unload_active & unload_step[0];
+  assign ask = slot & (unload_step < ASK_END);
+  assign feed = slot & (unload_step >= FEED_FIRST);
+  assign feed_lane = 3'(feed_beat - 5'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -530,20 +544,32 @@ module ncc_sequencer (
         unload_step <= '0;
       end else if (unload_active) begin
         unload_step <= unload_step + 1'b1;
-        if (unload_step == (unload.coarse ? UNLOAD_END : 7'(UNLOAD_LEAD))) begin
+        if (unload_end) begin
           unload_active <= 1'b0;
         end
       end
     end
   end
 
-  always_comb begin
-    unload_part = unload.part;
-    unload_offset = 5'(unload_step);
-    for (int p = 1; p < 4; p++) begin
-      if (unload_step >= 7'(BEATS * p)) begin
-        unload_part = 2'(p);
-        unload_offset = 5'(unload_step - 7'(BEATS * p));
+  // Beat of each slot, asked for and then fed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ask_part <= '0;
+      ask_beat <= '0;
+      feed_beat <= '0;
+    end else if (unload_go) begin
+      ask_part <= unload.coarse ? 2'd0 : unload.part;
+      ask_beat <= '0;
+      feed_beat <= '0;
+    end else begin
+      if (slot) begin
+        ask_beat <= (ask_beat == 5'(BEATS - 1)) ? 5'd0 : ask_beat + 1'b1;
+        if (ask_beat == 5'(BEATS - 1)) begin
+          ask_part <= ask_part + 1'b1;
+        end
+      end
+      if (feed) begin
+        feed_beat <= (feed_beat == 5'(BEATS - 1)) ? 5'd0 : feed_beat + 1'b1;
       end
     end
   end
@@ -553,13 +579,13 @@ module ncc_sequencer (
       cmd_unload <= '0;
       ws_req <= 1'b0;
     end else begin
-      cmd_unload <= (unload_active && unload_offset == 5'(UNLOAD_LEAD)) ? 4'(1 << unload_part) : 4'd0;
-      ws_req <= unload_active & unload.coarse & (unload_offset < 5'd16);
+      cmd_unload <= (ask && ask_beat == 5'd0) ? 4'(1 << ask_part) : 4'd0;
+      ws_req <= ask & unload.coarse & (ask_beat != 5'(BEATS - 1));
     end
   end
 
   always_ff @(posedge clk) begin
-    ws_cx <= unload_offset[3:0];
+    ws_cx <= ask_beat[3:0];
     ws_cy <= unload.cy;
   end
 
@@ -567,67 +593,104 @@ module ncc_sequencer (
   // Beats come back in unload order: the sums word, then lanes 0 to 15.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_valid <= 1'b0;
-      beat_last <= 1'b0;
       beat_data <= '0;
     end else begin
-      beat_valid <= score_valid;
-      beat_last <= score_last;
       beat_data <= score_data;
     end
   end
 
+  // Lane buffer
+  // Lane j waits in word j % 8 from its beat until its slot, at most 16
+  // cycles, and lane j + 8 arrives no earlier than that slot. Each word has
+  // its own clock gate, which a strobe opens in the cycle after the beat was
+  // at the pins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_index <= '0;
-      beat_part <= '0;
-    end else if (unload_go) begin
-      beat_index <= '0;
-      beat_part <= unload.coarse ? 2'd0 : unload.part;
-    end else if (beat_valid) begin
-      beat_index <= beat_last ? 5'd0 : beat_index + 1'b1;
-      if (beat_last) begin
-        beat_part <= beat_part + 1'b1;
+      pin_index <= '0;
+      lane_write <= '0;
+    end else begin
+      if (unload_go) begin
+        pin_index <= '0;
+      end else if (score_valid) begin
+        pin_index <= score_last ? 5'd0 : pin_index + 1'b1;
       end
+      lane_write <= (score_valid && pin_index != 5'd0 && (unload.coarse || pin_index <= 5'd3)) ? 8'(1 << 3'(pin_index - 5'd1)) : 8'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && beat_index == 5'd0) begin
-      part_sum <= beat_data[17:0];
-      part_sumsq <= beat_data[43:18];
+  for (genvar k = 0; k < 8; k++) begin : g_lane
+    logic        lane_clk;
+    logic [25:0] word;
+
+    ncc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (lane_write[k]),
+      .test_enable(test_mode),
+      .gclk       (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      word <= beat_data[25:0];
     end
+
+    assign lane_buffer[k] = word;
   end
 
+  // Normalizer items
+  // A fine unload feeds only the sums word and lanes 0 to 2. The item's sums
+  // stay in these registers for the cycle after its pulse, as the normalizer
+  // needs them, and their clock runs only in the cycles that load an item.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      norm_template <= 1'b0;
       norm_valid <= 1'b0;
     end else begin
-      norm_valid <= beat_valid & (beat_index != 5'd0) & (unload.coarse | (beat_index <= 5'd3));
+      norm_template <= feed & (feed_beat == 5'd0);
+      norm_valid <= feed & (feed_beat != 5'd0);
     end
   end
 
-  always_ff @(posedge clk) begin
-    norm_fine <= ~unload.coarse;
-    norm_swt <= beat_data[25:0];
-    norm_st <= part_sum;
-    norm_stt <= part_sumsq;
-    if (unload.coarse) begin
-      norm_sw <= ws_sum;
-      norm_sww <= ws_sumsq;
-      norm_tag <= {3'b000, 5'(beat_part) * 5'd6 + 5'(unload.local_angle), 4'(beat_index - 5'd1), unload.cy};
+  ncc_clock_gate u_norm_gate (
+    .clk        (clk),
+    .enable     (feed),
+    .test_enable(test_mode),
+    .gclk       (norm_clk)
+  );
+
+  always_ff @(posedge norm_clk) begin
+    if (feed_beat == 5'd0) begin
+      norm_fine <= ~unload.coarse;
+      norm_sum <= beat_data[17:0];
+      norm_sumsq <= beat_data[43:18];
+    end else if (unload.coarse) begin
+      norm_sum <= ws_sum;
+      norm_sumsq <= ws_sumsq;
     end else begin
-      norm_sw <= held_sum[2'(beat_index - 5'd1)];
-      norm_sww <= held_sumsq[2'(beat_index - 5'd1)];
-      norm_tag <= {1'b1, unload.angle, unload.bx + 5'(beat_index - 5'd1), unload.by + 5'(unload.row)};
+      norm_sum <= held_sum[2'(feed_lane)];
+      norm_sumsq <= held_sumsq[2'(feed_lane)];
+    end
+    norm_swt <= lane_buffer[feed_lane];
+  end
+
+  // Scores out of the normalizer
+  // All scores of an unload leave the normalizer before the next pass ends,
+  // so the unload descriptor still names them, and we count them to find
+  // the partition and lane.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_index <= '0;
+    end else if (unload_go) begin
+      out_index <= '0;
+    end else if (norm_out_valid) begin
+      out_index <= out_index + 1'b1;
     end
   end
 
   // Coarse scores into the list
-  assign fine_out = norm_out_valid & norm_out_tag[15];
-  assign top4_valid = norm_out_valid & ~norm_out_tag[15];
+  assign fine_out = norm_out_valid & ~unload.coarse;
+  assign top4_valid = norm_out_valid & unload.coarse;
   assign top4_score = norm_out_score;
-  assign top4_tag = norm_out_tag[12:0];
+  assign top4_tag = {5'(out_index[5:4]) * 5'd6 + 5'(unload.local_angle), out_index[3:0], unload.cy};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -657,9 +720,9 @@ module ncc_sequencer (
   always_ff @(posedge clk) begin
     if (fine_out && (fine_count == 6'd0 || $signed(norm_out_score) > $signed(best_score))) begin
       best_score <= norm_out_score;
-      best_angle <= norm_out_tag[14:10];
-      best_x <= norm_out_tag[9:5];
-      best_y <= norm_out_tag[4:0];
+      best_angle <= unload.angle;
+      best_x <= unload.bx + 5'(out_index);
+      best_y <= unload.by + 5'(unload.row);
     end
   end
 

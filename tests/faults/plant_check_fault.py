@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Plants one deliberate fault in a copy of a routed netlist or of an RTL file,
-for the scan shift, X and flat timing checks."""
+for the scan shift, X, flat timing, normalizer and pace checks."""
 
 import argparse
 import re
@@ -55,6 +55,18 @@ def unreset_valid(text):
     return replace_once(text, r"^(\s*)m_axis_tvalid <= 1'b0;\n", "", "reset of m_axis_tvalid")
 
 
+def items_every_cycle(text):
+    # The sequencer's unload slots come in every cycle instead of every second
+    # one, so normalizer items follow each other without a gap.
+    return replace_once(text, r"assign slot = unload_active & unload_step\[0\];",
+                        "assign slot = unload_active;", "unload slot")
+
+
+def positive_saturation(text):
+    # A positive score saturates one count low.
+    return replace_once(text, r"16'h7fff", "16'h7ffe", "positive saturation value")
+
+
 def replace_once(text, pattern, replacement, what):
     result, count = re.subn(pattern, replacement, text, count=1, flags=re.M)
     if count != 1:
@@ -67,6 +79,8 @@ FAULTS = {
     "chain_cut": chain_cut,
     "clock_root_delay": clock_root_delay,
     "unreset_valid": unreset_valid,
+    "items_every_cycle": items_every_cycle,
+    "positive_saturation": positive_saturation,
 }
 
 
