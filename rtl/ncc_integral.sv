@@ -3,14 +3,15 @@
 // Builds the inclusive sums S[y][x] of the pixels and of their squares for the
 // 32 x 32 region, and answers window sum requests from the four corners of the
 // window, which always sit in four different quadrant banks. The build takes
-// each entry as the one above it plus the row prefix, with a read and a write
-// per entry in each bank. The right column half runs one row behind the left, so
-// that the left half's row total is known when the right half needs it, and
-// the two halves share one schedule of 33 passes of 32 cycles.
+// each entry as the one above it plus the row prefix, and the right column half
+// runs one row behind the left, so that the left half's row total is known when
+// the right half needs it. Entries are kept modulo 2^16 and 2^24, which is all a
+// 16 x 16 window needs, since the corner difference is exact in that width.
 
 module ncc_integral (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        build_start,
   input  logic        build_half,
   input  logic [7:0]  hres_words,
@@ -30,8 +31,8 @@ module ncc_integral (
 );
 
   typedef struct packed {
-    logic [25:0] sumsq;
-    logic [17:0] sum;
+    logic [23:0] sumsq;
+    logic [15:0] sum;
   } entry_t;
 
   typedef struct packed {
@@ -67,11 +68,22 @@ module ncc_integral (
   // Window request
   // The corner rows cy - 1 and cy + 15 share their low four bits, and so do the
   // corner columns, so all four banks read one address. A corner at -1 is zero.
+  logic       request_clk;
   logic       request_valid;
   logic [7:0] request_addr;
   logic       request_row_high;
   logic       request_col_high;
   logic [3:0] request_banks;
+  logic [1:0] window_valid;
+  logic [1:0] window_row_high;
+  logic [1:0] window_col_high;
+
+  ncc_clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (ws_req | request_valid | window_valid[0]),
+    .test_enable(test_mode),
+    .gclk       (request_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,15 +93,18 @@ module ncc_integral (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     request_addr <= {ws_cy - 4'd1, ws_cx - 4'd1};
     request_row_high <= ws_cy != 4'd0;
     request_col_high <= ws_cx != 4'd0;
+    window_row_high <= {window_row_high[0], request_row_high};
+    window_col_high <= {window_col_high[0], request_col_high};
   end
 
   assign request_banks = request_valid ? {request_row_high & request_col_high, request_row_high, request_col_high, 1'b1} : 4'd0;
 
   // Build state
+  logic       build_clk;
   logic       active;
   logic       half;
   logic [7:0] fetch_slot;
@@ -102,9 +117,20 @@ module ncc_integral (
   logic [5:0] write_pass;
   logic [3:0] write_pair;
 
-  // Word queues, one per column half
-  logic [63:0] queue [2][2];
-  logic [1:0]  queue_count [2];
+  // Outside a build only a returning read word changes anything here. The
+  // gate is also open in reset, so that the reset acts on these flops in
+  // simulation when it starts low and has no falling edge.
+  ncc_clock_gate u_build_gate (
+    .clk        (clk),
+    .enable     (~rst_n | build_start | active | ib_rd_valid),
+    .test_enable(test_mode),
+    .gclk       (build_clk)
+  );
+
+  // Word queues, two slots for each column half
+  logic [1:0][63:0] queue [2];
+  logic [1:0]  queue_write [2];
+  logic [1:0]  queue_read [2];
 
   // Region buffer reads
   logic       fetch_half;
@@ -126,6 +152,28 @@ module ncc_integral (
   assign push[0] = keep & ~return_slot[0];
   assign push[1] = keep & return_slot[0];
 
+  // Each slot is clocked only when a word lands in it. At most two words of a
+  // half are fetched and not yet used, so a push never finds both slots full.
+  for (genvar h = 0; h < 2; h++) begin : g_queue
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      logic        slot_clk;
+      logic [63:0] word;
+
+      ncc_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (push[h] & (queue_write[h][0] == 1'(s))),
+        .test_enable(test_mode),
+        .gclk       (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        word <= ib_rd_data;
+      end
+
+      assign queue[h][s] = word;
+    end
+  end
+
   // Read side of the build
   // A pair of entries, column x on the left and x + 16 on the right, starts
   // with a read of the row above. Writes come first, and a read starts only
@@ -139,7 +187,8 @@ module ncc_integral (
   logic        read_free;
   logic        read_go;
   logic [7:0]  pixel [2];
-  logic [1:0]  fifo_count;
+  logic [1:0]  fifo_write;
+  logic [1:0]  fifo_read;
   logic        stage1_valid;
 
   assign half_on[0] = issue_pass != LAST_PASS;
@@ -152,21 +201,22 @@ module ncc_integral (
   assign read_banks[1] = reading[1] & ~read_row[1][4];
   assign read_banks[2] = reading[0] & read_row[0][4];
   assign read_banks[3] = reading[1] & read_row[1][4];
-  assign pixels_ready = (~half_on[0] | (queue_count[0] != 2'd0)) & (~half_on[1] | (queue_count[1] != 2'd0));
+  assign pixels_ready = (~half_on[0] | (queue_write[0] != queue_read[0])) & (~half_on[1] | (queue_write[1] != queue_read[1]));
   assign read_free = (read_banks & request_banks) == 4'd0;
-  assign read_go = active & (issue_pass <= LAST_PASS) & pixels_ready & (fifo_count == 2'd0) & ~stage1_valid & read_free;
+  assign read_go = active & (issue_pass <= LAST_PASS) & pixels_ready & (fifo_write == fifo_read) & ~stage1_valid & read_free;
   assign pop[0] = read_go & half_on[0] & (issue_pair[2:0] == 3'd7);
   assign pop[1] = read_go & half_on[1] & (issue_pair[2:0] == 3'd7);
 
   for (genvar h = 0; h < 2; h++) begin : g_pixel
-    assign pixel[h] = queue[h][0][8*issue_pair[2:0] +: 8];
+    assign pixel[h] = queue[h][queue_read[h][0]][8*issue_pair[2:0] +: 8];
   end
 
   // Write side of the build
   logic        write_go;
   logic [5:0]  write_row [2];
   logic [3:0]  write_banks;
-  entry_t      fifo [2][2];
+  entry_t [1:0][1:0] fifo;
+  entry_t [1:0]      fifo_head;
 
   assign write_row[0] = write_pass;
   assign write_row[1] = write_pass - 6'd1;
@@ -174,7 +224,8 @@ module ncc_integral (
   assign write_banks[1] = (write_pass != 6'd0) & ~write_row[1][4];
   assign write_banks[2] = (write_pass != LAST_PASS) & write_row[0][4];
   assign write_banks[3] = (write_pass != 6'd0) & write_row[1][4];
-  assign write_go = (fifo_count != 2'd0) & ((write_banks & request_banks) == 4'd0);
+  assign write_go = (fifo_write != fifo_read) & ((write_banks & request_banks) == 4'd0);
+  assign fifo_head = fifo[fifo_read[0]];
 
   // Bank ports
   logic [3:0]  bank_cs;
@@ -197,7 +248,7 @@ module ncc_integral (
       end
     end
 
-    assign bank_wdata[b] = {4'd0, fifo[0][b%2]};
+    assign bank_wdata[b] = {8'd0, fifo_head[b%2]};
 
     ncc_sram_256x48 u_sram (
       .clk  (clk),
@@ -213,7 +264,10 @@ module ncc_integral (
   // Stage 1 holds the pixels and their squares, stage 2 adds them to the row
   // prefix, and in stage 3 the row above arrives from the bank and the new
   // entry goes into the write queue. The data of a read is at the bank output
-  // only in stage 3, since a window read may follow it on the same bank.
+  // only in stage 3, since a window read may follow it on the same bank. The
+  // stage registers load in every cycle of a build and are read only in the
+  // cycle after a valid step.
+  logic        prefix_clk;
   logic        stage1_first;
   logic [7:0]  stage1_pixel [2];
   logic [15:0] stage1_square [2];
@@ -226,22 +280,29 @@ module ncc_integral (
   entry_t      above [2];
   entry_t      entry [2];
 
+  ncc_clock_gate u_prefix_gate (
+    .clk        (clk),
+    .enable     (stage1_valid),
+    .test_enable(test_mode),
+    .gclk       (prefix_clk)
+  );
+
   for (genvar h = 0; h < 2; h++) begin : g_entry
     always_comb begin
       if (!stage2_reading[h]) begin
         above[h] = '0;
       end else if (stage2_row_high[h]) begin
-        above[h] = bank_rdata[2+h][43:0];
+        above[h] = bank_rdata[2+h][39:0];
       end else begin
-        above[h] = bank_rdata[h][43:0];
+        above[h] = bank_rdata[h][39:0];
       end
     end
 
-    assign entry[h].sum = above[h].sum + 18'(prefix[h].sum);
-    assign entry[h].sumsq = above[h].sumsq + 26'(prefix[h].sumsq);
+    assign entry[h].sum = above[h].sum + 16'(prefix[h].sum);
+    assign entry[h].sumsq = above[h].sumsq + 24'(prefix[h].sumsq);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge build_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
@@ -251,55 +312,54 @@ module ncc_integral (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_go) begin
-      stage1_first <= issue_pair == 4'd0;
-      stage1_reading <= reading;
-      stage1_row_high <= {read_row[1][4], read_row[0][4]};
-      for (int h = 0; h < 2; h++) begin
-        stage1_pixel[h] <= pixel[h];
-        stage1_square[h] <= pixel[h] * pixel[h];
-      end
+  always_ff @(posedge build_clk) begin
+    stage1_first <= issue_pair == 4'd0;
+    stage1_reading <= reading;
+    stage1_row_high <= {read_row[1][4], read_row[0][4]};
+    for (int h = 0; h < 2; h++) begin
+      stage1_pixel[h] <= pixel[h];
+      stage1_square[h] <= pixel[h] * pixel[h];
     end
-    if (stage1_valid) begin
-      stage2_reading <= stage1_reading;
-      stage2_row_high <= stage1_row_high;
-      if (stage1_first) begin
-        prefix[0].sum <= 13'(stage1_pixel[0]);
-        prefix[0].sumsq <= 21'(stage1_square[0]);
-        prefix[1].sum <= prefix[0].sum + 13'(stage1_pixel[1]);
-        prefix[1].sumsq <= prefix[0].sumsq + 21'(stage1_square[1]);
-      end else begin
-        for (int h = 0; h < 2; h++) begin
-          prefix[h].sum <= prefix[h].sum + 13'(stage1_pixel[h]);
-          prefix[h].sumsq <= prefix[h].sumsq + 21'(stage1_square[h]);
-        end
-      end
-    end
+    stage2_reading <= stage1_reading;
+    stage2_row_high <= stage1_row_high;
   end
 
-  // Write queue, head in place 0
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fifo_count <= 2'd0;
-    end else if (build_start) begin
-      fifo_count <= 2'd0;
+  always_ff @(posedge prefix_clk) begin
+    if (stage1_first) begin
+      prefix[0].sum <= 13'(stage1_pixel[0]);
+      prefix[0].sumsq <= 21'(stage1_square[0]);
+      prefix[1].sum <= prefix[0].sum + 13'(stage1_pixel[1]);
+      prefix[1].sumsq <= prefix[0].sumsq + 21'(stage1_square[1]);
     end else begin
-      fifo_count <= fifo_count + {1'b0, stage2_valid} - {1'b0, write_go};
+      for (int h = 0; h < 2; h++) begin
+        prefix[h].sum <= prefix[h].sum + 13'(stage1_pixel[h]);
+        prefix[h].sumsq <= prefix[h].sumsq + 21'(stage1_square[h]);
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_go) begin
-      fifo[0] <= fifo[1];
+  // Write queue
+  // Two slots, each clocked only when an entry lands in it.
+  for (genvar s = 0; s < 2; s++) begin : g_fifo
+    logic         slot_clk;
+    entry_t [1:0] held;
+
+    ncc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (stage2_valid & (fifo_write[0] == 1'(s))),
+      .test_enable(test_mode),
+      .gclk       (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      held <= {entry[1], entry[0]};
     end
-    if (stage2_valid) begin
-      fifo[fifo_count[0] & ~write_go] <= entry;
-    end
+
+    assign fifo[s] = held;
   end
 
-  // Schedule and fetch counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Schedule, fetch counters and queue pointers
+  always_ff @(posedge build_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       half <= 1'b0;
@@ -312,9 +372,12 @@ module ncc_integral (
       write_pair <= '0;
       outstanding <= '0;
       discard <= '0;
+      fifo_write <= '0;
+      fifo_read <= '0;
       for (int h = 0; h < 2; h++) begin
         words_used[h] <= '0;
-        queue_count[h] <= '0;
+        queue_write[h] <= '0;
+        queue_read[h] <= '0;
       end
     end else begin
       outstanding <= outstanding + {2'd0, fetch_grant} - {2'd0, ib_rd_valid};
@@ -331,9 +394,12 @@ module ncc_integral (
         write_pass <= '0;
         write_pair <= '0;
         discard <= outstanding + {2'd0, fetch_grant} - {2'd0, ib_rd_valid};
+        fifo_write <= '0;
+        fifo_read <= '0;
         for (int h = 0; h < 2; h++) begin
           words_used[h] <= '0;
-          queue_count[h] <= '0;
+          queue_write[h] <= '0;
+          queue_read[h] <= '0;
         end
       end else begin
         if (ib_rd_valid && discard != 3'd0) begin
@@ -347,8 +413,11 @@ module ncc_integral (
         end
         for (int h = 0; h < 2; h++) begin
           words_used[h] <= words_used[h] + {1'b0, fetch_grant && fetch_half == 1'(h)} - {1'b0, pop[h]};
-          queue_count[h] <= queue_count[h] + {1'b0, push[h]} - {1'b0, pop[h]};
+          queue_write[h] <= queue_write[h] + {1'b0, push[h]};
+          queue_read[h] <= queue_read[h] + {1'b0, pop[h]};
         end
+        fifo_write <= fifo_write + {1'b0, stage2_valid};
+        fifo_read <= fifo_read + {1'b0, write_go};
         if (read_go) begin
           issue_pair <= issue_pair + 4'd1;
           if (issue_pair == 4'd15) begin
@@ -371,70 +440,71 @@ module ncc_integral (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      if (pop[h]) begin
-        queue[h][0] <= queue[h][1];
-      end
-      if (push[h]) begin
-        queue[h][queue_count[h][0] & ~pop[h]] <= ib_rd_data;
-      end
-    end
-  end
-
   // Window sums
   // The banks are read in the cycle after the request and their words arrive
-  // two cycles later; we then take the two row differences and subtract them.
-  logic [1:0] window_valid;
-  logic [1:0] window_row_high;
-  logic [1:0] window_col_high;
-  entry_t     corner_a;
-  entry_t     corner_b;
-  entry_t     corner_c;
-  entry_t     corner_d;
-  logic       difference_valid;
-  entry_t     upper;
-  entry_t     lower;
+  // two cycles later. With rh = (cy != 0) and ch = (cx != 0) the window is
+  // b3 - b2 - b1 + b0 for rh and ch, b2 - b0 for rh alone, b1 - b0 for ch
+  // alone and b0 for neither, where bk is bank k's word. We add the four words
+  // in one sum, each negated as its inverse plus a carry, and hold the result
+  // one more cycle for the fixed latency.
+  logic       window_clk;
+  logic       sum_clk;
+  logic       row_high;
+  logic       col_high;
+  logic [3:0] corner_on;
+  logic [3:0] corner_negated;
+  logic [1:0] carry;
+  entry_t     term [4];
+  logic       sum_valid;
+  entry_t     window_sum;
+  entry_t     window_out;
+
+  ncc_clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (window_valid[1]),
+    .test_enable(test_mode),
+    .gclk       (window_clk)
+  );
+
+  ncc_clock_gate u_sum_gate (
+    .clk        (clk),
+    .enable     (sum_valid),
+    .test_enable(test_mode),
+    .gclk       (sum_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= '0;
-      difference_valid <= 1'b0;
+      sum_valid <= 1'b0;
       ws_valid <= 1'b0;
     end else begin
       window_valid <= {window_valid[0], request_valid};
-      difference_valid <= window_valid[1];
-      ws_valid <= difference_valid;
+      sum_valid <= window_valid[1];
+      ws_valid <= sum_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    window_row_high <= {window_row_high[0], request_row_high};
-    window_col_high <= {window_col_high[0], request_col_high};
+  assign row_high = window_row_high[1];
+  assign col_high = window_col_high[1];
+  assign corner_on = {row_high & col_high, row_high, col_high, 1'b1};
+  assign corner_negated = {1'b0, col_high, row_high, row_high ^ col_high};
+  assign carry = 2'(corner_negated[0]) + 2'(corner_on[1] & corner_negated[1]) + 2'(corner_on[2] & corner_negated[2]);
+
+  for (genvar b = 0; b < 4; b++) begin : g_term
+    assign term[b] = corner_on[b] ? (bank_rdata[b][39:0] ^ {40{corner_negated[b]}}) : '0;
   end
 
-  always_comb begin
-    logic row_high;
-    logic col_high;
-    row_high = window_row_high[1];
-    col_high = window_col_high[1];
-    corner_a = bank_rdata[{row_high, col_high}][43:0];
-    corner_b = row_high ? bank_rdata[{1'b0, col_high}][43:0] : '0;
-    corner_c = col_high ? bank_rdata[{row_high, 1'b0}][43:0] : '0;
-    corner_d = (row_high & col_high) ? bank_rdata[0][43:0] : '0;
+  always_ff @(posedge window_clk) begin
+    window_sum.sum <= term[0].sum + term[1].sum + term[2].sum + term[3].sum + 16'(carry);
+    window_sum.sumsq <= term[0].sumsq + term[1].sumsq + term[2].sumsq + term[3].sumsq + 24'(carry);
   end
 
-  always_ff @(posedge clk) begin
-    if (window_valid[1]) begin
-      upper.sum <= corner_a.sum - corner_c.sum;
-      upper.sumsq <= corner_a.sumsq - corner_c.sumsq;
-      lower.sum <= corner_b.sum - corner_d.sum;
-      lower.sumsq <= corner_b.sumsq - corner_d.sumsq;
-    end
-    if (difference_valid) begin
-      ws_sum <= upper.sum - lower.sum;
-      ws_sumsq <= upper.sumsq - lower.sumsq;
-    end
+  always_ff @(posedge sum_clk) begin
+    window_out <= window_sum;
   end
+
+  assign ws_sum = {2'd0, window_out.sum};
+  assign ws_sumsq = {2'd0, window_out.sumsq};
 
 endmodule

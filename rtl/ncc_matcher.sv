@@ -154,6 +154,7 @@ module ncc_matcher (
     .ring_out_data  (ring_out_data),
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .cfg_threshold  (cfg_threshold),
     .cfg_valid      (cfg_valid),
     .st_valid       (tpl_valid),
@@ -218,6 +219,7 @@ module ncc_matcher (
   ncc_region_buffer u_buffer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .roi_start     (roi_start),
     .roi_start_bank(roi_start_bank),
     .roi_wr_en     (roi_wr_en),
@@ -254,6 +256,7 @@ module ncc_matcher (
   ncc_integral u_integral (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .build_start(build_start),
     .build_half (build_half),
     .hres_words (build_words),
@@ -479,6 +482,7 @@ module ncc_matcher (
   ncc_result u_result (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .push         (res_push),
     .ready        (res_ready),
     .res_tag      (res_tag),

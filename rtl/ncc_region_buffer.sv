@@ -10,6 +10,7 @@
 module ncc_region_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        roi_start,
   input  logic        roi_start_bank,
   input  logic        roi_wr_en,
@@ -43,16 +44,15 @@ module ncc_region_buffer (
   localparam int QUEUE = 4;
 
   logic        half_read;
-  logic [63:0] queue_data [QUEUE];
-  logic [6:0]  queue_addr [QUEUE];
-  logic        queue_half [QUEUE];
+  logic [QUEUE-1:0][63:0] queue_data;
+  logic [QUEUE-1:0][6:0]  queue_addr;
+  logic [QUEUE-1:0]       queue_half;
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
   logic        queue_pop;
   logic [1:0]  full_cs;
   logic [1:0]  full_we;
-  logic [8:0]  full_addr [2];
   logic [63:0] full_wdata;
   logic        half_cs;
   logic        half_we;
@@ -65,6 +65,9 @@ module ncc_region_buffer (
   logic [3:0]  src_parts [3];
   logic [2:0]  ib_pipe;
   logic [63:0] bcast_word;
+  logic        pop_clk;
+  logic        full_data_clk;
+  logic        bcast_clk;
 
   // Half-resolution arbitration
   assign half_read = bcast_req & ~bcast_full;
@@ -73,12 +76,29 @@ module ncc_region_buffer (
   assign hres_wr_ready = queue_count != 3'(QUEUE);
 
   // Write queue
-  always_ff @(posedge clk) begin
-    if (hres_wr_en) begin
-      queue_data[queue_tail] <= hres_wr_data;
-      queue_addr[queue_tail] <= hres_wr_addr;
-      queue_half[queue_tail] <= hres_wr_half;
+  // Each entry is clocked only when the stream input writes it.
+  for (genvar i = 0; i < QUEUE; i++) begin : g_queue
+    logic        entry_clk;
+    logic [63:0] data;
+    logic [6:0]  addr;
+    logic        half;
+
+    ncc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (hres_wr_en & (queue_tail == 2'(i))),
+      .test_enable(test_mode),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= hres_wr_data;
+      addr <= hres_wr_addr;
+      half <= hres_wr_half;
     end
+
+    assign queue_data[i] = data;
+    assign queue_addr[i] = addr;
+    assign queue_half[i] = half;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -99,8 +119,17 @@ module ncc_region_buffer (
 
   // Words written since each region header
   // A word counts once its write is at the macro pins, so a read requested
-  // in the next cycle already finds it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // in the next cycle already finds it. The counters and the write data
+  // register run only while a header comes or the queue holds a word, and in
+  // reset, so that the reset also acts in simulation when it starts low.
+  ncc_clock_gate u_pop_gate (
+    .clk        (clk),
+    .enable     (~rst_n | roi_start | (queue_count != 3'd0)),
+    .test_enable(test_mode),
+    .gclk       (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk or negedge rst_n) begin
     if (!rst_n) begin
       hres_words0 <= '0;
       hres_words1 <= '0;
@@ -135,19 +164,24 @@ module ncc_region_buffer (
     end
   end
 
-  // A region is written only into a bank that no component holds, so a
-  // broadcast read and a write never meet on one macro.
+  ncc_clock_gate u_full_data_gate (
+    .clk        (clk),
+    .enable     (roi_wr_en),
+    .test_enable(test_mode),
+    .gclk       (full_data_clk)
+  );
+
+  always_ff @(posedge full_data_clk) begin
+    full_wdata <= roi_wr_data;
+  end
+
+  // The write data follows the queue head, and the macro takes it in the
+  // cycle after the pop.
+  always_ff @(posedge pop_clk) begin
+    half_wdata <= queue_data[queue_head];
+  end
+
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (roi_wr_en && roi_wr_bank == 1'(b)) begin
-        full_addr[b] <= roi_wr_addr;
-      end else if (bcast_req && bcast_full && bcast_bank == 1'(b)) begin
-        full_addr[b] <= bcast_addr;
-      end
-    end
-    if (roi_wr_en) begin
-      full_wdata <= roi_wr_data;
-    end
     if (half_read) begin
       half_addr <= {bcast_bank, bcast_addr[6:0]};
     end else if (ib_rd_en) begin
@@ -155,18 +189,31 @@ module ncc_region_buffer (
     end else if (queue_pop) begin
       half_addr <= {queue_half[queue_head], queue_addr[queue_head]};
     end
-    if (queue_pop) begin
-      half_wdata <= queue_data[queue_head];
-    end
   end
 
   // Macros
+  // A region is written only into a bank that no component holds, so a
+  // broadcast read and a write never meet on one macro.
   for (genvar b = 0; b < 2; b++) begin : g_full
+    logic       addr_clk;
+    logic [8:0] addr;
+
+    ncc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((roi_wr_en & (roi_wr_bank == 1'(b))) | (bcast_req & bcast_full & (bcast_bank == 1'(b)))),
+      .test_enable(test_mode),
+      .gclk       (addr_clk)
+    );
+
+    always_ff @(posedge addr_clk) begin
+      addr <= (roi_wr_en && roi_wr_bank == 1'(b)) ? roi_wr_addr : bcast_addr;
+    end
+
     ncc_sram_512x64 u_sram (
       .clk  (clk),
       .cs   (full_cs[b]),
       .we   (full_we[b]),
-      .addr (full_addr[b]),
+      .addr (addr),
       .wdata(full_wdata),
       .rdata(full_rdata[b])
     );
@@ -230,10 +277,15 @@ module ncc_region_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|src_parts[2]) begin
-      roi_data <= bcast_word;
-    end
+  ncc_clock_gate u_bcast_gate (
+    .clk        (clk),
+    .enable     (|src_parts[2]),
+    .test_enable(test_mode),
+    .gclk       (bcast_clk)
+  );
+
+  always_ff @(posedge bcast_clk) begin
+    roi_data <= bcast_word;
   end
 
 endmodule

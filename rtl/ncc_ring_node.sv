@@ -17,6 +17,7 @@ module ncc_ring_node (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   output logic [15:0] cfg_threshold,
   output logic        cfg_valid,
   input  logic [23:0] st_valid,
@@ -94,6 +95,18 @@ module ncc_ring_node (
   logic [1:0]  snapshot_ack_delay;
   logic        snapshot_busy;
   logic        snapshot_send;
+
+  // Gated clocks
+  // The status counters' gate is also open in reset, so that the reset acts
+  // on them in simulation when it starts low and has no falling edge. The
+  // destinations of the crossings are gated by their qualifiers alone, to keep
+  // the crossings' structure, so in simulation they take their reset value
+  // only at a falling reset edge.
+  logic        hold_clk;
+  logic        status_clk;
+  logic        copy_clk;
+  logic        count_clk;
+  logic        snapshot_clk;
 
   // Reset indications
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -244,10 +257,15 @@ module ncc_ring_node (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (threshold_send) begin
-      threshold_hold <= threshold;
-    end
+  ncc_clock_gate u_hold_gate (
+    .clk        (ring_clk),
+    .enable     (threshold_send),
+    .test_enable(test_mode),
+    .gclk       (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    threshold_hold <= threshold;
   end
 
   // Snapshot, ring end
@@ -268,12 +286,19 @@ module ncc_ring_node (
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+  ncc_clock_gate u_status_gate (
+    .clk        (ring_clk),
+    .enable     (snapshot_arrives),
+    .test_enable(test_mode),
+    .gclk       (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       results_reg <= 16'd0;
       errors_reg <= 16'd0;
       valid_reg <= 24'd0;
-    end else if (snapshot_arrives) begin
+    end else begin
       results_reg <= snapshot_hold[15:0];
       errors_reg <= snapshot_hold[31:16];
       valid_reg <= snapshot_hold[55:32];
@@ -301,16 +326,34 @@ module ncc_ring_node (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ncc_clock_gate u_copy_gate (
+    .clk        (clk),
+    .enable     (threshold_arrives),
+    .test_enable(test_mode),
+    .gclk       (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_threshold <= THRESHOLD_RESET;
-    end else if (threshold_arrives) begin
+    end else begin
       cfg_threshold <= threshold_hold;
     end
   end
 
   // Status counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // They and the copy of the valid bits move only on an event, and an
+  // unchanged st_valid loads the same value.
+  assign snapshot_event = ev_result | ev_error_stream | ev_error_result | (st_valid != valid_seen);
+
+  ncc_clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (~rst_n | snapshot_event),
+    .test_enable(test_mode),
+    .gclk       (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_count <= 16'd0;
       error_count <= 16'd0;
@@ -325,7 +368,6 @@ module ncc_ring_node (
   // Snapshot, clk end
   // We keep the snapshot dirty while the ring is in reset, so that the ring's registers
   // are refilled as soon as it is back.
-  assign snapshot_event = ev_result | ev_error_stream | ev_error_result | (st_valid != valid_seen);
   assign snapshot_busy = snapshot_req != snapshot_ack_delay[1];
   assign snapshot_send = ring_up & snapshot_dirty & ~snapshot_busy;
 
@@ -347,10 +389,15 @@ module ncc_ring_node (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snapshot_send) begin
-      snapshot_hold <= {st_valid, error_count, result_count};
-    end
+  ncc_clock_gate u_snapshot_gate (
+    .clk        (clk),
+    .enable     (snapshot_send),
+    .test_enable(test_mode),
+    .gclk       (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_hold <= {st_valid, error_count, result_count};
   end
 
 endmodule
