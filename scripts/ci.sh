@@ -47,6 +47,8 @@ skip() {
 
 # Model and benches
 step model 10m python3 -m unittest discover -s tests/model
+step normalizer 10m make normalizer-test
+step pace 10m make pace-checks
 for level in ncc_correlator ncc_matcher; do
     step "signoff_$level" 60m signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants
 done
