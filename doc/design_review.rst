@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reading concrete cases through
 it. Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Rows R1 to R12 come from
-the first round and S1 to S3 from a second reading of the plan. The
-testbench runs are those of ``tests/tb`` (``+test=NAME``).
+the first round, S1 to S3 from a second reading of the plan, and C1 to C4
+from a reading of the rate changes of release 1.1. The testbench runs are
+those of ``tests/tb`` (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +86,8 @@ testbench runs are those of ``tests/tb`` (``+test=NAME``).
        take 162 writes through one port.
      - medium
      - The stream stalls one cycle for each extra word, 162 cycles a
+       template. Since release 1.1 template words are taken one every four
+       cycles and the extra words are written between them, 514 cycles a
        template.
      - runs ``cases`` and ``workload`` (templates at full stream rate, then
        regions checked)
@@ -140,3 +143,66 @@ testbench runs are those of ``tests/tb`` (``+test=NAME``).
        the half-resolution rows as they are written; only an unload whose
        rows are unfinished waits.
      - run ``workload`` (``FIGURE isolated_cycles``)
+   * - C1
+     - With the paced unload the coarse scores of a pass reach the top-4
+       list one every second cycle from cycle ``S + 24`` to ``S + 156``,
+       with a gap of four cycles at each partition, but the specification
+       still said that the 64 scores take 68 cycles and enter one a cycle,
+       so a check written from it fails.
+     - low
+     - The specification's coarse pass gives 136 cycles of unload commands
+       and the scores one every second cycle from ``S + 24`` to
+       ``S + 156``, and :doc:`units` derives the unload's cycles.
+     - ``make pace-checks`` (no pass ends before the unload before it and
+       all its scores are done, normalizer items at least two cycles
+       apart); runs ``cases`` and ``workload``
+   * - C2
+     - The specification's size paragraph still named twelve squarers of
+       5,300 cells for the template sums, while the stream input now has
+       three 8-bit squarers at one template word every four cycles.
+     - low
+     - The size paragraph names the three squarers and the stream input's
+       3,165 synthesized cells.
+     - document only
+   * - C3
+     - As first written for release 1.1, the units page said that every
+       gate enable comes from flops, but the two skid entry gates of the stream input take ``s_axis_tvalid`` from
+       the pin through an AND, an input path to a latch that no budget
+       covered. It also said that the stream input's counters stay on
+       ``clk``, while the word count and the packet state run on the gate
+       of the skid head. A timing or gating check written from it would
+       flag the skid gates and miss the gated counters.
+     - low
+     - The stream input's section states the exception once, with its
+       budget (the 3.75 ns input delay and the AND, against the gate's
+       setup at its clock edge) and the hold repair it needs, and names the
+       registers that stay on ``clk``.
+     - document only; all 12 main bench runs pass with the gated skid
+       entries, and the path is timed only in the first layout of
+       release 1.1, which has not been run
+   * - C4
+     - A template header arrives while a region is held. The header is
+       taken in cycle 0 and its first word in cycle 1, and
+       ``s_axis_tready`` is low from cycle 2, so only one further word is
+       taken, where the interface said at most two.
+     - low
+     - The interface says the header and at most one further word.
+     - run ``order``, which allows at most two words taken early and so
+       checks only the looser bound
+
+The rate changes of release 1.1 were read against the plan in the same way,
+by working concrete cases through the new text of the documents and the
+RTL. These were the normalizer at one item every second cycle with the
+sequencer's paced unload, template words at one every four cycles with three
+squarers, and the narrower sums, leaner queues and clock gates of the
+integral unit, region buffer, ring node and result unit. The cases covered
+every unload against the partition's rules and the end of the next pass at
+each pace that the sequencer runs, the order of the top-4 list, the
+divider's ``q0 >> 1`` against the score rule, the template variance held
+while scores are in flight, window sums kept modulo 2^16 and 2^24, the
+template pace and the packet rules, the enable of every new clock gate and
+the cycle figures. They found no fault in the design. C1 to C4 are
+statements in the documents that the change made false or that its new text
+got wrong. One path is checked
+only by reading: by the plan's own figures a coarse unload never waits for
+``build_rows`` in the bench's runs, so no run takes that wait.

@@ -143,7 +143,8 @@ ring node and its synchronizers.
 Inside a partition only the input registers run on ``clk`` itself. Everything
 else runs on the partition clock behind ``u_gate``, and each lane has its own
 gate below that. Synthesis turns the enables of eight or more register bits
-into further gates of the same cell (246 in the partition, 3 at the top). It
+into further gates of the same cell (246 in the partition, 2 at the top, where
+the units' own 64 gates of the RTL cover the registers that idle). It
 leaves the registers at the SRAM pins out, so that each SRAM and its pin
 registers share one clock net and can hang on one leaf buffer, with the SRAM
 no later than its registers. In test every gate opens through its test
@@ -190,6 +191,48 @@ Skew through the hierarchy (0.7 ns)   0.357            0.151
 After the tree the constraints are read again with ``clock_tree_built`` set,
 so that the port budgets count from the tree's mean arrival, and setup and
 hold are repaired at both corners in both modes.
+
+Layout of release 1.1
+---------------------
+
+Release 1.1 took the top from 35,456 cells to 22,507 at synthesis and put
+most of its registers behind clock gates. We laid it out again on the same
+outline, and looked at each setting against the smaller logic before the
+run, then against its result (run r06).
+
+The data flow did not change, so the macros and pins stay where they were.
+The stream still enters in the west by the stream input, the region macros
+still face the partitions' ports across the broadcast gap, and the
+normalizer and top-4 list still sit south of the integral macros. The top's
+cell area at sign-off fell from 720,723 to 538,124 um2, and the strip is
+now 30 % full with its SRAMs.
+
+The placement density stays at 0.55. It sets how tightly cells pack where
+they are, not how much of the strip they cover, so fewer cells take a
+smaller area beside their macros and the wires get shorter (3.35 m to
+2.80 m of signal wire). A lower density would spread the units over the
+empty strip and lengthen the broadcast and window sum paths, and a higher one
+would crowd Metal2 and Metal3 at the region macros' pin edge, where the
+global route is tightest. There, 1,705 gcell edges exceed the adjusted
+capacity but all still have free tracks, and detailed routing ended with
+no violation.
+
+The grid stays as it is. It was sized for the drop of the larger top at a
+higher power, and the top now draws 20.3 mW in place of 37.6 mW.
+
+The clock tree keeps the cells' fanout limit of 8 and the skew bound of
+0.3 ns. The top now has 66 clock gates where it had 5, and the tree builder
+balances the gated branches against the free ones. The top's registers
+spread over 0.257 ns at the slow corner, within the bound. They arrive later
+than before (2.933 to 3.190 ns, against 2.372 to 2.684 ns), because each
+gated group has its gate and a small tree of its own, and the partitions'
+clock pins follow them (1.118 to 1.228 ns). Through the hierarchy the
+insertion delay is 3.349 ns and the skew 0.361 ns at the slow corner, within
+5.1 and 0.7 ns. The later capture at the gated registers costs hold margin
+at the stream's inputs, whose budget counts from the tree's mean arrival, so
+hold repair put in 691 delay cells at the top where release 1.0 needed 355.
+The hold margin of 0.1 ns stays, and sign-off reads +0.059 ns at the fast
+corner on the stream's skid registers.
 
 Scan
 ----

@@ -71,18 +71,18 @@ Every register, SRAM and partition flop is clocked from the ``clk`` pin
 through the matcher's own trees. The specification holds the insertion delay
 of ``clk`` at every register, through the hierarchy, to at most 5.1 ns and
 the skew to at most 0.7 ns, so that the chip can balance its other sinks to
-the matcher. Flat timing of the linked levels in run r04 gave:
+the matcher. Flat timing of the linked levels in run r06 gave:
 
 ======= =============== ======
 Corner  Insertion, max  Skew
 ======= =============== ======
-slow    3.374 ns        0.429 ns
-typical 2.091 ns        0.268 ns
-fast    1.361 ns        0.167 ns
+slow    3.349 ns        0.361 ns
+typical 2.144 ns        0.270 ns
+fast    1.456 ns        0.208 ns
 ======= =============== ======
 
 Sign-off counts the top's own registers alone and gives a mean ``clk``
-arrival of 2.95 ns at the slow corner in r04, and 0.52 ns for ``ring_clk``.
+arrival of 3.05 ns at the slow corner in r06, and 0.88 ns for ``ring_clk``.
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. Each must stay low for at least
@@ -102,9 +102,9 @@ leaves by a port ends on a flop whose value is known from reset on, so
 ``scan_out`` is known in normal operation too.
 
 ======= ============ ===============================================================================
-Chain   Clock        Flops (run r04, ``make scan-shift``)
+Chain   Clock        Flops (run r06, ``make scan-shift``)
 ======= ============ ===============================================================================
-0 to 7  ``clk``      1,930 to 1,933 each: 726 to 730 at the top, then 1,203 or 1,205 in a partition
+0 to 7  ``clk``      1,779 to 1,783 each: 574 to 580 at the top, then 1,203 or 1,205 in a partition
 8       ``ring_clk`` 137
 ======= ============ ===============================================================================
 
@@ -128,14 +128,16 @@ sign-off configuration as ``power.sources``). A chip grid with fewer feed
 points over the matcher must be checked again.
 
 ========= ====== ================================= ===================================
-Level     Limit  Sign-off, typical, workload (r04) Flow, slow corner, default activity
+Level     Limit  Sign-off, typical, workload (r06) Flow, slow corner, default activity
 ========= ====== ================================= ===================================
 Partition 1.0 %  0.025 %                           0.17 % VDD, 0.19 % VSS
-Top       2.0 %  0.054 %                           0.85 % VDD, 0.88 % VSS
+Top       2.0 %  0.037 %                           0.49 % VDD, 0.69 % VSS
 ========= ====== ================================= ===================================
 
-Sign-off gives 92.6 mW for the top with the four partitions during the
-workload, at the typical corner.
+Sign-off gives 75.3 mW for the top with the four partitions during the
+workload, at the typical corner (run r06; release 1.0 drew 92.6 mW). The
+partitions take 55.1 mW of it and the top 20.3 mW, of which 4.7 mW is in
+its SRAMs.
 
 Memory read latency
 -------------------

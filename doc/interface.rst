@@ -38,6 +38,8 @@ Every input is captured by a flop, with at most an enable mux ahead of it,
 and every output comes from a flop, with one exception. ``m_axis_tready``
 drives the hold enable of the result registers directly, because a
 registered ready would present an accepted word a second time.
+``s_axis_tvalid`` also enables the clock gates of the stream's skid entries,
+and :doc:`units` gives that path's timing.
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation.
 
@@ -77,14 +79,22 @@ sending.
 
 Packets take effect in stream order. A template packet waits until every
 region accepted before it has produced its result. Because
-``s_axis_tready`` comes from a flop, the header and at most two further
-words can be taken before it falls, and a two-word skid buffer holds them.
-Nothing is written until those results have been formed. Template words are then taken
-at one a cycle with one stall cycle for each of the 34 extra words that the
-matcher writes for the angle (32 half-resolution words and 2 sum words), so a
-template takes 162 cycles. Region words are taken at one a cycle while a
-region buffer is free. At most two regions are held: one being matched and
-one waiting.
+``s_axis_tready`` comes from a flop, the header and at most one further word
+can be taken before it falls, and a two-word skid buffer holds them. Nothing
+is written until those results have been formed.
+
+Template words are then taken at one every four cycles, with
+``s_axis_tready`` pacing the source, so a template takes 514 cycles. Each of
+its 128 words takes four, and two more follow the last word while the two
+sums words are written, after which the next header can be taken. With its
+header a template occupies the stream for 515 cycles, and all 24 angles load
+in 12,360 cycles (103 us). Template loads lie outside the 40,000-cycle
+figure of a component, and at this rate the matcher forms the sums of a
+template with three 8-bit squarers instead of twelve, a quarter of the
+word's pixels a cycle.
+
+Region words are taken at one a cycle while a region buffer is free. At most
+two regions are held, one being matched and one waiting.
 
 Packet errors
 ~~~~~~~~~~~~~
@@ -307,9 +317,9 @@ taken until ``s_axis_tready`` rises, and it is not lost.
 Where requests meet
 -------------------
 
-======================================================= =======================================================================================================
+======================================================= ==============================================================================================================================================
 Case                                                    Outcome
-======================================================= =======================================================================================================
+======================================================= ==============================================================================================================================================
 template header while earlier regions are queued        the template waits until they have all produced results
 region header with both region buffers in use           ``s_axis_tready`` low until the oldest component's result has been formed
 two ring writes to THRESHOLD before the first arrives   the copy takes the second value, the first may be skipped
@@ -318,5 +328,5 @@ ring write during ``rst_n``                             refused with status 3; t
 result ready while ``m_axis_tready`` is low             held; matching of the next component continues and waits only for a place in the two-word result buffer
 decimator writes and coarse reads, half-resolution RAM  reads go first; writes wait in a four-word queue, and the stream stalls while it is full
 integral build and coarse reads, half-resolution RAM    coarse reads go first
-template writes and extra half-resolution and sum words the stream stalls one cycle for each extra word
-======================================================= =======================================================================================================
+template writes and half-resolution and sum words       each half-resolution word is written in the cycle after its template word, and the two sums words once the last word's pixels are summed
+======================================================= ==============================================================================================================================================

@@ -54,8 +54,12 @@ angles in turn::
 At the end of a row pass every lane copies its accumulator to a holding
 register, and during the next pass the sequencer unloads partition 0, then
 1, 2 and 3, 17 beats each (the template sums word and 16 accumulators). The
-64 scores take 68 of the 256 cycles. Each is normalized with its window sums
-from the integral image and offered to the top-4 list, one a cycle.
+normalizer takes an item every second cycle, so the unload commands come 34
+cycles apart and take 136 of the 256 cycles. Each score is normalized with
+its window sums from the integral image and offered to the top-4 list. The
+scores reach the list one every second cycle, with a gap of four cycles
+where the next partition's sums word goes in, from cycle ``S + 24`` to
+``S + 156`` after the start of the pass that they belong to (``S = 256``).
 
 Refinement
 ~~~~~~~~~~
@@ -90,6 +94,13 @@ row passes may add at most 16 cycles and each of the 12 refinement passes
 matcher is idle. The next region streams into the other buffer during the
 current component, and its integral image is built during the current
 refinement, so the sustained rate is the matching time alone.
+
+The paced unload holds the last coarse score of a component back by 64
+cycles, and only the wait before refinement grows, so every component takes
+64 cycles more than in release 1.0, which the 3,136 cycles left for
+overheads still hold. The bench gives 37,047 cycles sustained and 37,607
+from idle, which leaves 2,953 and 2,393 cycles of the limit. :doc:`units`
+derives the unload's cycles.
 
 A region that arrives while the matcher is idle has no earlier refinement to
 hide its integral build, which takes about 1,100 cycles. The build therefore
@@ -137,8 +148,10 @@ The corners of a 16 x 16 window at offset ``(cx, cy)`` lie on rows
 ``cy`` from 1 to 15 row ``cy - 1`` is below 16 and row ``cy + 15`` is 16 or
 more, and for ``cy = 0`` only row 15 is read. The same holds for the
 columns, so the four corners always fall in four different quadrants and are
-read in one cycle. The sum of 1,024 pixels needs 18 bits and the sum of
-squares 26, so an entry uses 44 of the 48 bits.
+read in one cycle. A window of 256 pixels needs 16 bits for its sum and 24
+for its sum of squares, and the four-corner difference is exact modulo 2^16
+and 2^24, so an entry keeps its sums in those widths and uses 40 of the 48
+bits.
 
 Units
 -----
@@ -151,7 +164,7 @@ Unit                  Level     Work
 ``ncc_region_buffer`` top       region memories, write queue, broadcast to the partitions
 ``ncc_integral``      top       integral image build and window sums
 ``ncc_sequencer``     top       pass schedule, refinement, window sums of the refinement offsets
-``ncc_normalizer``    top       score, one a cycle
+``ncc_normalizer``    top       score, one item every second cycle
 ``ncc_top4``          top       top-4 insertion, one score a cycle
 ``ncc_result``        top       result word and output stream
 ``ncc_ring_node``     top       ring node, registers and crossings to and from ``clk``
@@ -173,7 +186,10 @@ width, one score a cycle, would need about 2,560 flops, two thirds of the
 top's cell area. The normalizer therefore reduces ``num``, ``varW`` and
 ``varT`` to 18-bit mantissas with exponents, forms the two products, reduces
 them again and divides 18-bit mantissas. The truncations are fixed in
-:doc:`interface`, and the reference model follows them bit for bit.
+:doc:`interface`, and the reference model follows them bit for bit. Since
+the paced unload gives it an item every second cycle, the normalizer uses
+each of its two 18 x 18 products twice for a score and divides in three
+iterating units, which comes to about 5,500 cells.
 
 Clocks and resets
 -----------------
@@ -201,9 +217,10 @@ neighbouring blocks' trees. Each SRAM and the registers at its pins hang on
 one leaf buffer, with the SRAM clocked no later than its registers, because
 the read leaves only about 1.1 ns of slack at the slow corner.
 
-Clock gates sit on each lane, on each partition as a whole and on the idle
-top units. In scan test every gate is open through its test enable and every
-reset is held inactive by ``test_mode``.
+Clock gates sit on each lane, on each partition as a whole, on the idle
+top units and on groups of registers inside the top units, which open only
+when those registers must change. In scan test every gate is open through
+its test enable and every reset is held inactive by ``test_mode``.
 
 Scan
 ----
@@ -243,26 +260,38 @@ are derived in :doc:`floorplan`.
 Size
 ----
 
-========= ========== ================================= =====
-Level     First plan Planned now                       SRAMs
-========= ========== ================================= =====
-partition 16,500     11,300 synthesized, 14,200 routed 2
-top, own  15,000     33,800 synthesized, 44,100 routed 7
-whole     81,000     about 101,000 routed              15
-========= ========== ================================= =====
+========= ========== =========== ====== =====
+Level     First plan Synthesized Routed SRAMs
+========= ========== =========== ====== =====
+partition 16,500     11,792      14,112 2
+top, own  15,000     22,507      30,093 7
+whole     81,000     69,675      86,541 15
+========= ========== =========== ====== =====
+
+The counts are those of the sign-off command (``synth_cells`` and
+``placed_cells``), from run r06. The partition's are those of release 1.0,
+since release 1.1 leaves the partition as it was, and the whole counts the
+partition four times.
 
 The first synthesis corrected the plan (run r01). The lane count is the
 parameter ``LANES``, and it stays at 16. A row pass scores the 16
 half-resolution offsets of one row, so lanes beyond 16 would have no offset
 to score and would only pad the partition, while fewer than 16 need two
-passes a row and lose the 40,000-cycle figure. A 16-lane partition comes to
-about 11,300 cells after synthesis and 14,200 after routing, which includes
-scan, the clock tree and 131 hold delay cells. The top is more than twice its
-first estimate, mostly because of the normalizer's five 18 x 18 products and
-nine divider stages (11,400 cells) and the stream input's twelve squarers for
-the template sums (5,300 cells). The routed counts above include the clock
-trees, the hold repair (486 delay cells in all, against 2,000 allowed for)
-and the port buffers.
+passes a row and lose the 40,000-cycle figure. A 16-lane partition came to
+about 11,300 cells after synthesis and 14,200 after routing in the first
+layout, which includes scan, the clock tree and 131 hold delay cells. The
+top came to more than twice its first estimate, mostly because of the
+normalizer. The routed counts of that layout included the clock trees, the
+hold repair (486 delay cells in all, against 2,000 allowed for) and the port
+buffers.
+
+In release 1.1 the top's own cells come down to 22,507 after synthesis, half
+again its first estimate. The normalizer has two 18 x 18 products and a
+divider of three iterating units (about 5,500 cells). The stream input takes
+template words one every four cycles and forms their sums with three 8-bit
+squarers, and with its decimator it comes to 3,165 cells (7,234 in release
+1.0). The integral unit keeps narrower sums, and it, the region buffer, the
+ring node and the result unit have leaner queues and clock gates.
 
 Outline
 ~~~~~~~

@@ -20,6 +20,16 @@ Wrappers
   ``clk``, ``enable``, ``test_enable``, ``gclk``. A latch-based gate on
   ``sg13g2_slgcp_1``. ``test_enable`` is driven from ``test_mode``.
 
+  Every top unit with clock gates of its own has a ``test_mode`` input,
+  driven from the top's ``test_mode`` port and taken to the ``test_enable``
+  pin of each of its gates. Gate enables come from flops through little
+  logic, the widest being the compare of the template valid bits in the ring
+  node. The one exception is the pair of skid entry gates in the stream
+  input, whose enable comes from a pin (see below). A gate in front of flops
+  with a reset is also open while that reset is asserted, so that the reset
+  acts on them in simulation even when it starts low and has no falling
+  edge.
+
 ``ncc_sync``
   ``clk``, ``rst_n``, ``d``, ``q``; parameter ``WIDTH``. Two flops in series,
   cleared by ``rst_n``.
@@ -36,9 +46,10 @@ Stream input (``ncc_stream_in``, with ``ncc_decimator`` inside)
 Port                   Dir Function
 ====================== === ====================================================================================================
 ``s_axis_*``           --  the top's stream ports
+``test_mode``          in  1 in scan test, opens the unit's clock gates
 ``cfg_valid``          in  the copy of THRESHOLD is valid; ``s_axis_tready`` is low without it
-``tpl_wr_en``          out one template store write
-``tpl_wr_part[1:0]``   out partition ``angle / 6``
+``tpl_wr_en``          out one template store write, from logic, which the top registers before the partitions
+``tpl_wr_part[1:0]``   out partition ``angle / 6``, valid with ``tpl_wr_en``
 ``tpl_wr_addr[9:0]``   out store address, layout below
 ``tpl_wr_data[63:0]``  out store word
 ``tpl_valid[23:0]``    out angle valid bits
@@ -67,6 +78,38 @@ Region banks alternate, starting at 0 after reset. A region header is taken
 only while a bank is free, and a template header only while no region is
 held.
 
+A template word stays in the first pipeline stage for four cycles. In each of
+them a quarter of its pixels is squared and added to the full-resolution
+sums. One cycle behind, one of the four half-resolution pixels that the
+decimator has made from an odd-row word is squared and added to the
+half-resolution sums. The half-resolution word is written in the cycle after
+its template word, so the write port never sees two writes in one cycle.
+After the exact last word the full-resolution sums word is written five
+cycles after its pop and the half-resolution one six cycles after it. Both
+writes use the template's angle, so the next header is taken in the cycle of
+the second one at the earliest.
+
+The unit has 20 clock gates. They open when a word moves into the skid
+buffer, while a word waits at its head or passes the first stage, when the
+decimator takes a word, when a half-resolution word enters the queue, and
+while template sums are formed. Of the 903 registers 867 are gated. The
+packet state, the word count, the template's angle and the valid bits are
+among them, on the gate that runs while a word waits at the head of the skid
+buffer, because they change only then. The other 36 stay on ``clk``: the
+skid buffer's count and pointers and ``s_axis_tready``, which must keep its
+timing, the bank table, which the sequencer's take and release pulses change
+at any time, and the share schedule, the half-resolution queue's count and
+pointers and a few valid and pulse flags.
+
+The two skid entry gates are the exception to the rule on gate enables.
+Their enable is ``s_axis_tvalid`` from the pin, through an AND with
+``s_axis_tready`` and the write pointer, so the pin's input delay of 3.75 ns
+plus that AND must meet the gate's setup at the rising edge of ``clk`` at
+the gate, which comes earlier than at the flops behind it. With the minimum
+input delay of 0 ns the path must also be repaired for hold, like the other
+stream input flops. This path is timed only in layout, and release 1.1 has
+not been laid out yet.
+
 Template store layout, per partition, for local angle ``l`` (0 to 5):
 
 ================== ===== ===========================================================================
@@ -90,6 +133,7 @@ partitions for the sequencer, and gives the integral unit a read port:
 ==================== === ====================================================================================
 Port                 Dir Function
 ==================== === ====================================================================================
+``test_mode``        in  opens every clock gate of the unit
 ``ib_rd_en``         in  read request
 ``ib_rd_half``       in  half
 ``ib_rd_addr[6:0]``  in  word address
@@ -100,12 +144,32 @@ Port                 Dir Function
 ``hres_words1[7:0]`` out the same for half 1
 ==================== === ====================================================================================
 
+Registers that change only when a word moves are clock gated:
+
+===================================== ============================================= ==========
+Registers                             Clock runs in a cycle with                    Flops each
+===================================== ============================================= ==========
+write queue entry ``i`` (4 of them)   a half-resolution write into entry ``i``      72
+half-resolution write data and the    ``rst_n`` low, a region header or a word in   80
+counters ``hres_words0/1``            the queue
+address of full-resolution bank ``b`` a region write or broadcast read on that bank 9
+(2 of them)
+full-resolution write data            a region write                                64
+broadcast word ``roi_data``           a broadcast word at the macro pin register    64
+===================================== ============================================= ==========
+
+The half-resolution write data register follows the head of the queue in
+every cycle that its clock runs, and the macro takes it in the cycle after a
+pop. The queue pointers, the macro controls, the read pipeline flags and the
+registers inside the SRAM wrappers run on ``clk``.
+
 Integral (``ncc_integral``)
 ---------------------------
 
 =================== === ============================================================
 Port                Dir Function
 =================== === ============================================================
+``test_mode``       in  opens every clock gate of the unit
 ``build_start``     in  pulse: build the image of the region in ``build_half``
 ``build_half``      in  half of the half-resolution memory to read
 ``hres_words[7:0]`` in  words of that half already in the memory
@@ -114,33 +178,119 @@ Port                Dir Function
 ``ws_req``          in  request the sums of the 16 x 16 window at ``(ws_cx, ws_cy)``
 ``ws_cx[3:0]``      in  half-resolution x offset
 ``ws_cy[3:0]``      in  half-resolution y offset
-``ws_valid``        out sums valid, a fixed number of cycles after ``ws_req``
-``ws_sum[17:0]``    out sum of the window's pixels
-``ws_sumsq[25:0]``  out sum of their squares
+``ws_valid``        out sums valid, 5 cycles after ``ws_req``
+``ws_sum[17:0]``    out sum of the window's pixels; bits 17:16 are 0
+``ws_sumsq[25:0]``  out sum of their squares; bits 25:24 are 0
 =================== === ============================================================
 
 Window reads go first, and the build waits in a cycle that needs the same
 memory. The sequencer requests a window only once ``build_rows`` exceeds
 ``ws_cy + 15``.
 
+A window of 256 pixels sums to at most 65,280 and its squares to at most
+16,646,400, so the image keeps each entry modulo 2^16 and 2^24. The
+four-corner difference of a window is exact in those widths, and the upper
+bits of ``ws_sum`` and ``ws_sumsq`` are 0.
+
+Bank ``2 * (row >= 16) + (column >= 16)`` holds each entry. All four banks
+are read at one address, and each bank's word is added, subtracted or left
+out according to whether ``cx`` and ``cy`` are 0:
+
+=============== ========= ========= ========= =========
+Case            Bank 0    Bank 1    Bank 2    Bank 3
+=============== ========= ========= ========= =========
+``cx, cy > 0``  \+        \-        \-        \+
+``cy > 0`` only \-        0         \+        0
+``cx > 0`` only \-        \+        0         0
+both 0          \+        0         0         0
+=============== ========= ========= ========= =========
+
+The four words are added in one sum in the third cycle after the request, and
+the result is held one more cycle, so that ``ws_sum`` changes exactly 5 cycles
+after each request, also when requests come in consecutive cycles.
+
+Each column half keeps two words from the region buffer in two slots with a
+read and a write pointer, and the write queue of the build keeps two entries
+in the same way. The stage 1 and stage 2 registers of the build load in every
+cycle of a build and are read only in the cycle after a valid step.
+
+The unit's registers are clock gated in these groups:
+
+=========================== ============================================ ==========
+Registers                   Clock runs in a cycle with                   Flops each
+=========================== ============================================ ==========
+window request              ``ws_req`` or a request in its first two     14
+                            cycles
+build schedule, counters,   ``rst_n`` low, ``build_start``, a build      125
+pointers, stages 1 and 2    under way or a read word returning
+row prefixes                a valid step in stage 1                      68
+word queue slot (4)         a word arriving for that slot                64
+write queue slot (2)        an entry arriving for that slot              80
+window sum                  bank words of a request                      40
+window sum output           a window sum                                 40
+=========================== ============================================ ==========
+
+The request valid flags and the SRAM pin registers run on ``clk``.
+
 Normalizer (``ncc_normalizer``)
 -------------------------------
 
-=================== === ==============================================
+The normalizer applies the score rule of :doc:`interface` to the sums of one
+window. It takes an item every second cycle at most. A template item brings
+``St``, ``Stt`` and ``N`` of the scores that follow it, and a score item
+brings the window's ``Sw``, ``Sww`` and ``Swt``. Every score leaves exactly
+13 cycles after its item, so scores leave in item order. They carry no tag,
+and the sequencer counts them to rebuild each tag from the pass it unloads.
+
+=================== === ========================================================================
 Port                Dir Function
-=================== === ==============================================
-``in_valid``        in  one score a cycle
-``in_fine``         in  1 for ``N = 1024``, 0 for ``N = 256``
-``in_swt[25:0]``    in  sum of window times template
-``in_sw[17:0]``     in  window sum
-``in_sww[25:0]``    in  window sum of squares
-``in_st[17:0]``     in  template sum
-``in_stt[25:0]``    in  template sum of squares
-``in_tag[15:0]``    in  carried with the score
-``out_valid``       out a fixed number of cycles after ``in_valid``
+=================== === ========================================================================
+``test_mode``       in  opens every clock gate of the unit
+``in_template``     in  pulse: a template item
+``in_valid``        in  pulse: a score item
+``in_fine``         in  with ``in_template``: 1 for ``N = 1024``, 0 for ``N = 256``
+``in_sum[17:0]``    in  ``St`` of a template item, ``Sw`` of a score item
+``in_sumsq[25:0]``  in  ``Stt`` of a template item, ``Sww`` of a score item
+``in_swt[25:0]``    in  ``Swt`` of a score item
+``out_valid``       out a score, 13 cycles after its ``in_valid``
 ``out_score[15:0]`` out signed Q1.15, as in the interface's score rule
-``out_tag[15:0]``   out ``in_tag`` of the same score
-=================== === ==============================================
+=================== === ========================================================================
+
+Two items (``in_template`` or ``in_valid``) must be at least two cycles
+apart. ``in_sum``, ``in_sumsq`` and ``in_swt`` must hold the item's values in
+its own cycle and in the next one. A score uses the template item offered
+last before it, even when the next template item comes while the score is
+still in flight. The unit keeps ``St`` and ``N`` from the template item's
+cycle and ``varT`` as a mantissa and exponent from two cycles later, and a
+score reads them in its own cycles 0 to 4, so both orders work out. A
+negative variance cannot come from real pixels, and the unit scores it as 0,
+as for a variance of 0. The clock of the unit runs while an item is in
+flight.
+
+Each resource serves a score in two cycles in a row, which is what lets a
+new item start every second cycle:
+
+===== ======================================================================================
+Cycle Work on a score
+===== ======================================================================================
+0     first multiplier, ``N*Sww - Sw*Sw`` (of a template item, ``N*Stt - St*St``)
+1     first multiplier, ``N*Swt - Sw*St``; subtraction gives ``varW``
+2     subtraction gives ``num``; leading-one shifter on ``varW`` (of a template item, ``varT``)
+3     shifter on ``|num|``; second multiplier, ``mw*mt``
+4     second multiplier, ``mn*mn``; ``mq``; sum of the exponents
+5     ``mp``; exponent difference ``d``; divider unit 0 takes the score
+6, 7  divider unit 0, three restoring steps a cycle
+8, 9  divider unit 1, three steps a cycle
+10,11 divider unit 2, two steps a cycle
+12    shift by ``-d``, saturation and sign
+13    ``out_valid``
+===== ======================================================================================
+
+The 18 x 18 products are formed as two 18 x 9 partial products with a
+register between them. The divider forms ``q0 >> 1`` in 16 steps rather than
+``q0``. The rule shifts ``q0`` right by at least one place whenever
+``d < 1`` and saturates for every ``d >= 1``, so the lowest bit of ``q0``
+never reaches the score.
 
 Top-4 list (``ncc_top4``)
 -------------------------
@@ -159,12 +309,17 @@ Port                Dir Function
 
 A score offered in cycle ``t`` is in the outputs from cycle ``t + 1``.
 
+The list's clock runs only in a cycle with ``clear`` or ``in_valid``, through
+a gate at the top. No register changes in other cycles, so the gate loses no
+update.
+
 Result (``ncc_result``)
 -----------------------
 
 ======================= === =========================================
 Port                    Dir Function
 ======================= === =========================================
+``test_mode``           in  opens every clock gate of the unit
 ``push``                in  one result, only while ``ready``
 ``ready``               out the two-word buffer has room
 ``res_tag[15:0]``       in  region tag
@@ -179,6 +334,13 @@ Port                    Dir Function
 ``ev_error``            out pulse for each error result pushed
 ======================= === =========================================
 
+The waiting register keeps the 50 bits of the word that are not fixed, and it
+is written by every push, since it is read only while a word waits. The
+output register keeps all 64 bits and loads only when it takes a new word, so
+``m_axis_tdata`` keeps the last word while ``m_axis_tvalid`` is low. The
+waiting register is clock gated by ``push``, and the output register by
+``push``, a waiting word or ``rst_n`` low.
+
 Ring node (``ncc_ring_node``)
 -----------------------------
 
@@ -186,6 +348,7 @@ Ring node (``ncc_ring_node``)
 Port                    Dir Function
 ======================= === =====================================================================
 ``ring_clk``            in  ring clock
+``test_mode``           in  opens every clock gate of the unit
 ``ring_rst_n``          in  ring reset, already through its own ``ncc_reset_sync``
 ``ring_*``              --  the top's ring ports
 ``clk``, ``rst_n``      in  ``clk`` and its reset, already synchronized
@@ -198,6 +361,15 @@ Port                    Dir Function
 ======================= === =====================================================================
 
 The counters behind RESULTS and ERRORS are in the ``clk`` half of the node.
+
+The held data of both crossings and their destinations are clock gated by the
+toggle conditions that load them: ``threshold_hold`` by the THRESHOLD send on
+``ring_clk``, ``cfg_threshold`` by its arrival on ``clk``, ``snapshot_hold`` by
+the snapshot send on ``clk``, and RESULTS, ERRORS and the valid bits by the
+snapshot's arrival on ``ring_clk``. The status counters and the ``clk`` copy of
+the valid bits run only in a cycle with an event, a change of ``st_valid`` or
+``rst_n`` low. The synchronizers, the handshake flops and the ring's
+pass-through register run on their free clocks.
 
 Correlator partition (``ncc_correlator``)
 -----------------------------------------
@@ -334,11 +506,15 @@ broadcast words.
 
 In the coarse phase every partition gets the same ``cmd_start`` every 256
 cycles, for ``l`` from 0 to 5 and ``cy`` from 0 to 15, with
-``cmd_lanes = 0xFFFF``. Pass ``n`` is unloaded during pass ``n + 1``: the
-sequencer sends ``cmd_unload`` to partition ``p`` in cycle ``S + 5 + 17 p``
-after the start of pass ``n``, and requests the window sums of
-``(cx, cy)`` from the integral unit so that they return in the cycle in
-which the beat of lane ``cx`` reaches it. A pass is started back to back only
+``cmd_lanes = 0xFFFF``. Pass ``n`` is unloaded during pass ``n + 1``. The
+sequencer sends ``cmd_unload`` to partition ``p`` in cycle ``S + 5 + 34 p``
+after the start of pass ``n``, which gives the normalizer two cycles for each
+of the partition's 17 beats. The sums word goes to the normalizer as a
+template item four cycles after the command, and lane ``j`` as a score item
+in cycle ``S + 11 + 34 p + 2 j``. A lane's beat waits in an eight-word buffer
+until then. The sequencer requests the window sums of ``(cx, cy)`` from the
+integral unit so that they return in the cycle in which lane ``cx`` is
+loaded into the normalizer's inputs. A pass is started back to back only
 while the integral image holds the rows that the previous pass's unload
 needs, and the unload of the last pass waits for them.
 
@@ -349,5 +525,98 @@ start, and only beats 1 to 3 are scored. The first coarse pass of the next
 component follows the last refinement pass without a gap when the next
 region is stored. The sequencer leaves a gap only between the coarse phase
 and refinement, where it waits until the last coarse score is in the top-4
-list (about 120 cycles), and before the first pass of a component that was
+list (about 185 cycles), and before the first pass of a component that was
 not yet stored.
+
+Unload pace
+~~~~~~~~~~~
+
+Cycles here count from the start of pass ``n``, as above. Partition ``p``
+of a coarse pass gets its unload command in ``u_p = S + 5 + 34 p``. Its beat
+``b`` (0 for the sums word, ``j + 1`` for lane ``j``) is at the partition's
+pins in ``u_p + 2 + b`` and in the sequencer's beat register one cycle later.
+The sums word reaches the normalizer as a template item in ``u_p + 4`` and
+lane ``j`` in ``u_p + 6 + 2 j``, so the normalizer sees the 17 items of a
+partition in the 34 cycles before the next partition's template item, an
+item every second cycle without a gap. Lane ``j`` is written into word
+``j % 8`` of the lane buffer at the end of ``u_p + 4 + j`` and read at the
+end of ``u_p + 5 + 2 j``. The buffer holds 8 lanes at its fullest, in cycles
+``u_p + 19`` to ``u_p + 21``, and at the end of ``u_p + 19`` lane 15 is
+written into the word that lane 7 is read from in that cycle. The window
+sums of lane ``j`` are requested in ``u_p + 2 j`` and return five cycles
+later, in the cycle in which the lane is loaded. A score leaves the
+normalizer 13 cycles after its item.
+
+=================================== ================= =========== ========================
+Event                               Coarse            Coarse,     Refinement, ``S = 1024``
+                                                      ``S = 256``
+=================================== ================= =========== ========================
+unload command of partition ``p``   ``S + 5 + 34 p``  261 to 363  ``S + 5`` = 1029
+last beat at the pins               ``S + 125``       381         ``S + 23`` = 1047
+template item of partition ``p``    ``S + 9 + 34 p``  265 to 367  ``S + 9`` = 1033
+last score item                     ``S + 143``       399         ``S + 15`` = 1039
+last window sums request            ``S + 137``       393         none
+lane buffer full (8 lanes)          ``S + 24 + 34 p`` 280 to 382  at most 2 lanes
+end of the unload engine            ``S + 142``       398         ``S + 14`` = 1038
+last score out of the normalizer    ``S + 156``       412         ``S + 28`` = 1052
+last coarse score in the top-4 list ``S + 157``       413         none
+=================================== ================= =========== ========================
+
+The partition's rules hold at every pace that the sequencer runs:
+
+* Coarse passes back to back, ``S = 256`` and the next pass at ``t = 256``.
+  The commands come at least ``S + 5`` = 261 and at most
+  ``t + S' + 5 - 16 = 501``, 34 cycles apart against the 17 that the rule
+  asks for. The last score leaves the normalizer in cycle 412, before the
+  next pass ends in 511 and 105 cycles before the next unload command in
+  517. The issue engine starts the next pass back to back only when the
+  integral image holds row ``cy + 15``, and the window sums of this unload
+  are all requested by cycle 393, inside the next pass, so that condition
+  still covers the whole unload.
+* The last coarse pass before refinement. No pass follows until the last
+  coarse score is in the list (``coarse_done``), which is in cycle 413, and
+  the first refinement pass then starts after its 24 prefetch cycles, about
+  185 cycles after the last coarse pass has ended. The count of 6,144 coarse
+  scores sets ``coarse_done``, so the wait follows the slower unload by
+  itself. The last window read of the component is requested in cycle 393,
+  before the unload engine ends in cycle 398 and lets the next region's
+  integral build start.
+* Refinement passes, ``S = 1024``, back to back. The command in 1029 is far
+  inside ``t + S' + 5 - 16 = 2037``, and the four items (the sums word and
+  lanes 0 to 2) reach the normalizer in 1033 to 1039. The last score leaves
+  in 1052, the same cycle as in release 1.0, because lane 2 reaches the
+  normalizer three cycles later and the normalizer takes three cycles less.
+* A component following another. The first coarse pass of the next
+  component follows the last refinement pass back to back, ``t = 1024`` and
+  ``S' = 256``, so the refinement command in 1029 meets
+  ``t + S' + 5 - 16 = 1269``, and the last refined score leaves in 1052,
+  before the coarse pass ends in 1279. The result word is pushed only after
+  the 36th refined score, so it cannot be formed before the last one.
+
+Only the wait between the coarse phase and refinement grows. The last coarse
+score used to enter the list in cycle ``S + 93`` and now does in
+``S + 157``, so every component takes 64 cycles more, both back to back and
+alone. With the figures of release 1.0 that gives 37,047 and 37,602 cycles
+against the limit of 40,000, which leaves 2,953 and 2,398 cycles.
+
+Measured
+~~~~~~~~
+
+These are the figures of the main bench's workload run on the RTL of
+release 1.1, where all 12 runs of the bench pass:
+
+==================== =========== =========== ======
+Figure               Release 1.0 Release 1.1 Limit
+==================== =========== =========== ======
+``component_cycles`` 36,983      37,047      40,000
+``isolated_cycles``  37,538      37,607      40,000
+==================== =========== =========== ======
+
+The sustained figure is the one derived above. From idle the bench gives 5
+cycles more than the derivation, and those come with the stream input's new
+template pace, since the normalizer change alone gave 37,602. The margins
+are 2,953 and 2,393 cycles. On the same RTL ``make pace-checks`` saw 432
+passes end and 26,304 normalizer items with no failure, and
+``make normalizer-test`` compared 3,862 scores and their cycles with the
+model's with no failure. Synthesis gives the normalizer 5,481 cells
+(release 1.0: 11,514) and the sequencer 5,365 (5,068).

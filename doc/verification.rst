@@ -57,15 +57,18 @@ rebuild      long regions, each followed at once by a matched one, so the integr
 held         receiver stopped for two components: error results fill the result buffer, a formed result waits behind them, the next refinement waits for a place
 ============ ===================================================================================================================================
 
-Sign-off figures of the release run r05, with the twelve runs above: every
-run passes on the RTL at both levels, and on the synthesized and routed
-netlists from three random starts and from all ones. Lines and branches are
-100% covered at both levels. Mutants, by the main bench alone as a release
-counts them: 27 of 30 and 17 of 20 in control logic are caught at the top,
-and 27 of 30 and 16 of 20 at the partition. The twelve runs of the top's
-r05 build, repeated one after another from their command files on an idle
-machine, took 29.3 s together, against the 40 s allowed. The bench check itself reported 50 s at the top and 58 s at
-the partition, which include building the bench.
+Sign-off figures of run r06, the layout of release 1.1, with the twelve
+runs above: every run passes on the RTL, and on the synthesized and routed
+netlists from three random starts and from all ones. Lines are 100% covered
+and branches 99.8% at the top; the branch left out is the normalizer's
+negative saturation, which the normalizer bench takes. Mutants at the top,
+by the main bench alone as a release counts them: 25 of 30 (83.3%, below the
+bar of 85%) and 17 of 20 in control logic. With the three extra benches
+below the top's check catches 28 of 30 and 19 of 20. The shortfall at a
+release stands in ``signoff/pending``, because the bench is locked for
+release 1.1. The partition's RTL did not change, and its figures are those of
+r05: 27 of 30 and 16 of 20. The twelve runs took 64 s in the bench check of
+r06, against the 40 s that the sign-off command asks for.
 
 Lane checks
 ~~~~~~~~~~~
@@ -139,6 +142,47 @@ main bench alone catches 27 of 30 and 17 of 20 at the top, and 27 of 30 and
 13's gate ``template_valid`` stuck at 1, which the sign-off analysis had
 proved to change no port and replaced, because the lane checks catch it.
 
+Paced unload
+~~~~~~~~~~~~
+
+The scores that leave the normalizer carry no tag. The sequencer names each
+from the unload it belongs to, which is only correct while every score of an
+unload leaves before the next pass ends and replaces the unload's
+description. ``tests/checks/ncc_pace_checks.sv`` binds a watcher to the
+sequencer that holds this and two more rules of the paced unload:
+
+=================== ============================================================================================
+Check               What it holds
+=================== ============================================================================================
+unload before pass  no pass ends while the unload of the pass before it is pending, running or has a score in the normalizer
+lane buffer         a word of the eight-word lane buffer is not written again before its lane has been fed
+item spacing        normalizer items (template or score) are at least two cycles apart
+=================== ============================================================================================
+
+``make pace-checks`` runs the sustained workload with it, and the top's
+sign-off configuration lists it as a second extra bench with the same run.
+In r06 the run judged 432 pass ends and 26,304 normalizer items with no
+failure. A run that sees no pass end or no item fails. A copy of the
+sequencer whose unload slots come in every cycle fails it on item spacing
+(``make own-faults``).
+
+Normalizer bench
+~~~~~~~~~~~~~~~~
+
+``tests/normalizer`` tests the normalizer alone, because the main bench sees
+only the best score of each component. ``make_vectors.py`` writes items and
+their scores from the reference model: sums of real pixels at both ``N``,
+windows equal to the template and to ``255 - T``, zero and negative
+variances, ``num = 0``, the largest sums at the ports, every ``d`` from -18
+to 4 in both signs, divisions that miss a quotient bit by less than 64 at
+each of the 16 steps, template items between back-to-back unloads with
+scores in flight, items at the full rate and with gaps that stop the clock,
+and random sums. The bench compares every score and the cycle it leaves in,
+and fails on a wrong, missing or extra score and on a run without scores.
+``make normalizer-test`` runs it (3,862 scores and 528 template items, no
+failure), and a copy whose positive saturation is one count low fails it
+with 715 mismatches (``make own-faults``).
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
@@ -160,21 +204,34 @@ partition lane 13 gate ``template_valid`` stuck at 1 (draw 92)          lane set
 partition pass lane mask never loaded (draw 103)                        lane set, unload words
 ========= ============================================================= ===================================
 
-The sign-off analysis neither proved the survivors below equivalent nor set
-them aside. Read against the RTL, none of them changes a port of the
-matcher or of a partition, or a lane clock, in zero-delay simulation, and
-the lane checks pass with each of them on.
+The survivors of r06 at the top are below. Those of the partition are
+unchanged from release 1.0.
 
-========= ======================================================= =======================================================================================================================
-Level     Mutant                                                  Why no test sees it
-========= ======================================================= =======================================================================================================================
-top       integral read condition ``issue_pass != LAST_PASS``     in the last pass the left half also reads the row above and drops the entry; the read gives way to window reads, and no window uses row 31
-top       ``build_start`` of the sequencer not reset              its inputs are 0 in reset, so it clears at the first ``clk`` edge of the reset, before the integral unit leaves reset
-top       integral ``active`` stuck at 1 after the last pass      by then every word is fetched and every pass issued, so ``active`` gates nothing; the next build sets it anyway
-partition template macro pin register also loaded after a write   writes come only while no pass runs, and every read loads the register again before its word is used
-partition ``cmd_start_q`` not reset                               its input is 0 in reset, so it clears at the first ``clk`` edge of the reset
-partition lane 11 accumulator loaded in every lane clock cycle    the extra loads come in the first two lane clock cycles of a pass, before its first product restarts the sum
-========= ======================================================= =======================================================================================================================
+========= ============================================================ =======================================================================================================================
+Level     Mutant                                                       Why the main bench does not see it
+========= ============================================================ =======================================================================================================================
+top       integral build gate's test enable stuck at 1 (draw 4)        the gate stays open, so idle build registers load values that nothing reads; the unit checks see the test enable high
+top       lane 1's gate ``enable | template_valid`` stuck at 1 (7)     the lane is clocked in passes without it and keeps a sum that is not unloaded; the lane checks catch it
+top       third divider unit's divisor bit 5 stuck at 0 (draw 10)      it moves only the lowest quotient bits of a third of the scores, and no best score of the runs falls there; the normalizer bench catches it
+top       integral read condition ``issue_pass != LAST_PASS`` (11)     in the last pass the left half also reads the row above and drops the entry; no window uses row 31, which the unit checks watch
+top       decimator line gate enable ``~in_odd_row`` stuck at 1 (20)   the line entry is also written on odd rows, and every entry is written again before it is read; no check sees it
+top       ``build_start`` of the sequencer not reset (control 98)      its inputs are 0 in reset, so it clears at the first ``clk`` edge of the reset, before the integral unit leaves reset
+top       integral ``active`` stuck at 1 after the last pass (101)     by then every word is fetched and every pass issued, so ``active`` gates nothing; caught only by the unit checks' idle gates
+partition template macro pin register also loaded after a write        writes come only while no pass runs, and every read loads the register again before its word is used
+partition ``cmd_start_q`` not reset                                    its input is 0 in reset, so it clears at the first ``clk`` edge of the reset
+partition lane 11 accumulator loaded in every lane clock cycle         the extra loads come in the first two lane clock cycles of a pass, before its first product restarts the sum
+========= ============================================================ =======================================================================================================================
+
+Unit checks
+~~~~~~~~~~~
+
+``tests/units/ncc_unit_checks.sv`` is the third extra bench of the top, run
+with the sustained workload. It binds a watcher to every clock gate cell,
+which fails when a gate's test enable is high in a functional run or when a
+gate is still open at the end of the run, when the matcher is idle, and one
+to each integral bank, which fails on a read of row 31, which no window
+uses. A run that finds no gate or other than four banks fails. In r06 it
+watched 132 gates and 46,560 reads of the upper banks.
 
 Project checks
 --------------
@@ -188,6 +245,8 @@ Check                          What it holds
 ``make scan-shift``            a walking one and a pseudo-random pattern through every chain of the routed netlists
 ``make xcheck``                no unknown control output after both resets, from an all-X start, on the RTL and the routed netlists
 ``make sram-latency``          read latency of each SRAM wrapper size on the kit's model, in cycles
+``make normalizer-test``       every score of the normalizer and its cycle against the reference model's vectors
+``make pace-checks``           the paced unload's rules in the sustained workload, from watchers bound in the sequencer
 ``make flat-timing``           setup and hold of both levels linked, clk insertion and skew through the hierarchy, at each corner
 ============================== ==============================================================================================================
 
