@@ -13,18 +13,18 @@ ncc_correlator,setup_slack_ns,0.945776
 ncc_correlator,synth_cells,11792
 ncc_correlator,timed_endpoints,13222
 ncc_correlator,wire_length_um,798749
-ncc_matcher,bench_component_cycles,36983
-ncc_matcher,bench_isolated_cycles,37538
-ncc_matcher,cell_area_um2,724276
+ncc_matcher,bench_component_cycles,37047
+ncc_matcher,bench_isolated_cycles,37607
+ncc_matcher,cell_area_um2,538124
 ncc_matcher,core_area_um2,8.54429e+06
 ncc_matcher,die_area_um2,8.61919e+06
 ncc_matcher,excepted_endpoints,168
 ncc_matcher,exceptions,9
-ncc_matcher,hold_slack_ns,0.082393
+ncc_matcher,hold_slack_ns,0.058721
 ncc_matcher,max_delays_ns,8.333
 ncc_matcher,period_ns,8.333
-ncc_matcher,power_mw,93.5773
-ncc_matcher,setup_slack_ns,0.369187
-ncc_matcher,synth_cells,35390
-ncc_matcher,timed_endpoints,33081
-ncc_matcher,wire_length_um,3.34529e+06
+ncc_matcher,power_mw,75.3147
+ncc_matcher,setup_slack_ns,0.543479
+ncc_matcher,synth_cells,22507
+ncc_matcher,timed_endpoints,27101
+ncc_matcher,wire_length_um,2.80457e+06
