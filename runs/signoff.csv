@@ -1,6 +1,6 @@
 name,figure,value
-ncc_correlator,bench_component_cycles,36983
-ncc_correlator,bench_isolated_cycles,37538
+ncc_correlator,bench_component_cycles,37047
+ncc_correlator,bench_isolated_cycles,37607
 ncc_correlator,cell_area_um2,268424
 ncc_correlator,core_area_um2,1.05258e+06
 ncc_correlator,die_area_um2,1.07628e+06
@@ -8,7 +8,7 @@ ncc_correlator,excepted_endpoints,0
 ncc_correlator,exceptions,3
 ncc_correlator,hold_slack_ns,0.064201
 ncc_correlator,period_ns,8.333
-ncc_correlator,power_mw,13.7473
+ncc_correlator,power_mw,13.0209
 ncc_correlator,setup_slack_ns,0.945776
 ncc_correlator,synth_cells,11792
 ncc_correlator,timed_endpoints,13222
@@ -23,7 +23,7 @@ ncc_matcher,exceptions,9
 ncc_matcher,hold_slack_ns,0.058721
 ncc_matcher,max_delays_ns,8.333
 ncc_matcher,period_ns,8.333
-ncc_matcher,power_mw,75.3147
+ncc_matcher,power_mw,72.3455
 ncc_matcher,setup_slack_ns,0.543479
 ncc_matcher,synth_cells,22507
 ncc_matcher,timed_endpoints,27101
