@@ -177,9 +177,9 @@ those of ``tests/tb`` (``+test=NAME``).
        budget (the 3.75 ns input delay and the AND, against the gate's
        setup at its clock edge) and the hold repair it needs, and names the
        registers that stay on ``clk``.
-     - document only; all 12 main bench runs pass with the gated skid
-       entries, and the path is timed only in the first layout of
-       release 1.1, which has not been run
+     - all 12 main bench runs pass with the gated skid entries; sign-off
+       of run r06 times the path, with hold at the skid registers the
+       top's worst at +0.059 ns
    * - C4
      - A template header arrives while a region is held. The header is
        taken in cycle 0 and its first word in cycle 1, and

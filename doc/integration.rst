@@ -134,10 +134,10 @@ Partition 1.0 %  0.025 %                           0.17 % VDD, 0.19 % VSS
 Top       2.0 %  0.037 %                           0.49 % VDD, 0.69 % VSS
 ========= ====== ================================= ===================================
 
-Sign-off gives 75.3 mW for the top with the four partitions during the
+Sign-off gives 72.3 mW for the top with the four partitions during the
 workload, at the typical corner (run r06; release 1.0 drew 92.6 mW). The
-partitions take 55.1 mW of it and the top 20.3 mW, of which 4.7 mW is in
-its SRAMs.
+partitions take 52.1 mW of it (13.0 mW each) and the top 20.3 mW, of which
+4.7 mW is in its SRAMs.
 
 Memory read latency
 -------------------

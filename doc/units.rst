@@ -107,8 +107,8 @@ Their enable is ``s_axis_tvalid`` from the pin, through an AND with
 plus that AND must meet the gate's setup at the rising edge of ``clk`` at
 the gate, which comes earlier than at the flops behind it. With the minimum
 input delay of 0 ns the path must also be repaired for hold, like the other
-stream input flops. This path is timed only in layout, and release 1.1 has
-not been laid out yet.
+stream input flops. Sign-off of run r06 meets both, and hold at the skid
+registers is the top's worst at the fast corner (+0.059 ns).
 
 Template store layout, per partition, for local angle ``l`` (0 to 5):
 

@@ -10,66 +10,89 @@ level (`ncc_matcher`) and four copies of one hardened partition
 is withdrawn, and every memory is built from 512 x 64, 256 x 64 and 256 x 48
 macros.
 
-<img src="runs/img/r05_ncc_matcher_final.png" width="480" alt="Routed top level of release 1.0, partitions along the south edge">
+<img src="runs/img/r06_ncc_matcher_final.png" width="480" alt="Routed top level of release 1.1, partitions along the south edge">
 
-**Release 1.0 is commit `4dc4c9f` (tag `v1.0`).** `make signoff
-SIGNOFF_FLAGS=--release`, run from a clean checkout of that commit, rebuilt
-the partition `ncc_correlator` and the top `ncc_matcher` to GDS, wrote the
-hand-off views, and gave `SIGNOFF PASS` with `--release` at both levels,
-with nothing open. The project's own checks (scan shift, the four-state run
-after reset, SRAM read latency, flat timing at three corners, the withdrawn
-macro, the hand-off check and the top's models against its layout) passed
-on the same build, and so did every planted fault of those checks (run
-[r05](runs/r05_release.rst), 22.6 minutes). Figures below come from r05
-unless a row says otherwise.
+## Releases
+
+| Release | Commit | Release run | Verdict with `--release` |
+|---|---|---|---|
+| 1.0 | `4dc4c9f` | [r05](runs/r05_release.rst) | `SIGNOFF PASS` at both levels |
+| 1.1 | `cd5db2d` | [r06](runs/r06_release_1_1.rst) | partition `SIGNOFF PASS`; top fails one open item, the mutant bar |
+
+Each release is `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of its commit, which rebuilds both levels to GDS, writes the
+hand-off, runs the sign-off command on the partition and then the top, and
+runs the project's own checks. Release 1.1 keeps what the matcher computes
+and brings the top toward its planned size: the normalizer takes a score
+every second cycle, template words are taken one every four cycles, and the
+top's idle registers sit behind clock gates. **Release 1.1 is not signed off
+at the top**: its locked main bench catches 25 of 30 mutants there, one
+below the release bar, as `signoff/pending` says. Every other check of both
+levels passes with `--release`. Figures below come from r06 unless a row
+says otherwise.
 
 ## Targets
 
-| Target | Limit | Measured (r05) | Where |
+| Target | Limit | Measured (r06) | Where |
 |---|---|---|---|
-| Cycles per component, sustained | at most 40,000 | 36,983 | bench `+test=workload` |
-| Cycles per component, from idle | at most 40,000 | 37,538 | bench `+test=workload`, goal |
-| Die area, partition | at most 1,076,300 um2 | 1,076,278 um2 | goal |
+| Cycles per component, sustained | at most 40,000 | 37,047 | bench `+test=workload` |
+| Cycles per component, from idle | at most 40,000 | 37,607 | bench `+test=workload`, goal |
+| Die area, partition | at most 1,076,300 um2 | 1,076,278 um2 (r05, partition unchanged) | goal |
 | Die area, top | at most 8,619,200 um2 | 8,619,189 um2 (3,590.88 x 2,400.30 um) | goal |
-| clk setup, slow corner, func | 0 or more | +1.028 partition, +0.369 top, +0.370 flat | sign-off, flat timing |
-| clk hold, slow and fast | 0 or more | +0.062 partition, +0.082 top, +0.009 flat (fast) | sign-off, flat timing |
-| Scan shift at 25 MHz, setup | 0 or more | +11.96 partition, +7.60 top | sign-off |
-| clk insertion through the hierarchy | at most 5.1 ns | 3.374 ns (slow), 2.091 (typical), 1.361 (fast) | flat timing |
-| clk skew through the hierarchy | at most 0.7 ns | 0.429 ns (slow), 0.268 (typical), 0.167 (fast) | flat timing |
-| Static IR drop per rail | 1.0% partition, 2.0% top | 0.025% partition, 0.054% top | sign-off |
-| Power, workload, typical | none | 92.62 mW (top with four partitions) | sign-off |
+| clk setup, slow corner, func | 0 or more | +1.028 partition, +0.543 top, +0.543 flat | sign-off, flat timing |
+| clk hold, slow and fast | 0 or more | +0.062 partition, +0.059 top, +0.062 flat (fast) | sign-off, flat timing |
+| Scan shift at 25 MHz, setup | 0 or more | +11.96 partition, +7.90 top | sign-off |
+| clk insertion through the hierarchy | at most 5.1 ns | 3.349 ns (slow), 2.144 (typical), 1.456 (fast) | flat timing |
+| clk skew through the hierarchy | at most 0.7 ns | 0.361 ns (slow), 0.270 (typical), 0.208 (fast) | flat timing |
+| Static IR drop per rail | 1.0% partition, 2.0% top | 0.025% partition, 0.037% top | sign-off |
+| Power, workload, typical | at most 87 mW (release 1.1) | 72.35 mW (top with four partitions; 92.62 in 1.0) | sign-off |
 | SRAM read latency | 2 cycles | 2 cycles, every wrapper size | `make sram-latency` |
+| Mutants at a release, top | 26 of 30, 14 of 20 in control | 25 of 30 (open), 17 of 20 | sign-off |
 | Starting utilization, partition | 52% | 51.9% | r01 floorplan |
 | Channels between partitions | at most 40 um | 40.0 um | floorplan check |
-| Withdrawn macro in any netlist | none | none in 91 built files | `make withdrawn` |
+| Withdrawn macro in any netlist | none | none in 92 built files | `make withdrawn` |
 | DRC, LVS | clean | clean at both levels | sign-off |
-| Cells, partition | 16,500 first plan | 11,792 synthesized (`LANES` = 16) | sign-off |
-| Cells, all levels | about 81,000 | 79,169 | sign-off |
+
+| Cells | First plan | Target of release 1.1 | Synthesized | Routed (placed) |
+|---|---|---|---|---|
+| Partition (`LANES` = 16) | 16,500 | -- | 11,792 | 14,112 |
+| Top, own | 15,000 | 25,000 synthesized, 33,000 routed | 22,507 | 30,093 |
+| Whole matcher | about 81,000 | 90,000 routed | 69,675 | 86,541 |
 
 ## What is closed and what is open
 
-Closed: every sign-off check at both levels, with the release bars, and the
-locked goals on outline and cycles. The hand-off (`make handoff`) holds the
+Closed: every sign-off check of the partition with the release bars, and
+every check of the top but one; the locked goals on outline and cycles; the
+size and power targets of release 1.1. The hand-off (`make handoff`) holds the
 GDS, abstract, timing models at three corners, routed netlist with and
 without supplies, parasitics at three corners and stand-alone constraints
 of both levels, described in [doc/integration.rst](doc/integration.rst).
 
-`signoff/pending` is empty. These weaknesses stay listed:
+Open, in `signoff/pending`: the top's mutant bar at a release. The main
+bench is locked, and it catches 25 of 30 drawn mutants where 26 are needed.
+With the lane, pace and unit checks, which the command counts outside a
+release, 28 of 30 are caught.
 
-- Six mutants survive the testbench with the lane checks: at the top the
-  integral read condition, `build_start` without reset and the integral's
-  `active` stuck at 1; at the partition the template pin register loaded
-  after a write, `cmd_start_q` without reset and lane 11's accumulator
-  loaded in every lane clock cycle. None changes a port, an unload word or a
-  lane clock ([doc/verification.rst](doc/verification.rst)).
-- The lane checks are an extra bench, which the sign-off command counts
-  only outside a release and never runs on netlists; at a release the main
-  bench alone gives the mutant figures above (27 of 30, and 17 and 16 of 20).
-- Flat hold at the fast corner is +0.009 ns, at the first flops of top scan
-  chains timed from `scan_in`; sign-off reads the same path at +0.082 ns. The
-  difference is the port budget's reference, as r04 traces.
-- The release run leaves the kit's extra DRC rules out at this size; they
-  passed in r04 on the same routed layouts.
+These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
+
+- Mutant survivors at the top: the decimator line gate's enable stuck at 1,
+  which no check sees, and `build_start` without reset; at a release also
+  the integral build gate's test enable, lane 1's gate enable in partition
+  2, the integral read condition and a divider bit of the normalizer, which
+  the extra benches or the normalizer bench catch. At the partition: the
+  template pin register loaded after a write, `cmd_start_q` without reset
+  and lane 11's accumulator loaded in every lane clock cycle.
+- The extra benches count only outside a release and never on netlists.
+- The score tags rest on every unload's scores leaving the normalizer before
+  the next pass ends; the pace checks hold this in the sustained workload,
+  and the path in which a coarse unload waits for the integral build is
+  reached by no run.
+- The stream's skid registers take their gate enable from `s_axis_tvalid`
+  through one gate, so that input also feeds a clock gate's enable; it is
+  timed, and hold at those registers is the top's worst (+0.059 ns).
+- The release run leaves the kit's extra DRC rules out at this size.
+- The twelve bench runs took 64 s in r06's bench check, against the 40 s
+  that the sign-off command asks for.
 - Not run: `ring_clk` insertion through the hierarchy, and gate-level
   simulation with delays.
 
@@ -108,13 +131,15 @@ layout ([doc/integration.rst](doc/integration.rst)). `make own-faults`
 plants faults into the project's own checks. `make signoff` rebuilds
 every level to GDS, runs the sign-off command on the partition and then the
 top, and then the project's own checks: scan shift through every chain,
-unknown control outputs after reset, the SRAM wrappers' read latency, flat
-timing across the hierarchy and the withdrawn macro;
+unknown control outputs after reset, the SRAM wrappers' read latency, the
+normalizer against the model's vectors (`make normalizer-test`), the paced
+unload's rules in the workload (`make pace-checks`), flat timing across the
+hierarchy and the withdrawn macro;
 `SIGNOFF_FLAGS=--release` holds the release bars. The test command is:
 
     scripts/ci.sh
 
-It runs the model's unit test, `signoff run --only
+It runs the model's unit test, the normalizer bench, the pace checks, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition's flow through global placement with its
 checks and equivalence proof, `signoff run --early` at both levels, the
 floorplan and scan check (`scripts/check_floorplan.py`) with its planted
@@ -123,6 +148,6 @@ calls it. Logs land in `build/ci/`.
 
 ## Open items
 
-Open items stand in `signoff/pending`, which is empty at release 1.0. The specification is in
+Open items stand in `signoff/pending`. The specification is in
 [doc/specification.rst](doc/specification.rst) and the port-level behaviour in
 [doc/interface.rst](doc/interface.rst).
