@@ -169,6 +169,13 @@ timing at all three corners, scan shift through all nine chains, the
 four-state run, the SRAM latency, the normalizer bench, the pace checks and
 the withdrawn-macro check all passed on the same build.
 
+Release 1.1 is commit ``ef366d5``, the commit with these records. Its
+release run from a clean checkout was started but did not finish within
+this record, so its verdicts are not shown. What the record rests on is
+the working tree's build of the same layout and commit content: the top's
+``--release`` run above, the partition's whole run (29 passed, the record
+of its power failed and was recorded again) and the project's checks.
+
 What was not run: ``ring_clk`` insertion through the hierarchy, and
 gate-level simulation with delays. The kit's extra DRC rules are left out at
 a release of this size, as in r05.

@@ -17,7 +17,7 @@ macros.
 | Release | Commit | Release run | Verdict with `--release` |
 |---|---|---|---|
 | 1.0 | `4dc4c9f` | [r05](runs/r05_release.rst) | `SIGNOFF PASS` at both levels |
-| 1.1 | `cd5db2d` | [r06](runs/r06_release_1_1.rst) | partition `SIGNOFF PASS`; top fails one open item, the mutant bar |
+| 1.1 | `ef366d5` | [r06](runs/r06_release_1_1.rst) | not signed off at the top: the mutant bar at a release is open; the clean release run was not completed |
 
 Each release is `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit, which rebuilds both levels to GDS, writes the
@@ -27,9 +27,13 @@ and brings the top toward its planned size: the normalizer takes a score
 every second cycle, template words are taken one every four cycles, and the
 top's idle registers sit behind clock gates. **Release 1.1 is not signed off
 at the top**: its locked main bench catches 25 of 30 mutants there, one
-below the release bar, as `signoff/pending` says. Every other check of both
-levels passes with `--release`. Figures below come from r06 unless a row
-says otherwise.
+below the release bar, as `signoff/pending` says. Every other check of the
+top passed with `--release` on the working tree's build of the same layout,
+and the partition's whole run passed every check but the record of its
+power, which was then recorded again. A release run from a clean checkout
+of `ef366d5` was not completed, so the release-bar verdicts of that commit
+are not shown here. Figures below come from r06 unless a row says
+otherwise.
 
 ## Targets
 
@@ -61,8 +65,9 @@ says otherwise.
 
 ## What is closed and what is open
 
-Closed: every sign-off check of the partition with the release bars, and
-every check of the top but one; the locked goals on outline and cycles; the
+Closed: every sign-off check of the partition (its power record renewed
+once the new top's workload changed it), and every check of the top but
+one; the locked goals on outline and cycles; the
 size and power targets of release 1.1. The hand-off (`make handoff`) holds the
 GDS, abstract, timing models at three corners, routed netlist with and
 without supplies, parasitics at three corners and stand-alone constraints
