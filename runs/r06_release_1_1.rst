@@ -170,8 +170,12 @@ four-state run, the SRAM latency, the normalizer bench, the pace checks and
 the withdrawn-macro check all passed on the same build.
 
 Release 1.1 is commit ``ef366d5``, the commit with these records. Its
-release run from a clean checkout was started but did not finish within
-this record, so its verdicts are not shown. What the record rests on is
+release run from a clean checkout gave, for the partition::
+
+    SIGNOFF PASS ncc_correlator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and its top run did not finish within this record, so the top's verdict at
+the release bars is not shown. What the record rests on is
 the working tree's build of the same layout and commit content: the top's
 ``--release`` run above, the partition's whole run (29 passed, the record
 of its power failed and was recorded again) and the project's checks.

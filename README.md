@@ -17,7 +17,7 @@ macros.
 | Release | Commit | Release run | Verdict with `--release` |
 |---|---|---|---|
 | 1.0 | `4dc4c9f` | [r05](runs/r05_release.rst) | `SIGNOFF PASS` at both levels |
-| 1.1 | `ef366d5` | [r06](runs/r06_release_1_1.rst) | not signed off at the top: the mutant bar at a release is open; the clean release run was not completed |
+| 1.1 | `ef366d5` | [r06](runs/r06_release_1_1.rst) | partition `SIGNOFF PASS`; top not signed off: the mutant bar at a release is open, and the clean top run was not completed |
 
 Each release is `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit, which rebuilds both levels to GDS, writes the
@@ -30,9 +30,9 @@ at the top**: its locked main bench catches 25 of 30 mutants there, one
 below the release bar, as `signoff/pending` says. Every other check of the
 top passed with `--release` on the working tree's build of the same layout,
 and the partition's whole run passed every check but the record of its
-power, which was then recorded again. A release run from a clean checkout
-of `ef366d5` was not completed, so the release-bar verdicts of that commit
-are not shown here. Figures below come from r06 unless a row says
+power, which was then recorded again. The release run from a clean checkout of
+`ef366d5` gave `SIGNOFF PASS` with `--release` for the partition; its top
+run did not finish within the record. Figures below come from r06 unless a row says
 otherwise.
 
 ## Targets
