@@ -101,7 +101,7 @@ normalizer-test:
 PACE_RTL ?= $(XCHECK_RTL)
 PACE_DIR ?= $(OWN_DIR)/pace
 PACE_BENCH := tests/tb/ncc_score_pkg.sv tests/tb/ncc_stream_source.sv tests/tb/ncc_result_sink.sv \
-              tests/tb/ncc_ring_host.sv tests/tb/ncc_matcher_tb.sv tests/checks/ncc_pace_checks.sv
+              tests/tb/ncc_ring_host.sv tests/tb/ncc_matcher_tb.sv tests/checks/ncc_watch_count.sv tests/checks/ncc_pace_checks.sv
 
 .PHONY: pace-checks
 pace-checks:
@@ -109,6 +109,64 @@ pace-checks:
 	$(call sim_rtl_run,ncc_matcher_tb,+incdir+tests/tb $(CELL_MODELS) $(call sram_models,ncc_matcher) $(PACE_RTL) $(PACE_BENCH) \
 	    +test=workload,,$(PACE_DIR)/rtl.log); status=$$?; grep "^pace checks\|^FIGURE\|^BENCH" $(PACE_DIR)/rtl.log; \
 	[ $$status -eq 0 ] && grep -q "^pace checks: .* 0 failures" $(PACE_DIR)/rtl.log || { echo "pace-checks: FAIL (exit $$status)"; exit 1; }
+
+# Coarse unload held by the integral build
+# The wait_build case with watchers in the sequencer and the normalizer: at
+# least one coarse unload must wait for the build, every normalizer score
+# and top-4 offer must equal the model's, and the pace watchers must pass.
+# The case files are first written again from their generator and must
+# equal the committed ones. No input makes the design wait there, so the
+# test fails on its first rule, and wait-test-slowed runs it on a copy whose
+# integral build is four times slower.
+WAIT_RTL   ?= $(XCHECK_RTL)
+WAIT_DIR   ?= $(OWN_DIR)/wait
+WAIT_CASES ?= tests/cases
+WAIT_FILES := wait_build.stream.hex wait_build.expect.hex wait_build.scores.hex
+WAIT_BENCH := tests/tb/ncc_score_pkg.sv tests/tb/ncc_stream_source.sv tests/tb/ncc_result_sink.sv \
+              tests/tb/ncc_ring_host.sv tests/wait/ncc_wait_pkg.sv tests/checks/ncc_watch_count.sv \
+              tests/checks/ncc_pace_checks.sv tests/wait/ncc_wait_watch.sv tests/wait/ncc_wait_tb.sv
+
+.PHONY: wait-test wait-test-slowed
+wait-test:
+	rm -rf $(WAIT_DIR) && mkdir -p $(WAIT_DIR)/cases
+	PYTHONDONTWRITEBYTECODE=1 python3 tests/wait/make_case.py --out $(WAIT_DIR)/cases > $(WAIT_DIR)/make_case.log
+	for file in $(WAIT_FILES); do cmp $(WAIT_DIR)/cases/$$file tests/cases/$$file || exit 1; done
+	$(call sim_rtl_run,ncc_wait_tb,+incdir+tests/tb $(CELL_MODELS) $(call sram_models,ncc_matcher) $(WAIT_RTL) $(WAIT_BENCH) \
+	    +cases_dir=$(WAIT_CASES),,$(WAIT_DIR)/rtl.log); status=$$?; grep "^wait test\|^pace checks\|^BENCH\|mismatch" $(WAIT_DIR)/rtl.log; \
+	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(WAIT_DIR)/rtl.log && ! grep -q "BENCH FAIL" $(WAIT_DIR)/rtl.log \
+	    && grep -q "^wait test: [1-9][0-9]* coarse unloads waited" $(WAIT_DIR)/rtl.log \
+	    && grep -q "^pace checks: .* 0 failures" $(WAIT_DIR)/rtl.log || { echo "wait-test: FAIL (exit $$status)"; exit 1; }
+	@echo "wait-test: PASS"
+
+wait-test-slowed:
+	rm -rf $(OWN_DIR)/wait-rtl && mkdir -p $(OWN_DIR)/wait-rtl
+	python3 tests/faults/plant_check_fault.py slow_build rtl/ncc_integral.sv $(OWN_DIR)/wait-rtl/ncc_integral.sv
+	$(MAKE) -f $(MAIN_MAKEFILE) --no-print-directory wait-test WAIT_DIR=$(OWN_DIR)/wait-slowed \
+	    WAIT_RTL="$(subst rtl/ncc_integral.sv,$(OWN_DIR)/wait-rtl/ncc_integral.sv,$(WAIT_RTL))"
+
+# Watchers of the main bench
+# The workload with every watcher that the main bench binds, each of which must
+# report its count and no failure. The planted faults of own-faults use it.
+WATCH_RTL   ?= $(XCHECK_RTL)
+WATCH_DIR   ?= $(OWN_DIR)/watch
+WATCH_TEST  ?= workload
+WATCH_FILES := tests/checks/ncc_watch_count.sv tests/checks/ncc_lane_watch.sv tests/checks/ncc_pace_checks.sv \
+               tests/checks/ncc_score_checks.sv tests/units/ncc_unit_checks.sv
+WATCH_BENCH := tests/tb/ncc_score_pkg.sv tests/tb/ncc_stream_source.sv tests/tb/ncc_result_sink.sv \
+               tests/tb/ncc_ring_host.sv tests/tb/ncc_matcher_tb.sv $(WATCH_FILES)
+WATCH_PASS  := 'lane checks: 0 clock phase, 0 lane group, 0 lane set and 0 score word failures' \
+               'pace checks: [0-9]* passes ended, [0-9]* normalizer items, 0 failures' \
+               'score checks: [1-9][0-9]* scores compared .* 0 failures' \
+               'unit checks: [1-9][0-9]* reads .* 0 decimator failures' '^BENCH PASS'
+
+.PHONY: watch-checks
+watch-checks:
+	mkdir -p $(WATCH_DIR)
+	$(call sim_rtl_run,ncc_matcher_tb,+incdir+tests/tb $(CELL_MODELS) $(call sram_models,ncc_matcher) $(WATCH_RTL) $(WATCH_BENCH) \
+	    +test=$(WATCH_TEST),,$(WATCH_DIR)/rtl.log); status=$$?; grep "checks: \|^BENCH\|mismatch" $(WATCH_DIR)/rtl.log | head -40; \
+	[ $$status -eq 0 ] || { echo "watch-checks: FAIL (exit $$status)"; exit 1; }; \
+	for line in $(WATCH_PASS); do grep -q "$$line" $(WATCH_DIR)/rtl.log || { echo "watch-checks: FAIL, no line $$line"; exit 1; }; done; \
+	echo "watch-checks: PASS"
 
 # Flat timing
 # The top linked with its partitions from the routed netlists, with each
@@ -186,6 +244,15 @@ own-faults:
 	python3 tests/faults/plant_check_fault.py items_every_cycle rtl/ncc_sequencer.sv $(FAULT_DIR)/rtl/ncc_sequencer.sv
 	$(call expect_failure,items_every_cycle,pace-checks PACE_RTL="$(subst rtl/ncc_sequencer.sv,$(FAULT_DIR)/rtl/ncc_sequencer.sv,$(XCHECK_RTL))" \
 	    PACE_DIR=$(FAULT_DIR)/pace,'pace checks: two normalizer items')
+	python3 tests/faults/plant_check_fault.py divisor_bit rtl/ncc_normalizer.sv $(FAULT_DIR)/rtl/ncc_normalizer.sv
+	$(call expect_failure,divisor_bit,watch-checks WATCH_RTL="$(subst rtl/ncc_normalizer.sv,$(FAULT_DIR)/rtl/ncc_normalizer.sv,$(XCHECK_RTL))" \
+	    WATCH_DIR=$(FAULT_DIR)/watch WATCH_TEST=cases,'score checks: cycle')
+	python3 tests/faults/plant_check_fault.py decimator_odd_rows rtl/ncc_decimator.sv $(FAULT_DIR)/rtl/ncc_decimator.sv
+	$(call expect_failure,decimator_odd_rows,watch-checks WATCH_RTL="$(subst rtl/ncc_decimator.sv,$(FAULT_DIR)/rtl/ncc_decimator.sv,$(XCHECK_RTL))" \
+	    WATCH_DIR=$(FAULT_DIR)/watch,'unit checks: 1 decimator line gates open')
+	python3 tests/faults/plant_check_fault.py lane_gate_open rtl/ncc_lane.sv $(FAULT_DIR)/rtl/ncc_lane.sv
+	$(call expect_failure,lane_gate_open,watch-checks WATCH_RTL="$(subst rtl/ncc_lane.sv,$(FAULT_DIR)/rtl/ncc_lane.sv,$(XCHECK_RTL))" \
+	    WATCH_DIR=$(FAULT_DIR)/watch,'partition [0-3]: lanes [0-9a-f]* clocked at the end')
 	python3 scripts/check_handoff_faults.py $(HANDOFF_DIR) $(FAULT_DIR)/handoff
 
 # Sign-off

@@ -49,6 +49,28 @@ skip() {
 step model 10m python3 -m unittest discover -s tests/model
 step normalizer 10m make normalizer-test
 step pace 10m make pace-checks
+step watch 10m make watch-checks
+step wait_slowed 10m make wait-test-slowed
+
+# Listed miss: no input makes a coarse unload wait for the integral build, so
+# the wait test fails on that rule. Any other outcome fails this step.
+wait_miss() {
+    if make wait-test; then
+        echo "wait-test passed: the listed miss no longer stands"
+        return 1
+    fi
+    grep -q "^wait test: 18540 of 18540 normalizer scores and 18432 top-4 offers compared with the model, 4 of 4 results" \
+        build/own_checks/wait/rtl.log || { echo "wait-test: the scores or results did not all compare"; return 1; }
+    local mismatches
+    mismatches=$(grep -c "mismatch:" build/own_checks/wait/rtl.log)
+    if [ "$mismatches" -ne 1 ] || ! grep -q "mismatch: no coarse unload waited for the integral build" build/own_checks/wait/rtl.log; then
+        echo "wait-test: failed for another reason ($mismatches mismatches)"
+        return 1
+    fi
+    echo "wait-test: fails only on its listed miss"
+}
+export -f wait_miss
+step wait_miss 10m bash -c wait_miss
 for level in ncc_correlator ncc_matcher; do
     step "signoff_$level" 60m signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants
 done

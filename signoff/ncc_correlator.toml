@@ -61,3 +61,13 @@ top = "ncc_matcher_tb"
 files = ["rtl/ncc_sync.sv", "rtl/ncc_reset_sync.sv", "rtl/ncc_sram_256x64.sv", "rtl/ncc_sram_256x48.sv", "rtl/ncc_decimator.sv", "rtl/ncc_stream_in.sv", "rtl/ncc_region_buffer.sv", "rtl/ncc_integral.sv", "rtl/ncc_normalizer.sv", "rtl/ncc_top4.sv", "rtl/ncc_result.sv", "rtl/ncc_ring_node.sv", "rtl/ncc_sequencer.sv", "rtl/ncc_matcher.sv", "tests/tb/ncc_score_pkg.sv", "tests/tb/ncc_stream_source.sv", "tests/tb/ncc_result_sink.sv", "tests/tb/ncc_ring_host.sv", "tests/tb/ncc_matcher_tb.sv", "tests/tb/ncc_lane_checks.sv"]
 inc = ["tests/tb"]
 plusargs = ["+test=hres_phase +seed=21 +partition_watch"]
+
+# The twelve runs of the main bench with the bound watchers: lane clocks and
+# unload words, the paced unload, every normalizer score against the rule,
+# clock gates closed when idle and never in test, decimator line writes and
+# the integral's unread row. The main bench may not bind inside the design.
+[[extra_bench]]
+top = "ncc_matcher_tb"
+files = ["rtl/ncc_sync.sv", "rtl/ncc_reset_sync.sv", "rtl/ncc_sram_256x64.sv", "rtl/ncc_sram_256x48.sv", "rtl/ncc_decimator.sv", "rtl/ncc_stream_in.sv", "rtl/ncc_region_buffer.sv", "rtl/ncc_integral.sv", "rtl/ncc_normalizer.sv", "rtl/ncc_top4.sv", "rtl/ncc_result.sv", "rtl/ncc_ring_node.sv", "rtl/ncc_sequencer.sv", "rtl/ncc_matcher.sv", "tests/tb/ncc_score_pkg.sv", "tests/tb/ncc_stream_source.sv", "tests/tb/ncc_result_sink.sv", "tests/tb/ncc_ring_host.sv", "tests/tb/ncc_matcher_tb.sv", "tests/checks/ncc_watch_count.sv", "tests/checks/ncc_lane_watch.sv", "tests/checks/ncc_pace_checks.sv", "tests/checks/ncc_score_checks.sv", "tests/units/ncc_unit_checks.sv"]
+inc = ["tests/tb"]
+plusargs = ["+test=workload", "+test=cases", "+test=backpressure +seed=1", "+test=errors +seed=2", "+test=order +seed=3", "+test=hres_phase +seed=4", "+test=reset_clk +seed=5", "+test=reset_ring +seed=6", "+test=reset_both +seed=7", "+test=ring +seed=8", "+test=rebuild +seed=9", "+test=held +seed=10"]

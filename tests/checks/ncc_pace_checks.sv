@@ -2,6 +2,15 @@
 
 // White-box checks of the sequencer's paced unload
 
+package ncc_pace_checks_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  int watchers = 0;
+
+endpackage
+
 // Bound to the sequencer. The unload descriptor is replaced at the end of
 // every pass, and the scores leaving the normalizer are named from it, so the
 // unload of a pass and all its scores must be finished by the end of the next
@@ -29,6 +38,9 @@ module ncc_pace_watch (
   int  items = 0;
   bit  item_before = 0;
   bit  waiting [8] = '{default: 0};
+
+  initial
+    ncc_pace_checks_pkg::watchers++;
 
   function automatic void fail(input string text);
     failures++;
@@ -75,10 +87,26 @@ module ncc_pace_watch (
 
   final begin
     $display("pace checks: %0d passes ended, %0d normalizer items, %0d failures", replaced, items, failures);
-    if (replaced == 0 || items == 0)
-      $error("pace checks: no pass end or normalizer item was judged");
+    if ((replaced == 0 || items == 0) && $test$plusargs("test=workload"))
+      $error("pace checks: no pass end or normalizer item was judged in the workload");
+    else if (replaced == 0 && items == 0)
+      $display("pace checks: no pass ran in this run, nothing judged");
   end
 
 endmodule
 
+// The sequencer is a module of its own only in the RTL
+module ncc_pace_count;
+  initial begin
+    #1;
+    if (ncc_pace_checks_pkg::watchers != int'(ncc_watch_count_pkg::rtl_top()))
+      $error("pace checks: %0d sequencers watched in %s", ncc_pace_checks_pkg::watchers, ncc_watch_count_pkg::where());
+    else if (ncc_pace_checks_pkg::watchers == 0)
+      $display("pace checks: the sequencer is flattened in %s, so the pace checks do not run", ncc_watch_count_pkg::where());
+    else
+      $display("pace checks: 1 sequencer watched in %s", ncc_watch_count_pkg::where());
+  end
+endmodule
+
 bind ncc_sequencer ncc_pace_watch u_pace_watch (.*);
+bind ncc_matcher ncc_pace_count u_pace_count ();

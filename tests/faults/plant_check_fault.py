@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Plants one deliberate fault in a copy of a routed netlist or of an RTL file,
-for the scan shift, X, flat timing, normalizer and pace checks."""
+for the scan shift, X, flat timing, normalizer and watcher checks."""
 
 import argparse
 import re
@@ -67,6 +67,37 @@ def positive_saturation(text):
     return replace_once(text, r"16'h7fff", "16'h7ffe", "positive saturation value")
 
 
+def divisor_bit(text):
+    # Bit 5 of the third divider unit's divisor is stuck at 0. A smaller
+    # divisor gives a larger score, which the top-4 order often hides.
+    return replace_once(text, r"divisor <= g_unit\[u-1\]\.divisor;",
+                        "divisor <= g_unit[u-1].divisor & ((u == 2) ? 17'h1ffdf : 17'h1ffff);",
+                        "divisor of the later divider units")
+
+
+def decimator_odd_rows(text):
+    # Line entry 4 is also written on odd rows. It is written again on the
+    # next even row before it is read, so only its clock shows it.
+    return replace_once(text, r"\.enable     \(in_valid & ~in_odd_row & \(in_word == 3'\(w\)\)\),",
+                        ".enable     (in_valid & (~in_odd_row | (w == 4)) & (in_word == 3'(w))),",
+                        "line entry gate enable")
+
+
+def lane_gate_open(text):
+    # Every lane clock runs whether or not its lane is in a pass.
+    return replace_once(text, r"assign gate_enable = enable \| template_valid \| product_valid;",
+                        "assign gate_enable = 1'b1;", "lane gate enable")
+
+
+def slow_build(text):
+    # The integral build reads its pixels in one cycle of four, so that the
+    # coarse unloads overtake it and must wait.
+    text = replace_once(text, r"^(\s*)assign read_go = active &",
+                        r"\1logic [1:0] slow_count = 2'd0;\n\1always_ff @(posedge clk) slow_count <= slow_count + 2'd1;\n"
+                        r"\1assign read_go = (slow_count == 2'd0) & active &", "integral read condition")
+    return text
+
+
 def replace_once(text, pattern, replacement, what):
     result, count = re.subn(pattern, replacement, text, count=1, flags=re.M)
     if count != 1:
@@ -81,6 +112,10 @@ FAULTS = {
     "unreset_valid": unreset_valid,
     "items_every_cycle": items_every_cycle,
     "positive_saturation": positive_saturation,
+    "divisor_bit": divisor_bit,
+    "decimator_odd_rows": decimator_odd_rows,
+    "lane_gate_open": lane_gate_open,
+    "slow_build": slow_build,
 }
 
 
