@@ -107,7 +107,7 @@ PACE_BENCH := tests/tb/ncc_score_pkg.sv tests/tb/ncc_stream_source.sv tests/tb/n
 pace-checks:
 	mkdir -p $(PACE_DIR)
 	$(call sim_rtl_run,ncc_matcher_tb,+incdir+tests/tb $(CELL_MODELS) $(call sram_models,ncc_matcher) $(PACE_RTL) $(PACE_BENCH) \
-	    +test=workload,,$(PACE_DIR)/rtl.log); status=$$?; grep "^pace checks\|^FIGURE\|^BENCH" $(PACE_DIR)/rtl.log; \
+	    +test=workload,,$(PACE_DIR)/rtl.log); status=$$?; grep "^pace checks\|^FIGURE\|^BENCH\|mismatch: pace" $(PACE_DIR)/rtl.log | head -20; \
 	[ $$status -eq 0 ] && grep -q "^pace checks: .* 0 failures" $(PACE_DIR)/rtl.log || { echo "pace-checks: FAIL (exit $$status)"; exit 1; }
 
 # Coarse unload held by the integral build
