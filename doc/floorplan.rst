@@ -228,11 +228,20 @@ than before (2.933 to 3.190 ns, against 2.372 to 2.684 ns), because each
 gated group has its gate and a small tree of its own, and the partitions'
 clock pins follow them (1.118 to 1.228 ns). Through the hierarchy the
 insertion delay is 3.349 ns and the skew 0.361 ns at the slow corner, within
-5.1 and 0.7 ns. The later capture at the gated registers costs hold margin
-at the stream's inputs, whose budget counts from the tree's mean arrival, so
-hold repair put in 691 delay cells at the top where release 1.0 needed 355.
-The hold margin of 0.1 ns stays, and sign-off reads +0.059 ns at the fast
-corner on the stream's skid registers.
+5.1 and 0.7 ns. The hold margin of 0.1 ns stays, and sign-off reads
++0.059 ns at the fast corner on the stream's skid registers. Their clock is
+not late. At the fast corner the two skid gates' registers arrive 0.015 to
+0.017 ns before the tree's mean arrival of 1.306 ns, but the input budget
+counts from the reference register's early arrival (1.240 ns) and the skid
+register captures on its late one (1.350 ns), with no reconvergence credit
+for the port. Hold repair put in 691 delay cells at the top, where the
+routed top of release 1.0 holds 551. More than half sit at SRAM inputs,
+which are clocked ahead of their registers on purpose, and 104 are on
+shift-mode paths from ``ring_clk`` into ``clk``. The growth is at the
+registers behind a gate, on their data and scan inputs: 241 cells against
+14, where the gated branches arrive from 0.029 ns before to 0.066 ns after
+the tree's mean. A gate's distance from its registers does not explain that
+spread (correlation 0.01). Run r07 gives the tables.
 
 Scan
 ----

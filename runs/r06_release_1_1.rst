@@ -116,11 +116,12 @@ Every other check passed, among them::
     PASS  drc          3 of 3 items passed, 1504 s
 
 The worst hold end moved to the stream's skid registers, which are now
-behind clock gates. Their clock arrives later than the tree's mean arrival,
-from which the input port budget counts, so hold at the fast corner fell
-from +0.082 to +0.059 ns. Hold repair put in 691 delay cells, where release
-1.0 needed 355. A run with ``--record`` then wrote the top's new figures to
-``runs/signoff.csv``.
+behind clock gates, and hold at the fast corner fell from +0.082 to
++0.059 ns. Run r07 traces it to the input budget's reference rather than to
+a late clock at the skid registers. Hold repair put in 691 delay cells, where
+the routed top of release 1.0 holds 551 (run r07 counts both; the 355 of r02
+was the count after the clock tree). A run with ``--record`` then wrote the
+top's new figures to ``runs/signoff.csv``.
 
 The first release run from a clean checkout (commit ``cd5db2d``) stopped at
 the partition, whose record check failed::
