@@ -57,18 +57,26 @@ rebuild      long regions, each followed at once by a matched one, so the integr
 held         receiver stopped for two components: error results fill the result buffer, a formed result waits behind them, the next refinement waits for a place
 ============ ===================================================================================================================================
 
-Sign-off figures of run r06, the layout of release 1.1, with the twelve
-runs above: every run passes on the RTL, and on the synthesized and routed
-netlists from three random starts and from all ones. Lines are 100% covered
-and branches 99.8% at the top; the branch left out is the normalizer's
-negative saturation, which the normalizer bench takes. Mutants at the top,
-by the main bench alone as a release counts them: 25 of 30 (83.3%, below the
-bar of 85%) and 17 of 20 in control logic. With the three extra benches
-below the top's check catches 28 of 30 and 19 of 20. The shortfall at a
-release stands in ``signoff/pending``, because the bench is locked for
-release 1.1. The partition's RTL did not change, and its figures are those of
-r05: 27 of 30 and 16 of 20. The twelve runs took 64 s in the bench check of
-r06, against the 40 s that the sign-off command asks for.
+Sign-off figures of run r07 on the RTL and layout of release 1.1, with the
+twelve runs above: every run passes on the RTL, and on the synthesized and
+routed netlists from three random starts and from all ones. Lines are 100%
+covered and branches 99.8% at the top; the branch left out is the
+normalizer's negative saturation, which the normalizer bench takes. Mutants
+at the top, by the main bench alone as a release counts them: 25 of 30
+(83.3%, below the bar of 85%) and 17 of 20 in control logic. With the extra
+benches below the top's check catches 29 of 30 and 19 of 20. At the
+partition the main bench alone catches 27 of 30 and 15 of 20, and with the
+extra benches 28 of 30 and 19 of 20. The shortfall at the top stands in
+``signoff/pending``, because the main bench is locked for release 1.1.
+
+The twelve runs took 58.7 s of simulation on the RTL, run side by side, one
+per core, against the 40 s that the sign-off
+command asks for. The ``cases`` run takes 31.5 s of it, since it plays every
+committed case in turn, and ``rebuild`` 5.1 s; no other run takes more than
+3.6 s. The same runs with every watcher of the extra bench below took 95.9 s
+(``cases`` 47.2 s). In the mutant check, whose netlist keeps only the clock
+gate and SRAM watchers, the twelve runs took 80.5 s without and 117.1 s with
+the watchers.
 
 Lane checks
 ~~~~~~~~~~~
@@ -159,10 +167,11 @@ lane buffer         a word of the eight-word lane buffer is not written again be
 item spacing        normalizer items (template or score) are at least two cycles apart
 =================== ============================================================================================
 
-``make pace-checks`` runs the sustained workload with it, and the top's
-sign-off configuration lists it as a second extra bench with the same run.
-In r06 the run judged 432 pass ends and 26,304 normalizer items with no
-failure. A run that sees no pass end or no item fails. A copy of the
+``make pace-checks`` runs the sustained workload with it, and the extra
+bench of the twelve runs below carries it in every run. In r06 the workload
+judged 432 pass ends and 26,304 normalizer items with no failure. The
+workload fails when it sees no pass end or no item, and any other run that
+starts no pass says so. A copy of the
 sequencer whose unload slots come in every cycle fails it on item spacing
 (``make own-faults``).
 
@@ -204,34 +213,137 @@ partition lane 13 gate ``template_valid`` stuck at 1 (draw 92)          lane set
 partition pass lane mask never loaded (draw 103)                        lane set, unload words
 ========= ============================================================= ===================================
 
-The survivors of r06 at the top are below. Those of the partition are
-unchanged from release 1.0.
+The survivors of the main bench at the top in r07 are below, with the
+check that now catches each. Those of the partition are unchanged from
+release 1.0.
 
 ========= ============================================================ =======================================================================================================================
-Level     Mutant                                                       Why the main bench does not see it
+Level     Mutant                                                       Why the main bench does not see it, and what does
 ========= ============================================================ =======================================================================================================================
 top       integral build gate's test enable stuck at 1 (draw 4)        the gate stays open, so idle build registers load values that nothing reads; the unit checks see the test enable high
-top       lane 1's gate ``enable | template_valid`` stuck at 1 (7)     the lane is clocked in passes without it and keeps a sum that is not unloaded; the lane checks catch it
-top       third divider unit's divisor bit 5 stuck at 0 (draw 10)      it moves only the lowest quotient bits of a third of the scores, and no best score of the runs falls there; the normalizer bench catches it
-top       integral read condition ``issue_pass != LAST_PASS`` (11)     in the last pass the left half also reads the row above and drops the entry; no window uses row 31, which the unit checks watch
-top       decimator line gate enable ``~in_odd_row`` stuck at 1 (20)   the line entry is also written on odd rows, and every entry is written again before it is read; no check sees it
-top       ``build_start`` of the sequencer not reset (control 98)      its inputs are 0 in reset, so it clears at the first ``clk`` edge of the reset, before the integral unit leaves reset
-top       integral ``active`` stuck at 1 after the last pass (101)     by then every word is fetched and every pass issued, so ``active`` gates nothing; caught only by the unit checks' idle gates
+top       lane 1's gate ``enable | template_valid`` stuck at 1 (7)     the lane is clocked in passes without it and keeps a sum that is not unloaded; the lane groups catch it
+top       third divider unit's divisor bit 5 stuck at 0 (draw 10)      it moves only the lowest quotient bits, which reach a score only near a correlation of 1, and no best score of the runs falls there; the score checks catch it in ``cases`` on the RTL, but the mutant check's flattened netlist has no normalizer to bind to, so it survives there
+top       integral read condition ``issue_pass != LAST_PASS`` (11)     in the last pass the left half also reads the row above and drops the entry; no window uses row 31, and the unit checks fail on its read
+top       decimator line gate enable ``~in_odd_row`` stuck at 1 (20)   the line entry is also written on odd rows, and every entry is written again before it is read; the decimator rule of the unit checks catches it
+top       ``build_start`` of the sequencer not reset (control 98)      its inputs are 0 in reset, so it clears at the first ``clk`` edge of the reset, before the integral unit leaves reset; no functional input shows it
+top       integral ``active`` stuck at 1 after the last pass (101)     by then every word is fetched and every pass issued, so ``active`` gates nothing; the unit checks' idle gates catch it
 partition template macro pin register also loaded after a write        writes come only while no pass runs, and every read loads the register again before its word is used
 partition ``cmd_start_q`` not reset                                    its input is 0 in reset, so it clears at the first ``clk`` edge of the reset
 partition lane 11 accumulator loaded in every lane clock cycle         the extra loads come in the first two lane clock cycles of a pass, before its first product restarts the sum
 ========= ============================================================ =======================================================================================================================
 
+The ``build_start`` mutant differs from the design only while ``rst_n`` is
+low and before the next edge of ``clk``. The reset synchronizer holds the
+internal reset for two more edges after ``rst_n`` rises, and the integral
+unit is in reset over the same time. A bypass of the synchronizer exists
+only with ``test_mode`` high, which no functional run sets. No test is
+written for it, and no formal proof was run.
+
 Unit checks
 ~~~~~~~~~~~
 
-``tests/units/ncc_unit_checks.sv`` is the third extra bench of the top, run
-with the sustained workload. It binds a watcher to every clock gate cell,
-which fails when a gate's test enable is high in a functional run or when a
-gate is still open at the end of the run, when the matcher is idle, and one
-to each integral bank, which fails on a read of row 31, which no window
-uses. A run that finds no gate or other than four banks fails. In r06 it
-watched 132 gates and 46,560 reads of the upper banks.
+``tests/units/ncc_unit_checks.sv`` binds a watcher to every clock gate cell
+and one to each integral bank. The rules are these:
+
+================ ===============================================================================================
+Check            What it holds
+================ ===============================================================================================
+idle gates       every gate's enable is low at the end of a run, when the matcher is idle
+test enables     every gate's test enable is low at the end of a run, since the bench holds ``test_mode`` at 0
+unread row       no read of row 31 of the integral image, which no window uses
+decimator lines  a line entry's gate opens only on an even row and alone: never with another entry's gate, and never in a cycle in which the output gate opens for an odd row
+================ ===============================================================================================
+
+A mutant holds a test enable at a constant, which the end of the run shows.
+An earlier form that reported the test enable from every gate as it rose
+made the ``cases`` run 27% slower. The decimator rule follows from the
+decimator's description in :doc:`units`, where only even rows write the line
+buffer and odd rows form the output words. A run fails if it finds no gate,
+other than four banks or other than nine decimator gates. In the workload of
+r07 it watched 132 gates, 46,560 reads of the upper banks and 2,560 line
+entry writes. A copy of the decimator that also writes entry 4 on odd rows
+fails it (``make own-faults``).
+
+Score checks
+~~~~~~~~~~~~
+
+``tests/checks/ncc_score_checks.sv`` binds a watcher to the normalizer. It
+takes ``St``, ``Stt`` and ``N`` from each template item, applies the score
+rule of :doc:`interface` to each score item's sums, and expects that score
+exactly 13 cycles later. It also fails when an item's sums change in its
+second cycle. The main bench sees only the best score of each component,
+and this check sees every score. Over the twelve runs of r07 it compared
+every score with no failure, 24,720 of them in the workload and 37,080 in
+``cases``. A copy of the normalizer with bit 5 of the third divider unit's
+divisor stuck at 0 passes the workload, since its scores there never come
+near a correlation of 1, and fails ``cases`` with 11 scores one count off
+(``make own-faults`` runs ``make watch-checks WATCH_TEST=cases`` for it).
+
+Watchers in every run
+~~~~~~~~~~~~~~~~~~~~~
+
+The watchers above hold in every run, not only in the workload: resets in
+mid-traffic, error packets, back-pressure, the ring runs, the rebuild and
+the held runs. The sign-off command refuses binds in the main bench
+(``bench/inside``), so both levels list a second bench that is the main
+bench with ``tests/checks/ncc_watch_count.sv``,
+``tests/checks/ncc_lane_watch.sv``, ``tests/checks/ncc_pace_checks.sv``,
+``tests/checks/ncc_score_checks.sv`` and ``tests/units/ncc_unit_checks.sv``,
+with the same twelve runs. An extra bench counts for coverage and mutants,
+but not at a release and not in the gate-level runs. The lane watch is the
+lane checks above for every run: a run that starts no pass judges nothing
+and says so, and the bit coverage of each lane is printed, since only the
+long runs reach it.
+
+Each watcher file prints where it ran and how many instances it bound. A
+netlist of the top keeps the clock gate cells and the SRAMs under their
+names, but not the RTL modules that synthesis flattens, so the sequencer,
+normalizer and partition watchers elaborate nothing there. A marker bound to
+the reset synchronizers, which only the top's RTL has as modules, tells the
+RTL from a netlist. In the RTL a missing sequencer, normalizer or partition
+watcher fails the run. In a netlist each says that it does not run, for
+example ``pace checks: the sequencer is flattened in a netlist of the top,
+so the pace checks do not run``. The gate-level runs of the sign-off command
+flatten the kit's cells as well, so the gate watchers could not run there
+either.
+
+``make watch-checks`` runs the workload with every watcher and passes only
+with each watcher's summary line and no failure. ``make own-faults`` plants
+three faults for it: the divider bit above, an odd-row line write and a lane
+gate that is always open, which the lane set check catches at the first
+cycle outside a pass.
+
+Coarse unload held by the integral build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A coarse unload starts only once the integral image holds the rows under
+its windows (``unload_go`` in :doc:`units`). The wait test
+(``tests/wait``, ``make wait-test``) runs the ``wait_build`` case with
+watchers bound in the sequencer and the normalizer. It compares all 18,540
+normalizer scores, the tag of every coarse offer to the top-4 list and the
+four results with the model, runs the pace checks, and counts the cycles in
+which a coarse unload is held only by the build. It fails unless at least
+one unload waited.
+
+No input reaches that wait, and the test fails on that rule alone. This is
+a listed miss. The build of a region starts at its header at the earliest,
+or when the previous component's coarse phase ends, and the region takes
+512 cycles to stream in before it can be taken. The build holds 16 rows 563
+cycles after it starts, and the component's first coarse unload is ready
+777 cycles after the header, so that unload is ready 213 cycles after its
+rows. A region stored during the previous coarse phase waits for that
+component's refinement, and its image is complete 12,034 cycles before its
+first unload. Every later coarse pass starts only once the rows that the
+previous unload needs are built, so the build term of ``unload_go`` never
+decides. All twelve runs of the main bench give the same two figures, and a
+copy without the term gives the same scores and results.
+
+``make wait-test-slowed`` runs the same test on a copy of the integral unit
+whose build reads in one cycle of four. There two unloads wait, 329 and 331
+cycles, and every score, offer and result still matches, so the wait itself
+works. CI runs both: the slowed copy must pass, and the design must fail the
+wait test on its one rule with every score and result compared. The test is
+not a sign-off extra bench, since it would fail the bench check.
 
 Project checks
 --------------

@@ -27,6 +27,8 @@ r05 ncc_correlator release   +1.028 0.0    +0.062 --       0   1.076
 r05 ncc_matcher    release   +0.369 0.0    +0.082 --       0   8.619
 r06 ncc_matcher    route     +0.543 0.0    +0.067 0        0   8.619
 r06 ncc_matcher    sign-off  +0.543 0.0    +0.059 --       0   8.619
+r07 ncc_correlator release   +1.028 0.0    +0.062 --       0   1.076
+r07 ncc_matcher    release   +0.543 0.0    +0.059 --       0   8.619
 === ============== ========= ====== ====== ====== ======== === =====
 
 Records
@@ -40,3 +42,4 @@ Records
    r04_clean_signoff
    r05_release
    r06_release_1_1
+   r07_release_1_1_top

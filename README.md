@@ -10,14 +10,15 @@ level (`ncc_matcher`) and four copies of one hardened partition
 is withdrawn, and every memory is built from 512 x 64, 256 x 64 and 256 x 48
 macros.
 
-<img src="runs/img/r06_ncc_matcher_final.png" width="480" alt="Routed top level of release 1.1, partitions along the south edge">
+<img src="runs/img/r07_ncc_matcher_final.png" width="480" alt="Routed top level of release 1.1, partitions along the south edge">
 
 ## Releases
 
 | Release | Commit | Release run | Verdict with `--release` |
 |---|---|---|---|
 | 1.0 | `4dc4c9f` | [r05](runs/r05_release.rst) | `SIGNOFF PASS` at both levels |
-| 1.1 | `ef366d5` | [r06](runs/r06_release_1_1.rst) | partition `SIGNOFF PASS`; top not signed off: the mutant bar at a release is open, and the clean top run was not completed |
+| 1.1, first candidate | `ef366d5` | [r06](runs/r06_release_1_1.rst) | partition `SIGNOFF PASS`; the top run did not finish |
+| 1.1, second candidate | `c2e243f` | [r07](runs/r07_release_1_1_top.rst) | partition `SIGNOFF PASS`; top `SIGNOFF FAIL` on the mutant bar alone (25 of 30 against 26) |
 
 Each release is `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit, which rebuilds both levels to GDS, writes the
@@ -26,14 +27,15 @@ runs the project's own checks. Release 1.1 keeps what the matcher computes
 and brings the top toward its planned size: the normalizer takes a score
 every second cycle, template words are taken one every four cycles, and the
 top's idle registers sit behind clock gates. **Release 1.1 is not signed off
-at the top**: its locked main bench catches 25 of 30 mutants there, one
-below the release bar, as `signoff/pending` says. Every other check of the
-top passed with `--release` on the working tree's build of the same layout,
-and the partition's whole run passed every check but the record of its
-power, which was then recorded again. The release run from a clean checkout of
-`ef366d5` gave `SIGNOFF PASS` with `--release` for the partition; its top
-run did not finish within the record. Figures below come from r06 unless a row says
-otherwise.
+at the top.** No commit of 1.1 has given `SIGNOFF PASS` there. The clean
+release run of `c2e243f` (r07) passed every check of the top but one. Its
+locked main bench catches 25 of 30 mutants there, one below the release bar,
+as `signoff/pending` says, and the sign-off command does not let the main
+bench bind the watchers that catch four of the five survivors. The
+partition gave `SIGNOFF PASS` with `--release` in the same run. `c2e243f`
+has the same RTL and layout as `ef366d5` and adds only checks. Figures below
+come from r06, whose layout r07 rebuilt to the same figures, unless a row
+says otherwise.
 
 ## Targets
 
@@ -51,7 +53,7 @@ otherwise.
 | Static IR drop per rail | 1.0% partition, 2.0% top | 0.025% partition, 0.037% top | sign-off |
 | Power, workload, typical | at most 87 mW (release 1.1) | 72.35 mW (top with four partitions; 92.62 in 1.0) | sign-off |
 | SRAM read latency | 2 cycles | 2 cycles, every wrapper size | `make sram-latency` |
-| Mutants at a release, top | 26 of 30, 14 of 20 in control | 25 of 30 (open), 17 of 20 | sign-off |
+| Mutants at a release, top | 26 of 30, 14 of 20 in control | 25 of 30 (open), 17 of 20 (r07) | sign-off |
 | Starting utilization, partition | 52% | 51.9% | r01 floorplan |
 | Channels between partitions | at most 40 um | 40.0 um | floorplan check |
 | Withdrawn macro in any netlist | none | none in 92 built files | `make withdrawn` |
@@ -75,31 +77,36 @@ of both levels, described in [doc/integration.rst](doc/integration.rst).
 
 Open, in `signoff/pending`: the top's mutant bar at a release. The main
 bench is locked, and it catches 25 of 30 drawn mutants where 26 are needed.
-With the lane, pace and unit checks, which the command counts outside a
-release, 28 of 30 are caught.
+The lane, pace, unit and score watchers run in an extra bench with the
+twelve runs of the main bench, because the sign-off command refuses binds in
+the main bench. With it the top catches 29 of 30, which the command counts
+only outside a release (r07).
 
 These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
 
-- Mutant survivors at the top: the decimator line gate's enable stuck at 1,
-  which no check sees, and `build_start` without reset; at a release also
-  the integral build gate's test enable, lane 1's gate enable in partition
-  2, the integral read condition and a divider bit of the normalizer, which
-  the extra benches or the normalizer bench catch. At the partition: the
-  template pin register loaded after a write, `cmd_start_q` without reset
-  and lane 11's accumulator loaded in every lane clock cycle.
+- Mutant survivors at the top: `build_start` without reset, which no
+  functional input shows, and a divider bit of the normalizer, which the
+  score checks catch on the RTL but which survives in the mutant check's
+  flattened netlist. At a release also the integral build gate's test
+  enable, lane 1's gate enable in partition 2, the integral read condition
+  and a decimator line gate's enable, which the watchers catch. At the
+  partition: the template pin register loaded after a write, `cmd_start_q`
+  without reset and lane 11's accumulator loaded in every lane clock cycle.
 - The extra benches count only outside a release and never on netlists.
-- The score tags rest on every unload's scores leaving the normalizer before
-  the next pass ends; the pace checks hold this in the sustained workload,
-  and the path in which a coarse unload waits for the integral build is
-  reached by no run.
+- Listed miss: the wait test (`make wait-test`) fails, because no input
+  makes a coarse unload wait for the integral build. The first coarse unload
+  of a component is ready 213 cycles after its rows. On a copy with a build
+  four times slower the wait happens, and every score and result matches
+  (`make wait-test-slowed`). CI holds both.
 - The stream's skid registers take their gate enable from `s_axis_tvalid`
   through one gate, so that input also feeds a clock gate's enable; it is
-  timed, and hold at those registers is the top's worst (+0.059 ns).
+  timed, and hold at those registers is the top's worst (+0.059 ns), set by
+  the input budget's reference (r07).
 - The release run leaves the kit's extra DRC rules out at this size.
-- The twelve bench runs took 64 s in r06's bench check, against the 40 s
-  that the sign-off command asks for.
-- Not run: `ring_clk` insertion through the hierarchy, and gate-level
-  simulation with delays.
+- The twelve bench runs take 58.7 s on the RTL, against the 40 s that the
+  sign-off command asks for, and 95.9 s with every watcher (r07).
+- Not run: `ring_clk` insertion through the hierarchy, gate-level
+  simulation with delays, and a formal proof of the `build_start` survivor.
 
 ## Layout of the repository
 
@@ -107,7 +114,7 @@ These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
 |---|---|
 | `rtl/` | SystemVerilog, one module a file |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/` | testbench (`tests/tb`), committed cases (`tests/cases`), model unit test, planted faults for the project's checks |
+| `tests/` | testbench (`tests/tb`), committed cases (`tests/cases`), bound watchers (`tests/checks`, `tests/units`), the wait test (`tests/wait`), model unit test, planted faults for the project's checks |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/` | layout scripts, one a stage, and settings by level and stage |
 | `tools/` | the tools' command lines, the synthesis script and their versions |
@@ -139,12 +146,15 @@ top, and then the project's own checks: scan shift through every chain,
 unknown control outputs after reset, the SRAM wrappers' read latency, the
 normalizer against the model's vectors (`make normalizer-test`), the paced
 unload's rules in the workload (`make pace-checks`), flat timing across the
-hierarchy and the withdrawn macro;
+hierarchy and the withdrawn macro. `make watch-checks` runs the workload
+with every bound watcher, and `make wait-test` the waiting-unload test;
 `SIGNOFF_FLAGS=--release` holds the release bars. The test command is:
 
     scripts/ci.sh
 
-It runs the model's unit test, the normalizer bench, the pace checks, `signoff run --only
+It runs the model's unit test, the normalizer bench, the pace checks, the
+watchers on the workload, the wait test on the slowed copy and as its listed
+miss, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition's flow through global placement with its
 checks and equivalence proof, `signoff run --early` at both levels, the
 floorplan and scan check (`scripts/check_floorplan.py`) with its planted
