@@ -84,6 +84,18 @@ while the integral unit is in reset too, so no functional input shows it
 the top stays at 25 of 30 and the row in ``signoff/pending`` stays, with
 these survivors.
 
+Four of the five survivors of the main bench are of the kinds that the
+sign-off command's help says its proofs replace: a power-saving enable whose
+extra loads nothing uses, a clock gate's test pin, and reads that no output
+uses. Its proofs run under CPU limits of 20 s and 18 s and ended with no
+answer on the flattened top. A further run with ``patience = 30`` in a
+scratch configuration left both limits unchanged (``prlimit --cpu=20`` and
+``--cpu=18`` in ``proofs/*.log.cmd``), although the help says that patience
+multiplies every tool's time-out, and gave the same figures in 8 minutes.
+The pending row therefore starts with ``tool:``. It stays a row of the
+project's own, because a sign-off key fails outside a release, where the
+check passes with the extra benches.
+
 The twelve runs took 58.7 s on the RTL, side by side one per core, of which
 ``cases`` took 31.5 s. With every watcher they took 95.9 s (``cases``
 47.2 s). A watcher that reported test enables as they rose cost the

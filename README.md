@@ -80,7 +80,11 @@ bench is locked, and it catches 25 of 30 drawn mutants where 26 are needed.
 The lane, pace, unit and score watchers run in an extra bench with the
 twelve runs of the main bench, because the sign-off command refuses binds in
 the main bench. With it the top catches 29 of 30, which the command counts
-only outside a release (r07).
+only outside a release (r07). The row starts with `tool:`: four of the five
+survivors are of the kinds that the command's proofs are meant to replace,
+and those proofs gave no answer under CPU limits that `patience` did not
+raise. The extra bench of the twelve runs, with its planted faults in
+`make own-faults`, stands in for them.
 
 These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
 
