@@ -22,7 +22,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cases",
+      "+test=cases +cases=exact_paste,lanes_low,lanes_high,template_errors,extremes,threshold_zero,ordering,divider_low_bits",
       "+test=backpressure +seed=1",
       "+test=errors +seed=2",
       "+test=order +seed=3",

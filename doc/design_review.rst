@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reading concrete cases through
 it. Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Rows R1 to R12 come from
-the first round, S1 to S3 from a second reading of the plan, and C1 to C4
-from a reading of the rate changes of release 1.1. The testbench runs are
+the first round, S1 to S3 from a second reading of the plan, C1 to C4
+from a reading of the rate changes of release 1.1, and V1 from a gap of the
+bench that the mutant check of release 1.1 showed. The testbench runs are
 those of ``tests/tb`` (``+test=NAME``).
 
 .. list-table::
@@ -189,6 +190,18 @@ those of ``tests/tb`` (``+test=NAME``).
      - The interface says the header and at most one further word.
      - run ``order``, which allows at most two words taken early and so
        checks only the looser bound
+   * - V1
+     - The bench compares only the best score of each component. No best
+       score of its runs depended on the last four steps of the divider, so
+       bit 5 of the third divider unit's divisor stuck at 0 passed every run
+       of the main bench (mutant draw 10 at the top).
+     - medium
+     - No change to the design. The case ``divider_low_bits`` holds three
+       components whose best score the fault moves by one count: two
+       near-exact pastes at ``d = 0`` (0x7F8D) and a noisy one at
+       ``d = -1`` (0x2EED), found by ``model/make_cases.py`` with a model
+       of the faulty divider.
+     - case ``divider_low_bits``, run ``cases``
 
 The rate changes of release 1.1 were read against the plan in the same way,
 by working concrete cases through the new text of the documents and the

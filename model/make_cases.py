@@ -495,12 +495,127 @@ def check_case(case, matcher):
     return problems
 
 
+# A model of one divider fault
+# The normalizer divides for q0 >> 1 in 16 restoring steps against the
+# divisor mq, over three units: the first two take three steps a cycle, the
+# third two, so the third holds the divisor for steps 12 to 15. This model
+# repeats those steps with bit 5 of the third unit's divisor held at 0, the
+# fault that the case divider_low_bits is built to show. The rule itself stays
+# in ncc_model.py; here we only need a score that differs where the fault acts.
+
+FAULT_FIRST_STEP = 12
+FAULT_DIVISOR_BIT = 5
+
+
+def faulty_quotient(mp, mq, divisor_bit=FAULT_DIVISOR_BIT):
+    """q0 >> 1 as the divider's steps form it; divisor_bit None leaves out the fault."""
+    remainder = mp >> 1
+    quotient = 0
+    for step in range(16):
+        partial = (remainder << 1) | (mp & 1 if step == 0 else 0)
+        divisor = mq
+        if divisor_bit is not None and step >= FAULT_FIRST_STEP:
+            divisor &= ~(1 << divisor_bit)
+        if partial >= divisor:
+            remainder = partial - divisor
+            quotient = quotient << 1 | 1
+        else:
+            remainder = partial
+            quotient <<= 1
+    return quotient & 0xFFFF
+
+
+def faulty_score_from_terms(num, var_w, var_t, divisor_bit=FAULT_DIVISOR_BIT):
+    """The rule of ncc_model.score_from_terms, with the faulty divider."""
+    num, var_w, var_t = int(num), int(var_w), int(var_t)
+    if num == 0 or var_w == 0 or var_t == 0:
+        return 0
+    mn, en = model.norm(abs(num))
+    mw, ew = model.norm(var_w)
+    mt, et = model.norm(var_t)
+    mp, ep = model.norm(mn * mn)
+    mq, eq = model.norm(mw * mt)
+    d = (2 * en + ep) - (ew + et + eq)
+    if d >= 1:
+        q = 1 << 17
+    elif d <= -16:
+        q = 0
+    else:
+        q = faulty_quotient(mp, mq, divisor_bit) >> -d
+    if num > 0:
+        return min(q, 32767)
+    return -min(q, 32768)
+
+
+def faulty_match(region, templates):
+    """match_region of the model with the faulty divider in every score, coarse and fine."""
+    rule = model.score_from_terms
+    model.score_from_terms = faulty_score_from_terms
+    try:
+        return model.match_region(region, [model.Template(t) for t in templates])
+    finally:
+        model.score_from_terms = rule
+
+
+def window_terms(window, template):
+    w = window.astype(np.int64)
+    t = template.astype(np.int64)
+    sw = int(w.sum())
+    st = int(t.sum())
+    num = 1024 * int((w * t).sum()) - sw * st
+    var_w = 1024 * int((w * w).sum()) - sw * sw
+    var_t = 1024 * int((t * t).sum()) - st * st
+    return num, var_w, var_t
+
+
+def fault_moving_paste(templates, angle, x, y, region_seed, amplitude, limit=20000):
+    """The first noise seed from 0 whose noisy paste of templates[angle] is found where
+    it lies and whose result word the divider fault moves.
+
+    Returns the seed, the region, the model's best and the faulty model's best.
+    """
+    base = background(region_seed)
+    loaded = [model.Template(t) for t in templates]
+    for seed in range(limit):
+        image = noisy(templates[angle], seed=seed, amplitude=amplitude)
+        terms = window_terms(image, templates[angle])
+        if model.score_from_terms(*terms) == faulty_score_from_terms(*terms):
+            continue
+        region = paste(base, image, x, y)
+        best = model.match_region(region, loaded)
+        if best[1:] != (angle, x, y):
+            continue
+        faulty = faulty_match(region, templates)
+        if faulty != best:
+            return seed, region, best, faulty
+    raise RuntimeError(f"no noise seed below {limit} moves angle {angle} at ({x}, {y})")
+
+
+class FaultMoves:
+    """The pasted component is found where it lies, and the divider fault moves the result word."""
+
+    def __init__(self, angle, x, y, minimum, maximum):
+        self.angle, self.x, self.y = angle, x, y
+        self.minimum, self.maximum = minimum, maximum
+
+    def check(self, fields, word, region, templates, threshold):
+        problems = Found(self.angle, self.x, self.y, minimum=self.minimum).check(
+            fields, word, region, templates, threshold)
+        if fields["score"] > self.maximum:
+            problems.append(f"score {fields['score']:#x} above {self.maximum:#x}")
+        faulty = faulty_match(region, templates)
+        if faulty[0] == fields["score"] and faulty[1:] == (fields["angle"], fields["x"], fields["y"]):
+            problems.append("the divider fault does not move this result")
+        return problems
+
+
 # Cases
 
 class Case:
     def __init__(self, name, description, stream, threshold=model.RESET_THRESHOLD,
-                 valid=ALL_VALID, errors=0):
+                 valid=ALL_VALID, errors=0, notes=()):
         self.name = name
+        self.notes = list(notes)
         self.description = description
         self.stream = stream
         self.threshold = threshold
@@ -667,6 +782,34 @@ def sustained():
     return Case("sustained", "four regions back to back after the templates", stream)
 
 
+def divider_low_bits():
+    """Components whose best score shows the last four quotient bits of the divider.
+
+    A restoring divider's last steps set the lowest bits of q0 >> 1, which
+    reach a score unshifted only when d = 0 (scores 0x4000 to 0x7FFE) and
+    shifted right by one when d = -1 (0x2000 to 0x3FFF). A near-exact paste
+    scores about 0x7F80; a paste under heavy noise about 0x3000. Each noise
+    seed is the first from 0 for which a model of one divider fault (bit 5 of
+    the third unit's divisor held at 0, faulty_quotient above) moves the
+    region's result word while the component is still found where it lies.
+    """
+    templates = standard_templates()
+    stream = Stream(seed=18)
+    stream.templates(templates)
+    notes = []
+    placements = [(0x0801, 4, 11, 19, 950, 6.0, 0x7000, 0x7FFE),
+                  (0x0802, 15, 24, 6, 951, 6.0, 0x7000, 0x7FFE),
+                  (0x0803, 21, 5, 28, 952, 150.0, 0x2000, 0x3FFF)]
+    for tag, angle, x, y, region_seed, amplitude, low, high in placements:
+        seed, region, best, faulty = fault_moving_paste(templates, angle, x, y, region_seed, amplitude)
+        stream.region(tag, region, FaultMoves(angle, x, y, low, high))
+        notes.append(f"region {tag:#06x}: angle {angle} at ({x}, {y}) on background {region_seed}, noise"
+                     f" amplitude {amplitude:g}, first noise seed {seed}; score {best[0]:#06x},"
+                     f" {faulty[0]:#06x} with the divider fault")
+    return Case("divider_low_bits", "best scores whose lowest quotient bits a divisor bit of the"
+                " divider's last unit moves", stream, notes=notes)
+
+
 def all_cases():
     return [
         exact_paste(),
@@ -677,14 +820,16 @@ def all_cases():
         threshold_zero(),
         ordering(),
         sustained(),
+        divider_low_bits(),
     ]
 
 
 # Files
 
 def write_stream(path, case):
-    lines = [GENERATED, f"// case {case.name}: {case.description}", f"// threshold {case.threshold:#06x}",
-             f"{len(case.stream.words):017x}"]
+    lines = [GENERATED, f"// case {case.name}: {case.description}"]
+    lines += [f"// {note}" for note in case.notes]
+    lines += [f"// threshold {case.threshold:#06x}", f"{len(case.stream.words):017x}"]
     lines += [f"{tlast:x}{data:016x}" for tlast, data in case.stream.words]
     path.write_text("\n".join(lines) + "\n")
 
