@@ -29,6 +29,8 @@ r06 ncc_matcher    route     +0.543 0.0    +0.067 0        0   8.619
 r06 ncc_matcher    sign-off  +0.543 0.0    +0.059 --       0   8.619
 r07 ncc_correlator release   +1.028 0.0    +0.062 --       0   1.076
 r07 ncc_matcher    release   +0.543 0.0    +0.059 --       0   8.619
+r08 ncc_correlator release   +1.028 0.0    +0.062 --       0   1.076
+r08 ncc_matcher    release   +0.543 0.0    +0.059 --       0   8.619
 === ============== ========= ====== ====== ====== ======== === =====
 
 Records
@@ -43,3 +45,4 @@ Records
    r05_release
    r06_release_1_1
    r07_release_1_1_top
+   r08_release_1_1

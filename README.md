@@ -10,7 +10,7 @@ level (`ncc_matcher`) and four copies of one hardened partition
 is withdrawn, and every memory is built from 512 x 64, 256 x 64 and 256 x 48
 macros.
 
-<img src="runs/img/r07_ncc_matcher_final.png" width="480" alt="Routed top level of release 1.1, partitions along the south edge">
+<img src="runs/img/r08_ncc_matcher_final.png" width="480" alt="Routed top level of release 1.1, partitions along the south edge">
 
 ## Releases
 
@@ -19,6 +19,7 @@ macros.
 | 1.0 | `4dc4c9f` | [r05](runs/r05_release.rst) | `SIGNOFF PASS` at both levels |
 | 1.1, first candidate | `ef366d5` | [r06](runs/r06_release_1_1.rst) | partition `SIGNOFF PASS`; the top run did not finish |
 | 1.1, second candidate | `c2e243f` | [r07](runs/r07_release_1_1_top.rst) | partition `SIGNOFF PASS`; top `SIGNOFF FAIL` on the mutant bar alone (25 of 30 against 26) |
+| 1.1 | `40918be` | [r08](runs/r08_release_1_1.rst) | `SIGNOFF PASS` at both levels |
 
 Each release is `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit, which rebuilds both levels to GDS, writes the
@@ -26,16 +27,15 @@ hand-off, runs the sign-off command on the partition and then the top, and
 runs the project's own checks. Release 1.1 keeps what the matcher computes
 and brings the top toward its planned size: the normalizer takes a score
 every second cycle, template words are taken one every four cycles, and the
-top's idle registers sit behind clock gates. **Release 1.1 is not signed off
-at the top.** No commit of 1.1 has given `SIGNOFF PASS` there. The clean
-release run of `c2e243f` (r07) passed every check of the top but one. Its
-locked main bench catches 25 of 30 mutants there, one below the release bar,
-as `signoff/pending` says, and the sign-off command does not let the main
-bench bind the watchers that catch four of the five survivors. The
-partition gave `SIGNOFF PASS` with `--release` in the same run. `c2e243f`
-has the same RTL and layout as `ef366d5` and adds only checks. Figures below
-come from r06, whose layout r07 rebuilt to the same figures, unless a row
-says otherwise.
+top's idle registers sit behind clock gates. Release 1.1 is `40918be`: its
+clean release run (r08) gave `SIGNOFF PASS` with `--release` at both levels
+with nothing open, the project's own checks passed, and `make handoff`
+passed on the same build. It differs from the second candidate by one
+committed case, `divider_low_bits`, which the top's `cases` run appends, and
+by which its locked main bench catches 26 of 30 mutants. `40918be`,
+`c2e243f` and `ef366d5` have the same RTL and layout. Figures below come
+from r06, whose layout r07 and r08 rebuilt to the same figures, unless a
+row says otherwise.
 
 ## Targets
 
@@ -53,7 +53,7 @@ says otherwise.
 | Static IR drop per rail | 1.0% partition, 2.0% top | 0.025% partition, 0.037% top | sign-off |
 | Power, workload, typical | at most 87 mW (release 1.1) | 72.35 mW (top with four partitions; 92.62 in 1.0) | sign-off |
 | SRAM read latency | 2 cycles | 2 cycles, every wrapper size | `make sram-latency` |
-| Mutants at a release, top | 26 of 30, 14 of 20 in control | 25 of 30 (open), 17 of 20 (r07) | sign-off |
+| Mutants at a release, top | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (r08) | sign-off |
 | Starting utilization, partition | 52% | 51.9% | r01 floorplan |
 | Channels between partitions | at most 40 um | 40.0 um | floorplan check |
 | Withdrawn macro in any netlist | none | none in 92 built files | `make withdrawn` |
@@ -67,33 +67,20 @@ says otherwise.
 
 ## What is closed and what is open
 
-Closed: every sign-off check of the partition (its power record renewed
-once the new top's workload changed it), and every check of the top but
-one; the locked goals on outline and cycles; the
-size and power targets of release 1.1. The hand-off (`make handoff`) holds the
-GDS, abstract, timing models at three corners, routed netlist with and
-without supplies, parasitics at three corners and stand-alone constraints
-of both levels, described in [doc/integration.rst](doc/integration.rst).
-
-Open, in `signoff/pending`: the top's mutant bar at a release. The main
-bench is locked, and it catches 25 of 30 drawn mutants where 26 are needed.
-The lane, pace, unit and score watchers run in an extra bench with the
-twelve runs of the main bench, because the sign-off command refuses binds in
-the main bench. With it the top catches 29 of 30, which the command counts
-only outside a release (r07). The row starts with `tool:`: four of the five
-survivors are of the kinds that the command's proofs are meant to replace,
-and those proofs gave no answer under CPU limits that `patience` did not
-raise. The extra bench of the twelve runs, with its planted faults in
-`make own-faults`, stands in for them.
+Closed: every sign-off check of both levels at a release (r08); the locked
+goals on outline and cycles; the size and power targets of release 1.1. The
+hand-off (`make handoff`) holds the GDS, abstract, timing models at three
+corners, routed netlist with and without supplies, parasitics at three
+corners and stand-alone constraints of both levels, described in
+[doc/integration.rst](doc/integration.rst). `signoff/pending` is empty.
 
 These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
 
 - Mutant survivors at the top: `build_start` without reset, which no
-  functional input shows, and a divider bit of the normalizer, which the
-  score checks catch on the RTL but which survives in the mutant check's
-  flattened netlist. At a release also the integral build gate's test
+  functional input shows. At a release also the integral build gate's test
   enable, lane 1's gate enable in partition 2, the integral read condition
-  and a decimator line gate's enable, which the watchers catch. At the
+  and a decimator line gate's enable, which the watchers of the extra bench
+  catch; the sign-off command's proofs did not decide any of them. At the
   partition: the template pin register loaded after a write, `cmd_start_q`
   without reset and lane 11's accumulator loaded in every lane clock cycle.
 - The extra benches count only outside a release and never on netlists.
@@ -108,7 +95,9 @@ These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
   the input budget's reference (r07).
 - The release run leaves the kit's extra DRC rules out at this size.
 - The twelve bench runs take 58.7 s on the RTL, against the 40 s that the
-  sign-off command asks for, and 95.9 s with every watcher (r07).
+  sign-off command asks for, and 95.9 s with every watcher (r07); the new
+  case adds 2.3 s to the `cases` run (32.3 s to 34.6 s, r08). In the
+  release run of r08, beside the layout checks, they took 88 s.
 - Not run: `ring_clk` insertion through the hierarchy, gate-level
   simulation with delays, and a formal proof of the `build_start` survivor.
 
@@ -167,6 +156,6 @@ calls it. Logs land in `build/ci/`.
 
 ## Open items
 
-Open items stand in `signoff/pending`. The specification is in
+Open items stand in `signoff/pending`, which is empty at release 1.1. The specification is in
 [doc/specification.rst](doc/specification.rst) and the port-level behaviour in
 [doc/interface.rst](doc/interface.rst).
