@@ -81,9 +81,11 @@ by the main bench alone, as a release counts them: at the top 26 of 30
 (86.7%, against the bar of 85%) and 17 of 20 in control logic, where r07
 had 25 of 30 before the case ``divider_low_bits``; at the partition 27 of
 30 and 16 of 20, with three and one replaced as proved equivalent by the
-command. Outside a release the extra benches below count as well: in r07
-the top caught 29 of 30 and 19 of 20 with them, the partition 28 of 30 and
-19 of 20.
+command; in CI's run of the same commit the partition's proofs decided none
+in control logic, which gives 15 of 20 there, since they run under fixed
+CPU limits. Outside a release the extra benches below count as well: with
+them CI's run counts 30 of 30 and 19 of 20 at the top, and 28 of 30 and 19
+of 20 at the partition (r08).
 
 In r07 the twelve runs took 58.7 s of simulation on the RTL, run side by
 side, one per core, against the 40 s that the sign-off command asks for.

@@ -86,9 +86,14 @@ partition main bench alone, control 15/20  16/20
 ========= ========================= ====== ======
 
 At the partition the release run counts 16 of 20 in control logic, with one
-draw replaced as proved equivalent. The 15 of 20 of r07 did not come from a
-release run of the partition; the RTL and the draws are the same, and the
-release run's own count is the one given here. Draw 10 now fails ``cases`` on
+draw (lane 13's gate ``template_valid`` stuck at 1) replaced as proved
+equivalent. CI's run of the same commit (``--only
+lock,design,bench,coverage,mutants``, with the extra benches) proved none in
+control logic and gives 15 of 20 (75%) by the main bench alone, as in r07.
+The command's proofs run under fixed CPU limits, so a draw can be decided in
+one run and not in another on a busier machine; both counts are over the
+bar of 14. With the extra benches CI counts 30 of 30 and 19 of 20 at the
+top (29 and 19 in r07) and 28 of 30 and 19 of 20 at the partition. Draw 10 now fails ``cases`` on
 the last case. The mutant's own command from the release run's folder::
 
     cd /work/release && prlimit ... mutants/bench0/test=cases,cases=...,d.sh +verilator+seed+1
@@ -158,6 +163,11 @@ files. No figure of ``runs/signoff.csv`` moved, and it holds neither the
 mutant figures nor the bench time, so it was not recorded again. The sign-off
 command noted that the twelve runs took 88 s at the top and 86 s at the
 partition, side by side with the layout checks of the same run.
+
+CI (``.ci/run`` in a clean clone of ``40918be`` with an empty home) passed
+in 22 min 23 s, with the model's tests, the watchers, the wait test on the
+slowed copy and as its listed miss, and the command's function checks at
+both levels.
 
 .. image:: img/r08_ncc_matcher_final.png
    :width: 480
