@@ -168,6 +168,26 @@ watch-checks:
 	for line in $(WATCH_PASS); do grep -q "$$line" $(WATCH_DIR)/rtl.log || { echo "watch-checks: FAIL, no line $$line"; exit 1; }; done; \
 	echo "watch-checks: PASS"
 
+# A register without its reset
+# The sequencer's build_start is the one register whose lost reset survives
+# the mutant check in every bench. scripts/unreset_proof.py settles from the
+# flattened RTL that taking its reset away changes nothing with test_mode at
+# 0: its input is 0 in reset, the reset's synchronizer gives it a clock edge
+# in reset, and nothing that it drives looks at it while the reset holds.
+UNRESET_RTL ?= $(XCHECK_RTL)
+UNRESET_DIR ?= $(OWN_DIR)/unreset
+UNRESET_LIBS = $(CELL_LIB) $(foreach macro,$(MACROS_ncc_matcher),$(call sram_lib,$(macro)))
+
+.PHONY: unreset-proof
+unreset-proof:
+	mkdir -p $(UNRESET_DIR)
+	yosys -q -l $(UNRESET_DIR)/yosys.log -p "$(foreach lib,$(UNRESET_LIBS),read_liberty -lib $(lib);) \
+	    read_slang $(UNRESET_RTL) --top ncc_matcher; hierarchy -top ncc_matcher; proc; flatten; opt_clean; \
+	    write_json $(UNRESET_DIR)/top.json"
+	python3 scripts/unreset_proof.py $(UNRESET_DIR)/top.json --register u_sequencer.build_start --reset core_rst_n \
+	    --hold test_mode=0 > $(UNRESET_DIR)/proof.txt; status=$$?; cat $(UNRESET_DIR)/proof.txt; \
+	[ $$status -eq 0 ] && grep -q "^unreset-proof: PASS" $(UNRESET_DIR)/proof.txt || { echo "unreset-proof: FAIL (exit $$status)"; exit 1; }
+
 # Flat timing
 # The top linked with its partitions from the routed netlists, with each
 # level's parasitics from the sign-off runs, one corner a session.
@@ -253,6 +273,18 @@ own-faults:
 	python3 tests/faults/plant_check_fault.py lane_gate_open rtl/ncc_lane.sv $(FAULT_DIR)/rtl/ncc_lane.sv
 	$(call expect_failure,lane_gate_open,watch-checks WATCH_RTL="$(subst rtl/ncc_lane.sv,$(FAULT_DIR)/rtl/ncc_lane.sv,$(XCHECK_RTL))" \
 	    WATCH_DIR=$(FAULT_DIR)/watch,'partition [0-3]: lanes [0-9a-f]* clocked at the end')
+	$(foreach fault,unreset_queued_valid:ncc_sequencer unreset_stage_valid:ncc_integral single_stage_sync:ncc_reset_sync,\
+	    mkdir -p $(FAULT_DIR)/$(word 1,$(subst :, ,$(fault))) && python3 tests/faults/plant_check_fault.py $(word 1,$(subst :, ,$(fault))) \
+	    rtl/$(word 2,$(subst :, ,$(fault))).sv $(FAULT_DIR)/$(word 1,$(subst :, ,$(fault)))/$(word 2,$(subst :, ,$(fault))).sv &&) true
+	$(call expect_failure,unreset_queued_valid,unreset-proof UNRESET_DIR=$(FAULT_DIR)/unreset_queued_valid \
+	    UNRESET_RTL="$(subst rtl/ncc_sequencer.sv,$(FAULT_DIR)/unreset_queued_valid/ncc_sequencer.sv,$(XCHECK_RTL))",\
+	    'the data input of u_sequencer.build_start is x')
+	$(call expect_failure,unreset_stage_valid,unreset-proof UNRESET_DIR=$(FAULT_DIR)/unreset_stage_valid \
+	    UNRESET_RTL="$(subst rtl/ncc_integral.sv,$(FAULT_DIR)/unreset_stage_valid/ncc_integral.sv,$(XCHECK_RTL))",\
+	    'stage2_valid D reads u_sequencer.build_start while the reset is asserted')
+	$(call expect_failure,single_stage_sync,unreset-proof UNRESET_DIR=$(FAULT_DIR)/single_stage_sync \
+	    UNRESET_RTL="$(subst rtl/ncc_reset_sync.sv,$(FAULT_DIR)/single_stage_sync/ncc_reset_sync.sv,$(XCHECK_RTL))",\
+	    'the input is the constant 1')
 	python3 scripts/check_handoff_faults.py $(HANDOFF_DIR) $(FAULT_DIR)/handoff
 
 # Sign-off
@@ -263,7 +295,7 @@ own-faults:
 # their own, so that make -n only prints them.
 SIGNOFF_BUILD := $(foreach level,$(LEVELS),build/$(level)/final.gds) views handoff
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-run-$(level)) scan-shift xcheck sram-latency normalizer-test pace-checks \
-                 flat-timing withdrawn
+                 unreset-proof flat-timing withdrawn
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-run-$(level))
 signoff:

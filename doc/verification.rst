@@ -259,8 +259,36 @@ The ``build_start`` mutant differs from the design only while ``rst_n`` is
 low and before the next edge of ``clk``. The reset synchronizer holds the
 internal reset for two more edges after ``rst_n`` rises, and the integral
 unit is in reset over the same time. A bypass of the synchronizer exists
-only with ``test_mode`` high, which no functional run sets. No test is
-written for it, and no formal proof was run.
+only with ``test_mode`` high, which no functional run sets. No test can show
+it, so ``make unreset-proof`` proves it from the flattened RTL, as Yosys
+reads it, with ``scripts/unreset_proof.py``. With ``test_mode`` at 0 it
+settles three things by a three-valued evaluation, in which every source is
+unknown except the registers that the internal reset holds and the held
+input:
+
+- the register's input is 0 whenever the internal reset is asserted (28
+  cells of its cone evaluated);
+- the internal reset comes from two registers of the synchronizer, cleared
+  together by ``rst_n`` and clocked by ``clk`` like ``build_start``, so an
+  edge of ``clk`` comes while the reset is still asserted, at which a copy
+  without the reset loads 0 as well;
+- of the 66 ends of its fan-out, 65 are inputs of registers that the same
+  reset holds, and the last, the enable of the integral's build clock gate,
+  is 1 while the reset is asserted whether ``build_start`` is 0 or 1; no
+  output port reads it.
+
+So the copy without the reset holds the design's value whenever the reset
+is released, and while it is asserted nothing reads the register. The
+evaluation fails on a cell type it does not know and on any end that it
+cannot settle. ``make own-faults`` plants three faults for it: the
+sequencer's ``queued_valid`` without its reset (the input is unknown in
+reset), the integral's pipeline valids without theirs (they load from
+``build_start`` in reset), and a synchronizer of one stage. The partition's
+``cmd_start_q`` is not settled this way: in reset it reaches registers of
+the partition's control without a reset, such as ``pass_level``, which the
+next pass start loads again before they are used, and which the evaluation
+cannot follow in time. This is a proof by the project's own script, not by
+a model checker.
 
 Unit checks
 ~~~~~~~~~~~

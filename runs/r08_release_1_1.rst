@@ -177,10 +177,33 @@ both levels.
    :width: 240
    :alt: Routed partition of release 1.1 from the same run
 
+The ``build_start`` draw, after the release
+-------------------------------------------
+
+The one survivor of control logic at the top that the bench cannot catch,
+``build_start`` of the sequencer without its reset (control draw 98), now
+has a proof of the project's own, ``make unreset-proof``, which runs in CI
+and among the project's checks of ``make signoff`` from the commit after the
+release. It reads the flattened RTL through Yosys and evaluates cones in
+three values with ``test_mode`` at 0 (doc/verification.rst)::
+
+    unreset-proof: data input with core_rst_n asserted: 0 (28 cells evaluated)
+    unreset-proof: core_rst_n comes from $driver$u_rst_sync.stage[0] through $driver$u_rst_sync.stage[1], cleared together, on the register's clock
+    unreset-proof: fan-out cell u_integral.u_build_gate.u_cell.GATE: 1 whatever u_sequencer.build_start holds, with the reset asserted
+    unreset-proof: fan-out: 66 ends, 65 held by the reset, 1 independent of it
+    unreset-proof: PASS, u_sequencer.build_start without its reset changes nothing while test_mode = 0
+
+Three planted faults fail it (``make own-faults``). The same script does not
+settle the partition's ``cmd_start_q``: in reset that register reaches
+``u_ctrl.pass_level`` and other control registers without a reset, which
+the next pass start loads again before use, and which a three-valued
+evaluation of one cycle cannot follow.
+
 Not run
 -------
 
-- A formal proof of the ``build_start`` draw.
+- A model-checker proof of the ``build_start`` draw, and any proof of the
+  partition's ``cmd_start_q`` draw.
 - A component at a negative best score that the divider fault moves.
 - ``ring_clk`` insertion through the hierarchy, and gate-level simulation
   with delays.

@@ -51,6 +51,7 @@ step normalizer 10m make normalizer-test
 step pace 10m make pace-checks
 step watch 10m make watch-checks
 step wait_slowed 10m make wait-test-slowed
+step unreset 5m make unreset-proof
 
 # Listed miss: no input makes a coarse unload wait for the integral build, so
 # the wait test fails on that rule. Any other outcome fails this step.

@@ -98,6 +98,25 @@ def slow_build(text):
     return text
 
 
+def unreset_queued_valid(text):
+    # The sequencer's queued_valid keeps its value through a reset, so the
+    # build_start input is unknown while the reset holds.
+    return replace_once(text, r"^(\s*)queued_valid <= 1'b0;\n", "", "reset of queued_valid")
+
+
+def unreset_stage_valid(text):
+    # The integral's pipeline valids lose their reset and so load from
+    # build_start while the reset holds.
+    return replace_once(text, r"always_ff @\(posedge build_clk or negedge rst_n\) begin\n(\s*)if \(!rst_n\) begin\n"
+                        r"\s*stage1_valid <= 1'b0;\n\s*stage2_valid <= 1'b0;\n\s*end else begin",
+                        r"always_ff @(posedge build_clk) begin\n\1begin", "reset of the stage valids")
+
+
+def single_stage_sync(text):
+    # The reset synchronizer releases at the first clock edge.
+    return replace_once(text, r"stage <= \{stage\[0\], 1'b1\};", "stage <= 2'b11;", "synchronizer stages")
+
+
 def replace_once(text, pattern, replacement, what):
     result, count = re.subn(pattern, replacement, text, count=1, flags=re.M)
     if count != 1:
@@ -116,6 +135,9 @@ FAULTS = {
     "decimator_odd_rows": decimator_odd_rows,
     "lane_gate_open": lane_gate_open,
     "slow_build": slow_build,
+    "unreset_queued_valid": unreset_queued_valid,
+    "unreset_stage_valid": unreset_stage_valid,
+    "single_stage_sync": single_stage_sync,
 }
 
 

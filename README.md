@@ -77,7 +77,9 @@ corners and stand-alone constraints of both levels, described in
 These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
 
 - Mutant survivors at the top: `build_start` without reset, which no
-  functional input shows. At a release also the integral build gate's test
+  functional input shows; `make unreset-proof` shows from the flattened RTL
+  that the copy without the reset changes nothing with `test_mode` at 0, by
+  the project's own script rather than a model checker. At a release also the integral build gate's test
   enable, lane 1's gate enable in partition 2, the integral read condition
   and a decimator line gate's enable, which the watchers of the extra bench
   catch; the sign-off command's proofs did not decide any of them. At the
@@ -98,8 +100,10 @@ These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
   sign-off command asks for, and 95.9 s with every watcher (r07); the new
   case adds 2.3 s to the `cases` run (32.3 s to 34.6 s, r08). In the
   release run of r08, beside the layout checks, they took 88 s.
-- Not run: `ring_clk` insertion through the hierarchy, gate-level
-  simulation with delays, and a formal proof of the `build_start` survivor.
+- Not run: `ring_clk` insertion through the hierarchy (only the top has
+  `ring_clk` registers), gate-level simulation with delays, and a proof of
+  the partition's `cmd_start_q` survivor, which in reset reaches control
+  registers without a reset.
 
 ## Layout of the repository
 
@@ -139,7 +143,8 @@ top, and then the project's own checks: scan shift through every chain,
 unknown control outputs after reset, the SRAM wrappers' read latency, the
 normalizer against the model's vectors (`make normalizer-test`), the paced
 unload's rules in the workload (`make pace-checks`), flat timing across the
-hierarchy and the withdrawn macro. `make watch-checks` runs the workload
+hierarchy, the withdrawn macro and the proof that the sequencer's
+`build_start` needs no reset (`make unreset-proof`). `make watch-checks` runs the workload
 with every bound watcher, and `make wait-test` the waiting-unload test;
 `SIGNOFF_FLAGS=--release` holds the release bars. The test command is:
 
@@ -147,7 +152,7 @@ with every bound watcher, and `make wait-test` the waiting-unload test;
 
 It runs the model's unit test, the normalizer bench, the pace checks, the
 watchers on the workload, the wait test on the slowed copy and as its listed
-miss, `signoff run --only
+miss, the `build_start` proof, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition's flow through global placement with its
 checks and equivalence proof, `signoff run --early` at both levels, the
 floorplan and scan check (`scripts/check_floorplan.py`) with its planted
