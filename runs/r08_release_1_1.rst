@@ -72,9 +72,11 @@ the new case was changed by one count.
 Mutants
 -------
 
-The mutant check of the main bench alone, on the same draws, from a scratch
-configuration without the extra benches (``signoff run --only mutants``,
-5 min 22 s) and then in the release run below:
+The command refuses ``--only mutants`` together with ``--release``
+(``SIGNOFF ERROR: a release runs every check: drop --only``), so the figure
+of the main bench alone came first from a scratch configuration, the top's
+without its extra benches (``signoff run --only mutants``, 5 min 22 s), and
+then from the release run below, on the same draws:
 
 ========= ========================= ====== ======
 Level     Benches                   r07    r08
