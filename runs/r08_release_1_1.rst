@@ -129,8 +129,7 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of
-``40918be`` on an empty build folder, started at the beginning of a session
-and run to its end, in 50 minutes 47 seconds on 8 threads a step (r07 took
+``40918be`` on an empty build folder and ran to its end, in 50 minutes 47 seconds on 8 threads a step (r07 took
 34 min 25 s; the top's DRC took 1,299 s against 1,023). It rebuilt both
 levels to GDS, ran the sign-off command on the partition and then on the
 top, and ran the project's checks. ``make handoff`` on the same build then
