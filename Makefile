@@ -7,6 +7,12 @@ space := $(empty) $(empty)
 comma := ,
 
 KIT      := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Speed grade: clk's functional period, set once in constraints/grade.sdc
+CLK_PERIOD := $(shell python3 scripts/grade.py --period)
+ifeq ($(CLK_PERIOD),)
+$(error constraints/grade.sdc gives no clk period)
+endif
 CELL_LIB  = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_lib  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
 

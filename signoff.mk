@@ -107,7 +107,7 @@ PACE_BENCH := tests/tb/ncc_score_pkg.sv tests/tb/ncc_stream_source.sv tests/tb/n
 pace-checks:
 	mkdir -p $(PACE_DIR)
 	$(call sim_rtl_run,ncc_matcher_tb,+incdir+tests/tb $(CELL_MODELS) $(call sram_models,ncc_matcher) $(PACE_RTL) $(PACE_BENCH) \
-	    +test=workload,,$(PACE_DIR)/rtl.log); status=$$?; grep "^pace checks\|^FIGURE\|^BENCH\|mismatch: pace" $(PACE_DIR)/rtl.log | head -20; \
+	    +test=workload +period_ns=$(CLK_PERIOD),,$(PACE_DIR)/rtl.log); status=$$?; grep "^pace checks\|^FIGURE\|^BENCH\|mismatch: pace" $(PACE_DIR)/rtl.log | head -20; \
 	[ $$status -eq 0 ] && grep -q "^pace checks: .* 0 failures" $(PACE_DIR)/rtl.log || { echo "pace-checks: FAIL (exit $$status)"; exit 1; }
 
 # Coarse unload held by the integral build
@@ -132,7 +132,7 @@ wait-test:
 	PYTHONDONTWRITEBYTECODE=1 python3 tests/wait/make_case.py --out $(WAIT_DIR)/cases > $(WAIT_DIR)/make_case.log
 	for file in $(WAIT_FILES); do cmp $(WAIT_DIR)/cases/$$file tests/cases/$$file || exit 1; done
 	$(call sim_rtl_run,ncc_wait_tb,+incdir+tests/tb $(CELL_MODELS) $(call sram_models,ncc_matcher) $(WAIT_RTL) $(WAIT_BENCH) \
-	    +cases_dir=$(WAIT_CASES),,$(WAIT_DIR)/rtl.log); status=$$?; grep "^wait test\|^pace checks\|^BENCH\|mismatch" $(WAIT_DIR)/rtl.log; \
+	    +cases_dir=$(WAIT_CASES) +period_ns=$(CLK_PERIOD),,$(WAIT_DIR)/rtl.log); status=$$?; grep "^wait test\|^pace checks\|^BENCH\|mismatch" $(WAIT_DIR)/rtl.log; \
 	[ $$status -eq 0 ] && grep -q "^BENCH PASS" $(WAIT_DIR)/rtl.log && ! grep -q "BENCH FAIL" $(WAIT_DIR)/rtl.log \
 	    && grep -q "^wait test: [1-9][0-9]* coarse unloads waited" $(WAIT_DIR)/rtl.log \
 	    && grep -q "^pace checks: .* 0 failures" $(WAIT_DIR)/rtl.log || { echo "wait-test: FAIL (exit $$status)"; exit 1; }
@@ -163,10 +163,19 @@ WATCH_PASS  := 'lane checks: 0 clock phase, 0 lane group, 0 lane set and 0 score
 watch-checks:
 	mkdir -p $(WATCH_DIR)
 	$(call sim_rtl_run,ncc_matcher_tb,+incdir+tests/tb $(CELL_MODELS) $(call sram_models,ncc_matcher) $(WATCH_RTL) $(WATCH_BENCH) \
-	    +test=$(WATCH_TEST),,$(WATCH_DIR)/rtl.log); status=$$?; grep "checks: \|^BENCH\|mismatch" $(WATCH_DIR)/rtl.log | head -40; \
+	    +test=$(WATCH_TEST) +period_ns=$(CLK_PERIOD),,$(WATCH_DIR)/rtl.log); status=$$?; grep "checks: \|^BENCH\|mismatch" $(WATCH_DIR)/rtl.log | head -40; \
 	[ $$status -eq 0 ] || { echo "watch-checks: FAIL (exit $$status)"; exit 1; }; \
 	for line in $(WATCH_PASS); do grep -q "$$line" $(WATCH_DIR)/rtl.log || { echo "watch-checks: FAIL, no line $$line"; exit 1; }; done; \
 	echo "watch-checks: PASS"
+
+# Speed grade
+# The designs' clk entries must hold the period of constraints/grade.sdc,
+# which scripts/grade.py --write puts there.
+GRADE_DESIGNS ?= $(wildcard designs/*.json)
+
+.PHONY: grade-check
+grade-check:
+	python3 scripts/grade.py --check $(GRADE_DESIGNS)
 
 # A register without its reset
 # The sequencer's build_start is the one register whose lost reset survives
@@ -285,6 +294,9 @@ own-faults:
 	$(call expect_failure,single_stage_sync,unreset-proof UNRESET_DIR=$(FAULT_DIR)/single_stage_sync \
 	    UNRESET_RTL="$(subst rtl/ncc_reset_sync.sv,$(FAULT_DIR)/single_stage_sync/ncc_reset_sync.sv,$(XCHECK_RTL))",\
 	    'the input is the constant 1')
+	sed 's/"period_ns": [0-9.]*, "target_ns": [0-9.]*}/"period_ns": 8.333, "target_ns": 8.333}/' designs/ncc_matcher.json \
+	    > $(FAULT_DIR)/ungraded.json
+	$(call expect_failure,ungraded_design,grade-check GRADE_DESIGNS=$(FAULT_DIR)/ungraded.json,'^grade: FAIL .*ungraded.json: clk period 8.333')
 	python3 scripts/check_handoff_faults.py $(HANDOFF_DIR) $(FAULT_DIR)/handoff
 
 # Sign-off
@@ -294,7 +306,7 @@ own-faults:
 # and fails the target if any fails. The command's runs stand in recipes of
 # their own, so that make -n only prints them.
 SIGNOFF_BUILD := $(foreach level,$(LEVELS),build/$(level)/final.gds) views handoff
-SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-run-$(level)) scan-shift xcheck sram-latency normalizer-test pace-checks \
+SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-run-$(level)) grade-check scan-shift xcheck sram-latency normalizer-test pace-checks \
                  unreset-proof flat-timing withdrawn
 
 .PHONY: signoff $(foreach level,$(LEVELS),signoff-run-$(level))

@@ -1,6 +1,7 @@
 # Correlator partition, functional mode
 
-create_clock -name clk -period 8.333 [get_ports clk]
+source constraints/grade.sdc
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

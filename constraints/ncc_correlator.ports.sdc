@@ -13,7 +13,8 @@ set outside [at_mean_arrival clk]
 
 # Template write, region broadcast and pass command from the top
 # Each comes from a top register across the channel and is registered at the
-# partition's edge; the floorplan document derives the split of the cycle.
+# partition's edge; the floorplan document derives the split of the cycle at
+# the 7.5 ns grade.
 set from_top [get_ports {tpl_wr_* roi_* cmd_*}]
 set_input_delay {*}$outside -max 4.0 $from_top
 set_input_delay {*}$outside -min 0.0 $from_top

@@ -1,6 +1,7 @@
 # Matcher top level, functional mode
 
-create_clock -name clk -period 8.333 [get_ports clk]
+source constraints/grade.sdc
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -17,8 +18,8 @@ source constraints/ncc_matcher.ports.sdc
 # The ring node crosses by a toggle handshake whose data word is held until
 # the toggle has passed a two-flop synchronizer, so every bit of the word must
 # arrive within one clk period of the toggle; the bound holds both ways.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks have no phase relation, so hold across them is no real check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

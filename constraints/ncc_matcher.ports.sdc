@@ -8,6 +8,9 @@ if {![info exists ::env(TIMING_VIEW)]} {
 }
 set_load 0.020 [all_outputs]
 
+# The functional clk period, which the reset bound below takes in both modes
+source constraints/grade.sdc
+
 source /opt/signoff/sdc.tcl
 set on_clk  [at_mean_arrival clk]
 set on_ring [at_mean_arrival ring_clk]
@@ -21,8 +24,8 @@ set_output_delay {*}$on_clk -min 0.0 [get_ports s_axis_tready]
 
 # Results out
 # m_axis_tready drives the hold enable of the result registers without a
-# register of its own, which leaves its buffer tree the 4.3 ns after its input
-# delay and the uncertainty.
+# register of its own, which leaves its buffer tree the rest of the period
+# after its input delay and the uncertainty (3.5 ns at 7.5 ns).
 set results_out [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 set_output_delay {*}$on_clk -max 3.3 $results_out
 set_output_delay {*}$on_clk -min 0.0 $results_out
@@ -41,6 +44,6 @@ set_output_delay {*}$on_ring -min 0.0 $ring_out
 # Each reset is asserted asynchronously and released by its own domain's
 # synchronizer, so only its way to that synchronizer needs a bound, of one
 # clk period.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The release is synchronized, so a hold check on the raw reset means nothing.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

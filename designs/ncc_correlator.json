@@ -11,7 +11,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333}
+    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {

@@ -3,7 +3,7 @@
   "files": ["rtl/*.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
     {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

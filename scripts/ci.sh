@@ -46,6 +46,7 @@ skip() {
 }
 
 # Model and benches
+step grade 1m make grade-check
 step model 10m python3 -m unittest discover -s tests/model
 step normalizer 10m make normalizer-test
 step pace 10m make pace-checks

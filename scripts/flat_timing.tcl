@@ -220,6 +220,43 @@ proc late_arrival {pin} {
     return [tcl::mathfunc::max {*}$late]
 }
 
+# Lead: the mean arrival of the registers in the SRAM's wrapper less the
+# SRAM's own, both midway between early and late. Input slack: the worst
+# path into the SRAM's address, data and enable pins, at this corner for
+# setup and hold.
+set mean_arrival [dict create]
+foreach entry [concat $registers $srams] {
+    dict set mean_arrival [lindex $entry 0] [lindex $entry 2]
+}
+proc worst_path_slack {side args} {
+    global scene
+    set paths [find_timing_paths -path_delay $side -scene $scene {*}$args]
+    if {![llength $paths]} {
+        return ""
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+foreach cell [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {get_full_name $cell}]] {
+    set wrapper [string range $cell 0 [string last . $cell]]
+    set own {}
+    dict for {pin arrival} $mean_arrival {
+        if {[string first $wrapper $pin] == 0 && ![string match $cell/* $pin]} {
+            lappend own $arrival
+        }
+    }
+    set sram_mean [dict get $mean_arrival $cell/A_CLK]
+    set input_setup [worst_path_slack max -to [get_cells $cell]]
+    set input_hold [worst_path_slack min -to [get_cells $cell]]
+    if {![llength $own] || $input_setup eq "" || $input_hold eq ""} {
+        verdict sram/$cell 0 "[llength $own] registers in its wrapper, input setup '$input_setup', hold '$input_hold'"
+        continue
+    }
+    set lead [expr {[::tcl::mathop::+ {*}$own] / [llength $own] - $sram_mean}]
+    puts $report [format "sram %-40s lead %.3f ns over %d registers (%.3f to %.3f), input setup %.3f ns, input hold %.3f ns" \
+        $cell $lead [llength $own] [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own] $input_setup $input_hold]
+}
+
 foreach cell [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {get_full_name $cell}]] {
     set clock [late_arrival [get_pins $cell/A_CLK]]
     set outputs {}

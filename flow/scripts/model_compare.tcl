@@ -12,7 +12,8 @@ source flow/ncc_matcher.tcl
 set corner  $::env(FLOW_CORNER)
 set side    $::env(FLOW_SIDE)
 set out_dir $::env(FLOW_BUILD)
-set period  8.333
+source constraints/grade.sdc
+set period  $clk_period
 
 if {$side eq "routed"} {
     read_db build/ncc_matcher/final.odb
