@@ -34,7 +34,8 @@ BLOCKS_ncc_matcher    := ncc_correlator
 LEVELS := ncc_correlator ncc_matcher
 
 COMMON_SCRIPTS := flow/scripts/kit.tcl flow/scripts/open.tcl flow/scripts/save.tcl \
-                  flow/scripts/netlist.tcl flow/scripts/report.tcl
+                  flow/scripts/netlist.tcl flow/scripts/report.tcl flow/scripts/classes.tcl \
+                  flow/scripts/spares.tcl
 # Partition views
 # The top is synthesized and placed on views of the placed partition, and
 # from its clock tree on, on those of the routed one, whose models carry the
@@ -109,7 +110,7 @@ $(foreach level,$(LEVELS),$(foreach pair,eco:route final:eco,\
 # constraints too.
 build/%/route.def: build/%/route.odb ;
 build/%/eco.def: build/%/eco.odb ;
-build/%/final.def build/%/final.v build/%/final.func.sdc build/%/final.shift.sdc: build/%/final.odb ;
+build/%/final.def build/%/final.v build/%/final.func.sdc build/%/final.shift.sdc build/%/final.spares.txt: build/%/final.odb ;
 
 # Parasitics of a routed checkpoint
 define extract_rules
@@ -203,7 +204,7 @@ HANDOFF_DIR := build/handoff
 
 handoff_sources = build/$(1)/final.gds build/$(1)/$(1).lef build/$(1)/final.v build/$(1)/$(1).pg.v \
                   $(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).lib build/$(1)/final_$(corner).spef) \
-                  build/$(1)/final.func.sdc build/$(1)/final.shift.sdc
+                  build/$(1)/final.func.sdc build/$(1)/final.shift.sdc build/$(1)/final.spares.txt
 
 define handoff_rules
 .PHONY: handoff-$(1)
@@ -214,6 +215,7 @@ handoff-$(1): $(call handoff_sources,$(1))
 	cp build/$(1)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	$(foreach corner,$(CORNERS),cp build/$(1)/final_$(corner).spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef;)
 	$(foreach mode,func shift,cp build/$(1)/final.$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1).$(mode).sdc;)
+	cp build/$(1)/final.spares.txt $(HANDOFF_DIR)/$(1)/$(1).spares.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 

@@ -44,12 +44,33 @@ set routing_adjustment 0.3
 set place_density      0.55
 set setup_margin       0.0
 
+# Spare cells
+# Groups of common gates for metal-only changes, on a grid over the rows, at
+# about 1% of their area; each tie cell drives at most the kit's fanout
+# limit of 8 inputs (flow/scripts/spares.tcl).
+set spare_prefix     spare_
+set spare_gates      {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_inv_1 sg13g2_mux2_1
+                      sg13g2_xor2_1 sg13g2_buf_1}
+set spare_flop       sg13g2_sdfrbpq_1
+set spare_ties       {lo sg13g2_tielo hi sg13g2_tiehi}
+set spare_tie_fanout 8
+set spare_area_pct   1.0
+set spare_keepout    25.0
+
 # Clock tree
 set clock_buffers    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout     8
 set clock_max_skew   0.3
 set sram_leaf_buffer sg13g2_buf_4
 set hold_margin      0.1
+# SRAMs whose reads on the tree keep less than sram_read_margin of slow
+# slack are clocked earlier by the difference, from a tree net nearer the
+# root, while their inputs keep sram_input_margin; sram_buffer_delay is what
+# the new buffer is reckoned to add when the net is chosen.
+set sram_read_margin  0.3
+set sram_input_margin 0.5
+set sram_early_buffer sg13g2_buf_8
+set sram_buffer_delay 0.15
 
 # Global route
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

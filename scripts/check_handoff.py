@@ -15,6 +15,8 @@ ROUTING_LAYERS = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Me
 SUPPLY_LAYER = {"ncc_correlator": "TopMetal1", "ncc_matcher": "TopMetal2"}
 SCAN_INPUTS = ("scan_in", "scan_en")
 SCAN_OUTPUTS = ("scan_out",)
+SPARE_PREFIX = "spare_"
+SPARE_KINDS = ("nand2", "nor2", "and2", "or2", "inv", "mux2", "xor2", "buf", "tielo", "tiehi")
 
 
 class Report:
@@ -265,6 +267,47 @@ def check_level(root, level, report):
             report.fail(level, f"{spef.name} is not of design {level}")
         if not unit or float(unit.group(1)) != float(scale[corner]):
             report.fail(level, f"{spef.name} capacitance unit is not {scale[corner]} pF")
+
+    # Spare cells
+    # The list must name exactly the netlist's spare instances, each with
+    # its cell and a place inside the abstract's outline, and every group
+    # must hold each of the common gates.
+    spares = read_text(folder / f"{level}.spares.txt", report, level)
+    if spares and netlist:
+        listed = {}
+        for line in spares.splitlines():
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 5:
+                report.fail(level, f"{level}.spares.txt line not understood: {line[:60]}")
+                continue
+            name, cell, x, y, _ = fields
+            listed[name] = (cell, float(x), float(y))
+        instances = dict((name, cell) for cell, name in
+                         re.findall(rf"^\s*(sg13g2_\w+)\s+\\?({SPARE_PREFIX}\S+)\s*\(", netlist, re.M))
+        if not listed:
+            report.fail(level, f"{level}.spares.txt lists no spare cell")
+        if set(listed) != set(instances):
+            report.fail(level, f"{level}.spares.txt and {level}.v differ: "
+                               f"{len(set(listed) - set(instances))} listed only, "
+                               f"{len(set(instances) - set(listed))} in the netlist only")
+        for name, (cell, x, y) in sorted(listed.items()):
+            if name in instances and instances[name] != cell:
+                report.fail(level, f"{level}.spares.txt gives {name} as {cell}, the netlist as {instances[name]}")
+            if lef and lef_macro(lef, level):
+                width, height = lef_macro(lef, level)[:2]
+                if not (0 <= x <= width and 0 <= y <= height):
+                    report.fail(level, f"{level}.spares.txt places {name} outside the outline")
+        groups = {}
+        for name, (cell, _, _) in listed.items():
+            group = name.split("_")[1] if name.count("_") >= 2 else name
+            groups.setdefault(group, set()).add(re.sub(r"^sg13g2_|_\d+$", "", cell))
+        for group, kinds in sorted(groups.items()):
+            missing = sorted(set(SPARE_KINDS) - kinds)
+            if missing:
+                report.fail(level, f"{level}.spares.txt group {group} has no {' '.join(missing)}")
+        report.note(f"{level}: {len(listed)} spare cells in {len(groups)} groups")
 
     # Constraints
     for mode in MODES:

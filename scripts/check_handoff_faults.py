@@ -73,6 +73,10 @@ def empty_block(folder):
     path.write_bytes(bytes(data))
 
 
+def unlisted_spare(folder):
+    edit(folder / f"{LEVEL}.spares.txt", r"^spare_g1_xor2_1 .*?\n", "")
+
+
 FAULTS = [
     (drop_pin, "has no pin s_axis_tvalid"),
     (supply_layer, "supply pin VDD is on TopMetal1"),
@@ -84,6 +88,7 @@ FAULTS = [
     (missing_corner, "ncc_matcher_typ.lib is missing"),
     (supply_netlist, "connects no instance to VDD"),
     (empty_block, "references ncc_correlator without its layout"),
+    (unlisted_spare, "group g1 has no xor2"),
 ]
 
 

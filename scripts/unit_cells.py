@@ -7,8 +7,8 @@
 A cell belongs to the unit (u_name) that starts its instance name. Cells that
 the layout adds carry no unit: a buffer or repair cell is given the unit that
 most of its neighbours on its nets belong to, clock buffers count as the clock
-tree, and fill, tap, decap and antenna cells are left out. Partitions and SRAM
-macros are listed as their own rows.
+tree, spare cells (spare_*) count as spares, and fill, tap, decap and antenna
+cells are left out. Partitions and SRAM macros are listed as their own rows.
 """
 
 import argparse
@@ -20,6 +20,7 @@ import sys
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antennanp)|FILLER|TAP")
 CLOCK = re.compile(r"^(clkbuf|clkload|cts)|clock_leaf|clock_registers")
 UNIT = re.compile(r"^\\?(u_[A-Za-z0-9_]+)\.")
+SPARE = re.compile(r"^spare_")
 
 
 def unit_of(name):
@@ -86,6 +87,9 @@ def classify(cells, nets):
             continue
         if master == "ncc_correlator" or master.startswith("RM_IHPSG13"):
             units[name] = "macro " + master
+            continue
+        if SPARE.match(name):
+            units[name] = "spares"
             continue
         unit = unit_of(name)
         if unit is None and CLOCK.search(name):

@@ -56,11 +56,104 @@ foreach mode $modes {
     read_sdc -mode $mode constraints/$design.$mode.sdc
 }
 
+# SRAM clock lead
+# A read takes 6.8 ns of the period from the SRAM's clock at the slow corner,
+# so each SRAM whose worst read on the tree has less than sram_read_margin
+# of slack is clocked earlier by the difference, as far as its own inputs,
+# which lose what the read gains, keep sram_input_margin. The SRAM leaves
+# its leaf for a buffer of its own on a tree net nearer the root: the first
+# net, going up from the leaf, whose arrival with that buffer comes at or
+# before the aim. Its registers stay where the tree put them, so the skew
+# among registers does not change.
+estimate_parasitics -placement
+proc late_arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+proc sram_slack {args} {
+    set paths [find_timing_paths -path_delay max -scene func_slow {*}$args]
+    if {![llength $paths]} {
+        return ""
+    }
+    get_property [lindex $paths 0] slack
+}
+proc tree_driver {iterm_net} {
+    # The buffer that drives a clock net, or "" at a port or a clock gate.
+    foreach iterm [$iterm_net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                return $inst
+            }
+            return ""
+        }
+    }
+    return ""
+}
+set block [ord::get_db_block]
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    set name [get_full_name $cell]
+    set read [sram_slack -through [get_pins $name/A_DOUT*]]
+    set input [sram_slack -to $cell]
+    if {$read eq "" || $input eq ""} {
+        puts "clock: $name has no timed read or input, so it keeps its leaf"
+        continue
+    }
+    set need [expr {min($sram_read_margin - $read, $input - $sram_input_margin)}]
+    if {$need <= 0.0} {
+        puts [format "clock: %s keeps its leaf: read slack %.3f ns, input slack %.3f ns" $name $read $input]
+        continue
+    }
+    set sram [$block findInst $name]
+    set clock_iterm [$sram findITerm A_CLK]
+    set before [late_arrival $name/A_CLK]
+    set aim [expr {$before - $need}]
+    # Up the tree from the leaf buffer, one buffer at a time
+    set leaf [tree_driver [$clock_iterm getNet]]
+    set tap ""
+    set driver $leaf
+    while {$driver ne ""} {
+        set input_net [[$driver findITerm A] getNet]
+        set upper [tree_driver $input_net]
+        set tap $input_net
+        set tap_arrival [expr {$upper ne "" ? [late_arrival [$upper getName]/X] : 0.0}]
+        if {$tap_arrival + $sram_buffer_delay <= $aim || $upper eq ""} {
+            break
+        }
+        set driver $upper
+    }
+    if {$tap eq ""} {
+        puts "clock: $name has no tree net above its leaf"
+        continue
+    }
+    # The new buffer stands halfway between the tap's driver and the SRAM's
+    # clock pin, so that neither the tap nor the new branch carries the
+    # whole way.
+    set pin [$clock_iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    if {$upper ne ""} {
+        lassign [$upper getLocation] up_x up_y
+        set location [list [expr {($pin_x + $up_x / double([$block getDbUnitsPerMicron])) / 2}] \
+                           [expr {($pin_y + $up_y / double([$block getDbUnitsPerMicron])) / 2}]]
+    } else {
+        set location [list $pin_x $pin_y]
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $tap
+    set label [string map {. _ [ _ ] {} \\ {}} $name]
+    set early [insert_buffer -buffer_cell $sram_early_buffer -load_pins [get_pins $name/A_CLK] \
+        -location $location -buffer_name ${label}_clock_early -net_name ${label}_clock_early]
+    set_dont_touch $early
+    estimate_parasitics -placement
+    puts [format "clock: %s on %s, read slack %.3f ns and input slack %.3f ns before, clock %.3f ns earlier, read %.3f and input %.3f after" \
+        $name [$tap getName] $read $input [expr {$before - [late_arrival $name/A_CLK]}] \
+        [sram_slack -through [get_pins $name/A_DOUT*]] [sram_slack -to $cell]]
+}
+
 # Repair at both corners
 # SRAM inputs want 0.8 to 1.1 ns of hold at the slow corner and 0.4 ns at
 # the fast one, and every scene is repaired at once, so hold keeps a margin
 # for the wires to come.
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

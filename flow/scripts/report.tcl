@@ -24,6 +24,25 @@ report_checks -path_delay max -scenes shift_slow -group_path_count 5 -fields {fa
 report_checks -path_delay min -scenes func_fast -group_path_count 5 >> $report
 report_checks -path_delay min -scenes func_slow -group_path_count 5 >> $report
 report_design_area > $build_dir/$stage.area.txt
+source flow/scripts/classes.tcl
+report_end_classes $build_dir/$stage.classes.txt func_slow 0.0
+
+# Spare cells with their places, which every stage after placement keeps
+if {[info exists spare_prefix]} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set lines {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ${spare_prefix}* [$inst getName]]} {
+            lassign [$inst getLocation] x y
+            lappend lines [format "%-36s %-18s %10.2f %10.2f %s" [$inst getName] [[$inst getMaster] getName] \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getPlacementStatus]]
+        }
+    }
+    set spares [open $build_dir/$stage.spares.txt w]
+    puts $spares "# spare cells of $design at $stage: [llength $lines]; instance, cell, x and y of the lower left corner in um, status"
+    puts $spares [join [lsort $lines] \n]
+    close $spares
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/$stage.electrical.txt
 
 # Clock tree
