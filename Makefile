@@ -162,6 +162,16 @@ build/%/final.png: build/%/final.odb flow/scripts/image.tcl
 	FLOW_LEVEL=$* FLOW_INPUT=build/$*/final.def FLOW_VIEWS=$(FINAL_VIEWS_DIR) FLOW_OUTPUT=$@ \
 	    $(view_run) flow/scripts/image.tcl > build/$*/final_image.log 2>&1
 
+# Spare cells over the routed layout: macros and partitions grey, cells
+# dim, spares red (scripts/spare_picture.py), for the run records
+build/%/spares.png: build/%/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py $< $(@:.png=.ppm) $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/RM_IHPSG13_1P_*.lef \
+	    $(wildcard $(FINAL_VIEWS_DIR)/ncc_correlator.lef)
+	convert $(@:.png=.ppm) $@
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),build/$(level)/final.png build/$(level)/spares.png)
+
 # Views of a level
 # The abstract and the supply netlist come from the level's database, and
 # each timing model from a session of its own with one corner loaded. The

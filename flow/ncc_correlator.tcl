@@ -8,6 +8,10 @@ set blocks {}
 
 # Floorplan
 set utilization  0.52
+# The outline was frozen at RTL freeze, 865.44 x 1,243.62 um, as 52% starting
+# utilization gave it then; its 325 rows are held since, so that a netlist
+# synthesized again keeps it.
+set frozen_rows  325
 set core_margin  4.0
 set side_channel 36.0
 
@@ -41,6 +45,12 @@ set signal_layers      Metal2-Metal5
 set routing_adjustment 0.3
 set place_density      0.62
 set setup_margin       0.0
+# SRAMs whose worst read after global placement keeps less than the first,
+# and the second less than the paths out of their read registers, have those
+# registers moved to the data pins; the move costs the paths out up to the
+# length of the wire, about 1 ns on the integral's reads in the third run.
+set pin_edge_read_slack 0.6
+set pin_edge_out_margin 1.0
 
 # Spare cells
 # Groups of common gates for metal-only changes, on a grid over the rows, at

@@ -43,6 +43,12 @@ set signal_layers      Metal2-TopMetal1
 set routing_adjustment 0.3
 set place_density      0.55
 set setup_margin       0.0
+# SRAMs whose worst read after global placement keeps less than the first,
+# and the second less than the paths out of their read registers, have those
+# registers moved to the data pins; the move costs the paths out up to the
+# length of the wire, about 1 ns on the integral's reads in the third run.
+set pin_edge_read_slack 0.6
+set pin_edge_out_margin 1.0
 
 # Spare cells
 # Groups of common gates for metal-only changes, on a grid over the rows, at

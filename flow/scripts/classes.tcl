@@ -1,8 +1,9 @@
 # Failing setup ends of a checkpoint by class, for the run records
 #
-# Each end below the slack bound in func at the slow corner is put in one
+# Each end below a slack bound in func at the slow corner is put in one
 # class, from its end and, for SRAM reads, ports and partitions, its start:
-# the worst slack and the count of each class go to STAGE.classes.txt.
+# the worst slack and the count of each class go to STAGE.classes.txt, for
+# the failing ends and for those within 1 ns.
 
 proc end_class {path} {
     set start [get_property $path startpoint]
@@ -49,7 +50,7 @@ proc end_class {path} {
     return "other [lindex [split $end_name ./] 0]"
 }
 
-proc report_end_classes {file scene bound} {
+proc report_end_classes {file scene bound {access w}} {
     set paths [find_timing_paths -path_delay max -scene $scene -group_path_count 1000000 \
         -endpoint_path_count 1 -slack_max $bound]
     set classes [dict create]
@@ -63,7 +64,7 @@ proc report_end_classes {file scene bound} {
             dict set classes $class [list $slack 1]
         }
     }
-    set out [open $file w]
+    set out [open $file $access]
     puts $out [format "ends below %.3f ns of setup in %s: %d" $bound $scene [llength $paths]]
     foreach class [lsort -real -index 1 [lmap {class entry} $classes {list $class [lindex $entry 0]}]] {
         set class [lindex $class 0]

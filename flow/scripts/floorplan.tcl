@@ -41,6 +41,11 @@ if {![llength $blocks]} {
     set core_width [expr {$sites * $site_width}]
     set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
     set rows [expr {int(ceil($core_height / $row_height))}]
+    # Once the outline is frozen, its rows are held, and the utilization
+    # that a new netlist gives in it is only reported.
+    if {[info exists frozen_rows]} {
+        set rows $frozen_rows
+    }
 } else {
     # Top outline
     # The partitions stand in a row along the south edge, a channel apart, and

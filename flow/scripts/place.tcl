@@ -10,10 +10,15 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_placement -timing_driven -skip_initial_place -density $place_density
 
 # SRAM read registers at the pin edge
-# A read leaves the macro about 6.8 ns after its clock at the slow corner, so
-# the register that takes each data bit, and the enable mux before it, move
-# from where global placement put them to the bit's pin, just outside the
-# macro's halo on its pin side; legalisation then packs them there.
+# A 512 x 64 read leaves the macro about 6.8 ns after its clock at the slow
+# corner. Where an SRAM's worst read after global placement keeps less than
+# pin_edge_read_slack, and pin_edge_out_margin less than the worst path out
+# of its read registers, the register that takes each data bit, and the
+# enable mux before it, move from where global placement put them to the
+# bit's pin, just outside the macro's halo on its pin side; legalisation
+# then packs them there. Other SRAMs' registers stay by the logic they feed,
+# since the move lengthens the wire from the register to it.
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc read_cone {net depth} {
@@ -41,6 +46,27 @@ foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
         continue
     }
+    set paths [find_timing_paths -path_delay max -scene func_slow -through [get_pins [$inst getName]/A_DOUT*]]
+    set read_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            foreach cell [read_cone [$iterm getNet] 4] {
+                if {[[$cell getMaster] isSequential]} {
+                    lappend registers [$cell getName]
+                }
+            }
+        }
+    }
+    set paths [expr {[llength $registers] ? [find_timing_paths -path_delay max -scene func_slow -from [get_cells $registers]] : {}}]
+    set out_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    if {$read_slack eq "none" || $out_slack eq "none" || $read_slack >= $pin_edge_read_slack
+            || $out_slack < $read_slack + $pin_edge_out_margin} {
+        puts "placement: [$inst getName] keeps its read registers, read slack $read_slack ns, from them $out_slack ns"
+        continue
+    }
+    puts [format "placement: %s read slack %.3f ns, from its read registers %.3f ns: they move to its pins" \
+        [$inst getName] $read_slack $out_slack]
     set box [$inst getBBox]
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach iterm [$inst getITerms] {

@@ -26,6 +26,7 @@ report_checks -path_delay min -scenes func_slow -group_path_count 5 >> $report
 report_design_area > $build_dir/$stage.area.txt
 source flow/scripts/classes.tcl
 report_end_classes $build_dir/$stage.classes.txt func_slow 0.0
+report_end_classes $build_dir/$stage.classes.txt func_slow 1.0 a
 
 # Spare cells with their places, which every stage after placement keeps
 if {[info exists spare_prefix]} {
