@@ -5,8 +5,9 @@ The plan was reviewed before design work by reading concrete cases through
 it. Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Rows R1 to R12 come from
 the first round, S1 to S3 from a second reading of the plan, C1 to C4
-from a reading of the rate changes of release 1.1, and V1 from a gap of the
-bench that the mutant check of release 1.1 showed. The testbench runs are
+from a reading of the rate changes of release 1.1, V1 from a gap of the
+bench that the mutant check of release 1.1 showed, and G1 to G5 from a
+review of the 133 MHz grade of release 1.2. The testbench runs are
 those of ``tests/tb`` (``+test=NAME``).
 
 .. list-table::
@@ -202,6 +203,52 @@ those of ``tests/tb`` (``+test=NAME``).
        ``d = -1`` (0x2EED), found by ``model/make_cases.py`` with a model
        of the faulty divider.
      - case ``divider_low_bits``, run ``cases``
+   * - G1
+     - At 7.5 ns the region buffer's read misses: the 512 x 64 macro gives
+       its word 6.77 to 6.82 ns after its clock at the slow corner, and on
+       the r08 layout the read of the second full-resolution macro reads
+       -0.290 ns in flat timing, with a clock lead of 0.266 ns.
+     - high
+     - Read registers of the 512 x 64 and 256 x 64 macros move to the data
+       pins after global placement, which takes off the buffer that the
+       long wire needed; after the tree each SRAM whose read keeps less than
+       0.3 ns is clocked earlier from a tree net nearer the root, its
+       registers left where the tree put them.
+     - ``make flat-timing`` (each SRAM's lead, read and input slack), slack
+       at the slow corner at both levels, run r09
+   * - G2
+     - One tie cell a spare group would drive 15 or more inputs, against
+       the cells' fanout limit of 8.
+     - medium
+     - Each group takes a new tie cell whenever the last drives 8 inputs:
+       three tie-low cells and one tie-high cell a group.
+     - electrical check at both levels, run r09
+   * - G3
+     - A spare flop marked dont_touch stops the tree builder, and one with
+       a tied clock fails the constrained check.
+     - medium
+     - The spare flop is clocked from ``clk`` and left free, so the tree
+       builder takes it in; its arrival counts in the skew.
+     - clock tree stage, clocks and constrained checks at both levels, run
+       r09
+   * - G4
+     - The locked main bench is at its mutant bar at the top, and retimed
+       RTL is drawn again, so an RTL change for timing could drop the count
+       below the bar.
+     - medium
+     - Each RTL change is counted with the main bench alone before it is
+       laid out. The 133 MHz grade closed without an RTL change, so the
+       count of r08 stands.
+     - mutants at both levels in the release run, run r09
+   * - G5
+     - The record check fails a release run whose figures moved from
+       ``runs/signoff.csv``, and period, exception bounds and power all move
+       at 7.5 ns.
+     - medium
+     - Both levels are signed off with ``--record`` in the working tree, the
+       partition first, and ``runs/signoff.csv`` goes into the release
+       commit.
+     - record check in the release run, run r09
 
 The rate changes of release 1.1 were read against the plan in the same way,
 by working concrete cases through the new text of the documents and the

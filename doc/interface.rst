@@ -1,7 +1,8 @@
 Interface
 =========
 
-The matcher has one clock domain for the image path (``clk``, 120 MHz) and
+The matcher has one clock domain for the image path (``clk``, 120 MHz or,
+in the 133 MHz grade of release 1.2, 7.5 ns) and
 one for the configuration ring (``ring_clk``, 25 MHz, asynchronous). Image
 data arrives on a 64-bit AXI4-Stream slave, results leave on a 64-bit
 AXI4-Stream master, and the host reads and writes registers over the ring.
@@ -12,7 +13,7 @@ Ports
 ======================= === ============ ========================================================
 Port                    Dir Clock        Function
 ======================= === ============ ========================================================
-``clk``                 in               image path clock, 8.333 ns
+``clk``                 in               image path clock, 8.333 ns at most (7.5 ns in the 133 MHz grade)
 ``rst_n``               in               ``clk`` domain reset, active low, asynchronous assertion
 ``ring_clk``            in               ring clock, 40 ns
 ``ring_rst_n``          in               ring domain reset, active low, asynchronous assertion

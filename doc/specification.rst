@@ -12,7 +12,9 @@ component at a time.
 
 The block is built as a top level, ``ncc_matcher``, and one hardened
 partition, ``ncc_correlator``, placed four times (``u_corr0`` to
-``u_corr3``). It runs on ``clk`` at 120 MHz in IHP SG13G2. The ports, the
+``u_corr3``). It runs on ``clk`` at 120 MHz or faster in IHP SG13G2: the
+specification's period is at most 8.333 ns, and release 1.2 is the 133 MHz
+grade, with ``clk`` at 7.5 ns (``constraints/grade.sdc``). The ports, the
 stream and result formats, the score arithmetic and the reset behaviour are
 in :doc:`interface`, and the ports between units in :doc:`units`.
 
@@ -132,7 +134,7 @@ Read path
 ~~~~~~~~~
 
 At the slow corner a 512 x 64 macro gives its read word 6.4 to 6.6 ns after
-its clock, against an 8.333 ns period, so nothing can follow it in that
+its clock (6.8 ns with the derate), against a period of 7.5 to 8.333 ns, so nothing can follow it in that
 cycle. A register at the macro pins captures every read word. The bank mux
 and pixel select follow in the next cycle and the broadcast to the lanes in
 the one after, so a template pixel reaches the lane input register four
@@ -194,7 +196,7 @@ iterating units, which comes to about 5,500 cells.
 Clocks and resets
 -----------------
 
-``clk`` (8.333 ns) clocks the whole image path. ``ring_clk`` (40 ns) clocks
+``clk`` (8.333 ns at most; 7.5 ns in the 133 MHz grade) clocks the whole image path. ``ring_clk`` (40 ns) clocks
 only the ring half of the ring node, and is asynchronous to ``clk``. Both
 resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain.
@@ -238,7 +240,7 @@ Modes
 ===== ================================== ==========================================================
 Mode  Held by case analysis              Timed
 ===== ================================== ==========================================================
-func  ``scan_en = 0``, ``test_mode = 0`` ``clk`` at 8.333 ns, ``ring_clk`` at 40 ns
+func  ``scan_en = 0``, ``test_mode = 0`` ``clk`` at the grade's period, ``ring_clk`` at 40 ns
 shift ``test_mode = 1``                  both clocks at 40 ns, ``scan_en`` free with an input delay
 ===== ================================== ==========================================================
 
