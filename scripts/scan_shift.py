@@ -227,6 +227,9 @@ def trace(module, port, blocks, visited, limit=100000):
             raise Broken(f"{module.name} {port}: the chain loops")
 
 
+SPARE_PREFIX = "spare_"
+
+
 def chains_of(module, blocks):
     found = {}
     visited = []
@@ -234,8 +237,11 @@ def chains_of(module, blocks):
         if re.fullmatch(r"scan_in\[\d+\]", port):
             found[port] = trace(module, port, blocks, visited)
 
-    # Every scan flop, and every chain of every block, lies on one chain
-    expected = [name for name, (master, _) in module.instances.items() if SCAN_FLOP.match(master)]
+    # Every scan flop, and every chain of every block, lies on one chain.
+    # Spare flops (spare_*), which wait unconnected for a metal-only change,
+    # lie on none.
+    expected = [name for name, (master, _) in module.instances.items()
+                if SCAN_FLOP.match(master) and not name.lstrip("\\").startswith(SPARE_PREFIX)]
     for name, (master, _) in module.instances.items():
         if master in blocks:
             expected += [(name, pin) for pin in blocks[master]]
