@@ -53,9 +53,10 @@ set pin_edge_read_slack 0.6
 set pin_edge_out_margin 1.0
 
 # Spare cells
-# Groups of common gates for metal-only changes, on a grid over the rows, at
-# about 1% of their area; each tie cell drives at most the kit's fanout
-# limit of 8 inputs (flow/scripts/spares.tcl).
+# Groups of common gates for metal-only changes, on a grid over the rows
+# where placement put logic (50 um tiles at least 15% full), at about 1% of
+# their area; each tie cell drives at most the kit's fanout limit of 8
+# inputs (flow/scripts/spares.tcl).
 set spare_prefix     spare_
 set spare_gates      {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_inv_1 sg13g2_mux2_1
                       sg13g2_xor2_1 sg13g2_buf_1}
@@ -63,7 +64,9 @@ set spare_flop       sg13g2_sdfrbpq_1
 set spare_ties       {lo sg13g2_tielo hi sg13g2_tiehi}
 set spare_tie_fanout 8
 set spare_area_pct   1.0
-set spare_keepout    25.0
+set spare_keepout    35.0
+set spare_tile       50.0
+set spare_min_density 0.15
 
 # Clock tree
 set clock_buffers    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -71,6 +74,7 @@ set clock_fanout     8
 set clock_max_skew   0.25
 set sram_leaf_buffer sg13g2_buf_4
 set hold_margin      0.1
+set partition_clock_lag {}
 # SRAMs whose reads on the tree keep less than sram_read_margin of slow
 # slack are clocked earlier by the difference, from a tree net nearer the
 # root, while their inputs keep sram_input_margin; sram_buffer_delay is what

@@ -48,6 +48,30 @@ foreach clock [all_clocks] {
     }
 }
 
+# Partition clock pins
+# The tree builder balances a partition's clock pin against the longest
+# clock path of the partition's model, which its SRAM pin registers set,
+# so the partition's registers as a whole come early against the top's.
+# Each partition clock pin gets partition_clock_lag, a chain of buffers
+# right at the pin, which flat timing measured against that gap.
+estimate_parasitics -placement
+set block_cells [expr {[llength $blocks] && [llength $partition_clock_lag] ?
+    [get_cells -quiet -filter "ref_name == [lindex $blocks 0]"] : {}}]
+foreach block_cell $block_cells {
+    set pin [get_pins [get_full_name $block_cell]/clk]
+    set before [get_property $pin arrival_max_rise]
+    set label [string map {. _ [ _ ] {} \\ {}} [get_full_name $block_cell]]
+    set count 0
+    foreach cell $partition_clock_lag {
+        set lag [insert_buffer -buffer_cell $cell -load_pins $pin \
+            -buffer_name ${label}_clock_lag[incr count] -net_name ${label}_clock_lag$count]
+        set_dont_touch $lag
+    }
+    estimate_parasitics -placement
+    puts [format "clock: %s clock pin %.3f ns later behind %d buffers" [get_full_name $block_cell] \
+        [expr {[get_property $pin arrival_max_rise] - $before}] $count]
+}
+
 # Constraints behind the tree
 # Port budgets count from the tree's mean arrival, so the modes are read
 # again now that the clocks are propagated.

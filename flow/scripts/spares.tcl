@@ -2,10 +2,13 @@
 #
 # Sourced by the placement stage after global placement and repair, before
 # legalisation. Groups of the kit's common gates stand on a regular grid over
-# the level's standard-cell rows, none within spare_keepout of a macro, a
+# the level's standard-cell area, none within spare_keepout of a macro, a
 # partition or the core's edge, so that none lies in a channel or under a
-# macro. The grid's pitch is the largest that gives spare_area_pct of the
-# row area. Every input is tied, each tie cell driving at most
+# macro. The standard-cell area is that of the rows in the tiles of
+# spare_tile um that global placement filled to at least spare_min_density
+# with cells, so that no group stands in an empty stretch of rows, far from
+# any logic that a change would touch. The grid's pitch is the largest that
+# gives spare_area_pct of that area. Every input is tied, each tie cell driving at most
 # spare_tie_fanout inputs, and every output is left open. The gates and ties
 # are dont_touch; the spare flop is clocked from clk and left free, so that
 # the tree builder takes it in and later stages may size it. Every spare
@@ -38,9 +41,54 @@ set spare_core [$spare_block getCoreArea]
 set spare_core_box [list [spare_um [$spare_core xMin]] [spare_um [$spare_core yMin]] \
                          [spare_um [$spare_core xMax]] [spare_um [$spare_core yMax]]]
 
+# Tiles of the standard-cell area
+# Row area and placed cell area by tile; a tile counts where its cells fill
+# at least spare_min_density of its rows.
+lassign $spare_core_box cx0 cy0 cx1 cy1
+proc spare_tile_of {x y} {
+    global cx0 cy0 spare_tile
+    list [expr {int(floor(($x - $cx0) / $spare_tile))}] [expr {int(floor(($y - $cy0) / $spare_tile))}]
+}
+set spare_tile_rows [dict create]
+foreach row $spare_rows {
+    lassign $row x0 y0 x1 y1
+    set ty [lindex [spare_tile_of $x0 [expr {($y0 + $y1) / 2}]] 1]
+    for {set tx [lindex [spare_tile_of $x0 $y0] 0]} {$tx <= [lindex [spare_tile_of $x1 $y0] 0]} {incr tx} {
+        set left  [expr {max($x0, $cx0 + $tx * $spare_tile)}]
+        set right [expr {min($x1, $cx0 + ($tx + 1) * $spare_tile)}]
+        if {$right > $left} {
+            dict set spare_tile_rows "$tx $ty" [expr {([dict exists $spare_tile_rows "$tx $ty"] ?
+                [dict get $spare_tile_rows "$tx $ty"] : 0.0) + ($right - $left) * ($y1 - $y0)}]
+        }
+    }
+}
+set spare_tile_cells [dict create]
+foreach inst [$spare_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set key [spare_tile_of [spare_um [expr {([$box xMin] + [$box xMax]) / 2}]] [spare_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    dict set spare_tile_cells $key [expr {([dict exists $spare_tile_cells $key] ? [dict get $spare_tile_cells $key] : 0.0)
+        + [spare_um [$master getWidth]] * [spare_um [$master getHeight]]}]
+}
+set spare_cell_area 0.0
+set spare_logic_tiles [dict create]
+dict for {key rows} $spare_tile_rows {
+    set cells [expr {[dict exists $spare_tile_cells $key] ? [dict get $spare_tile_cells $key] : 0.0}]
+    if {$rows > 0 && $cells / $rows >= $spare_min_density} {
+        dict set spare_logic_tiles $key 1
+        set spare_cell_area [expr {$spare_cell_area + $rows}]
+    }
+}
+
 proc spare_point_ok {x y} {
-    global spare_rows spare_hard spare_core_box spare_keepout
+    global spare_rows spare_hard spare_core_box spare_keepout spare_logic_tiles
     lassign $spare_core_box cx0 cy0 cx1 cy1
+    if {![dict exists $spare_logic_tiles [spare_tile_of $x $y]]} {
+        return 0
+    }
     if {$x < $cx0 + $spare_keepout || $x > $cx1 - $spare_keepout
             || $y < $cy0 + $spare_keepout || $y > $cy1 - $spare_keepout} {
         return 0
@@ -106,9 +154,8 @@ set spare_group_area [expr {$spare_group_area + $spare_ties_per_group * $spare_t
 # Grid
 # Pitches shrink by 2% from the one that an evenly filled core would need
 # until the points on rows, clear of macros and edges, give the area.
-set spare_target [expr {int(ceil($spare_area_pct / 100.0 * $spare_row_area / $spare_group_area))}]
-lassign $spare_core_box cx0 cy0 cx1 cy1
-set spare_pitch [expr {sqrt(($cx1 - $cx0) * ($cy1 - $cy0) / double($spare_target))}]
+set spare_target [expr {int(ceil($spare_area_pct / 100.0 * $spare_cell_area / $spare_group_area))}]
+set spare_pitch [expr {sqrt($spare_cell_area / double($spare_target))}]
 while 1 {
     set spare_points {}
     for {set y [expr {$cy0 + $spare_pitch / 2}]} {$y < $cy1} {set y [expr {$y + $spare_pitch}]} {
@@ -182,7 +229,7 @@ foreach point $spare_points {
     incr spare_count [llength $cells]
 }
 global_connect
-puts [format "spares: %d groups of %d cells (%d ties each), %d cells in all, %.0f um2 = %.2f%% of %.0f um2 of rows, pitch %.1f um" \
+puts [format "spares: %d groups of %d cells (%d ties each), %d cells in all, %.0f um2 = %.2f%% of %.0f um2 of rows in %d tiles of standard cells (%.0f um2 of rows in all), pitch %.1f um" \
     $spare_group [expr {$spare_count / $spare_group}] $spare_ties_per_group $spare_count \
-    [expr {$spare_group * $spare_group_area}] [expr {100.0 * $spare_group * $spare_group_area / $spare_row_area}] \
-    $spare_row_area $spare_pitch]
+    [expr {$spare_group * $spare_group_area}] [expr {100.0 * $spare_group * $spare_group_area / $spare_cell_area}] \
+    $spare_cell_area [dict size $spare_logic_tiles] $spare_row_area $spare_pitch]
