@@ -26,7 +26,18 @@ routed netlist        ``LEVEL.v``                               the netlist that
 netlist with supplies ``LEVEL.pg.v``                            for the chip's LVS
 parasitics            ``LEVEL_slow.spef``, ``_typ``, ``_fast``  the flow's extraction, scaled as sign-off scales it
 constraints           ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   stand-alone, written by the timer from the routed layout
+spare cells           ``LEVEL.spares.txt``                      every spare cell with its cell and place (see below)
 ===================== ========================================= ==============================================================
+
+Grade
+~~~~~
+
+Release 1.2 is the 133 MHz grade: ``clk`` at 7.5 ns in the functional mode
+(``constraints/grade.sdc``), against the specification's ceiling of
+8.333 ns. The functional constraints, the timing models and the parasitics
+of both levels are those of that period; the shift mode stays at 40 ns and
+``ring_clk`` at 40 ns. Release 1.1 is the 120 MHz grade of the same block,
+with the same pins, outline, memories and function.
 
 The corners are those of the kit's libraries: slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C). The parasitics come from the same
@@ -66,23 +77,30 @@ top, so the chip routes over the matcher on no layer.
 Clock and reset
 ---------------
 
-``clk`` runs at 120 MHz and ``ring_clk`` at 25 MHz, with no phase relation.
+``clk`` runs at 133 MHz (7.5 ns) in release 1.2 and at 120 MHz in release
+1.1, and ``ring_clk`` at 25 MHz, with no phase relation.
 Every register, SRAM and partition flop is clocked from the ``clk`` pin
 through the matcher's own trees. The specification holds the insertion delay
 of ``clk`` at every register, through the hierarchy, to at most 5.1 ns and
 the skew to at most 0.7 ns, so that the chip can balance its other sinks to
-the matcher. Flat timing of the linked levels in run r06 gave:
+the matcher. Flat timing of the linked levels of release 1.2 (run r09) gave,
+against 3.349, 2.144 and 1.456 ns of insertion and 0.361, 0.270 and
+0.208 ns of skew in release 1.1:
 
 ======= =============== ======
 Corner  Insertion, max  Skew
 ======= =============== ======
-slow    3.349 ns        0.361 ns
-typical 2.144 ns        0.270 ns
-fast    1.456 ns        0.208 ns
+slow    3.575 ns        0.283 ns
+typical 2.228 ns        0.179 ns
+fast    1.481 ns        0.137 ns
 ======= =============== ======
 
 Sign-off counts the top's own registers alone and gives a mean ``clk``
-arrival of 3.05 ns at the slow corner in r06, and 0.88 ns for ``ring_clk``.
+arrival of 3.25 ns at the slow corner in r09 (3.05 ns in release 1.1), and
+0.84 ns for ``ring_clk``. Each partition's clock pin lags behind two
+buffers at the pin, so that the partitions' registers, which the tree
+builder would otherwise balance by the longest clock path of their model,
+arrive with the top's.
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. Each must stay low for at least
@@ -127,17 +145,18 @@ TopMetal2 strap of its net (213 feed points per rail, listed in the top's
 sign-off configuration as ``power.sources``). A chip grid with fewer feed
 points over the matcher must be checked again.
 
-========= ====== ================================= ===================================
-Level     Limit  Sign-off, typical, workload (r06) Flow, slow corner, default activity
-========= ====== ================================= ===================================
-Partition 1.0 %  0.025 %                           0.17 % VDD, 0.19 % VSS
-Top       2.0 %  0.037 %                           0.49 % VDD, 0.69 % VSS
-========= ====== ================================= ===================================
+========= ====== ================================= ================================= ===================================
+Level     Limit  Sign-off, typical, workload (r09) Sign-off, typical, workload (r06) Flow, slow corner, default activity (r06)
+========= ====== ================================= ================================= ===================================
+Partition 1.0 %  0.036 %                           0.025 %                           0.17 % VDD, 0.19 % VSS
+Top       2.0 %  0.043 %                           0.037 %                           0.49 % VDD, 0.69 % VSS
+========= ====== ================================= ================================= ===================================
 
-Sign-off gives 72.3 mW for the top with the four partitions during the
-workload, at the typical corner (run r06; release 1.0 drew 92.6 mW). The
-partitions take 52.1 mW of it (13.0 mW each) and the top 20.3 mW, of which
-4.7 mW is in its SRAMs.
+Sign-off gives 82.7 mW for the top with the four partitions during the
+workload at 7.5 ns, at the typical corner (run r09; release 1.1 drew
+72.3 mW at 8.333 ns, release 1.0 92.6 mW). The partitions take 59.4 mW of
+it (14.8 mW each) and the top 23.3 mW, of which 5.2 mW is in its SRAMs and
+0.37 mW in its spare cells, whose flops are clocked.
 
 Memory read latency
 -------------------
@@ -151,18 +170,62 @@ partition a template pixel reaches the lane input register four cycles after
 its address is registered (address register, macro, pin register, bank mux
 and pixel select, broadcast register), as the partition's testbench measures.
 
-At the slow corner the macros give their words as below, from flat timing
-on the sign-off parasitics of run r04 (``make flat-timing``, slow corner).
-The pin register takes each word with the slack given.
+At 7.5 ns a 512 x 64 read leaves about 0.7 ns for the wire, the pin
+register's enable mux and setup, the uncertainty and the clock. Each SRAM
+is therefore clocked ahead of the registers of its wrapper by its lead,
+built by giving the SRAM a buffer of its own on a tree net nearer the root,
+not by delaying the registers; where a read kept less than 0.3 ns of slack
+after the tree the flow moved it up. The read registers of the 512 x 64 and
+256 x 64 macros stand at their data pins. The lead takes the same time off
+the macro's input side, which the table gives as well. From flat timing of
+the release layout at the slow corner (``make flat-timing``; lead against
+the mean arrival of the wrapper's registers, midway between early and late):
 
-=============================== ======== ====== =============== ==========
-Memory                          Macro    Copies Clock to output Read slack
-=============================== ======== ====== =============== ==========
-template banks (each partition) 512 x 64 8      6.77 ns         1.03 ns
-region buffer, full resolution  512 x 64 2      6.78-6.82 ns    0.92 ns
-region buffer, half resolution  256 x 64 1      5.56 ns         1.66 ns
-integral image banks            256 x 48 4      5.61-5.66 ns    0.84 ns
-=============================== ======== ====== =============== ==========
+=============================== ======== ====== =============== =========== ========== ===========
+Memory                          Macro    Copies Clock to output Lead        Read slack Input setup
+=============================== ======== ====== =============== =========== ========== ===========
+template banks (each partition) 512 x 64 8      6.78 ns         0.54-0.55   0.47-0.49  3.72-3.97
+region buffer, full resolution  512 x 64 2      6.78 ns         0.41-0.47   0.37-0.40  3.96-4.86
+region buffer, half resolution  256 x 64 1      5.54 ns         0.14        0.48       5.41
+integral image banks            256 x 48 4      5.59-5.64 ns    0.21-0.32   0.40-1.28  1.36-2.52
+=============================== ======== ====== =============== =========== ========== ===========
+
+Leads, read and input slack are in ns. At the fast corner the leads are
+0.06 to 0.22 ns and every read has at least 4.7 ns of slack. Release 1.1, at 8.333 ns, read 0.543 ns at the region
+buffer's second macro on the top's own timing.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes, placed after global
+placement and before the clock tree (``flow/scripts/spares.tcl``) and kept
+by every later stage. The groups stand on a regular grid over the level's
+standard-cell area: the rows of the 50 um tiles that global placement filled
+to at least 15 % with cells, so that no group waits in an empty stretch of
+rows far from any logic, and at least 35 um from a macro, a partition and
+the core's edge, so none lies in a channel or under a macro. A group holds
+one each of ``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``,
+``inv_1``, ``mux2_1``, ``xor2_1``, ``buf_1`` and the reset flop
+``sdfrbpq_1``, with every input on a tie cell and every output open: three
+``sg13g2_tielo`` and one ``sg13g2_tiehi`` a group, none driving more than
+the cells' fanout limit of 8 inputs. The flop's reset is held inactive by
+the tie-high cell, and its clock is ``clk`` through the level's own tree, so
+its arrival counts in the skew; it is on no scan chain.
+
+========= ====== ===== ======== ==========================================
+Level     Groups Cells Pitch    Area
+========= ====== ===== ======== ==========================================
+Partition 29     377   124.1 um 4,946 um2, 1.02 % of 484,407 um2 of rows
+Top       64     832   117.5 um 10,915 um2, 1.04 % of 1,047,113 um2 of rows
+========= ====== ===== ======== ==========================================
+
+Every spare cell's name starts with ``spare_``, then its group (``g1``,
+``g2``, ...) and its cell: ``spare_g7_xor2_1``, ``spare_g7_tie_lo0``. The
+tie nets are ``spare_gN_tie_loK_net`` and ``spare_gN_tie_hi0_net``. The file
+``LEVEL.spares.txt`` of the hand-off lists each spare cell with its cell and
+the lower left corner of its place in um; the hand-off check compares it
+with the netlist and fails on a spare that either lacks. The gates and ties
+are placed FIXED and kept from repair; the cell tables count them apart.
 
 What the views leave out
 ------------------------

@@ -1,30 +1,30 @@
 name,figure,value
 ncc_correlator,bench_component_cycles,37047
 ncc_correlator,bench_isolated_cycles,37607
-ncc_correlator,cell_area_um2,268424
+ncc_correlator,cell_area_um2,271556
 ncc_correlator,core_area_um2,1.05258e+06
 ncc_correlator,die_area_um2,1.07628e+06
 ncc_correlator,excepted_endpoints,0
 ncc_correlator,exceptions,3
-ncc_correlator,hold_slack_ns,0.064201
-ncc_correlator,period_ns,8.333
-ncc_correlator,power_mw,13.0209
-ncc_correlator,setup_slack_ns,0.945776
-ncc_correlator,synth_cells,11792
+ncc_correlator,hold_slack_ns,0.051557
+ncc_correlator,period_ns,7.5
+ncc_correlator,power_mw,14.8426
+ncc_correlator,setup_slack_ns,0.470377
+ncc_correlator,synth_cells,11399
 ncc_correlator,timed_endpoints,13222
-ncc_correlator,wire_length_um,798749
+ncc_correlator,wire_length_um,795967
 ncc_matcher,bench_component_cycles,37047
 ncc_matcher,bench_isolated_cycles,37607
-ncc_matcher,cell_area_um2,538124
+ncc_matcher,cell_area_um2,552655
 ncc_matcher,core_area_um2,8.54429e+06
 ncc_matcher,die_area_um2,8.61919e+06
 ncc_matcher,excepted_endpoints,168
 ncc_matcher,exceptions,9
-ncc_matcher,hold_slack_ns,0.058721
-ncc_matcher,max_delays_ns,8.333
-ncc_matcher,period_ns,8.333
-ncc_matcher,power_mw,72.3455
-ncc_matcher,setup_slack_ns,0.543479
-ncc_matcher,synth_cells,22507
+ncc_matcher,hold_slack_ns,0.041773
+ncc_matcher,max_delays_ns,7.5
+ncc_matcher,period_ns,7.5
+ncc_matcher,power_mw,82.6699
+ncc_matcher,setup_slack_ns,0.373168
+ncc_matcher,synth_cells,22801
 ncc_matcher,timed_endpoints,27101
-ncc_matcher,wire_length_um,2.80457e+06
+ncc_matcher,wire_length_um,2.80763e+06

@@ -4,9 +4,12 @@ The normalized cross-correlation matcher of an AOI inspection controller. It
 takes 32 x 32 templates at 24 angles and a 64 x 64 region of interest over a
 64-bit AXI4-Stream, scores the region at half resolution, refines the four
 best candidates at full resolution, and returns presence, offset, angle and
-polarity on a second stream. It is built in IHP SG13G2 at 120 MHz as a top
-level (`ncc_matcher`) and four copies of one hardened partition
-(`ncc_correlator`), with 15 SRAM macros. The 1024 x 64 macro of the first plan
+polarity on a second stream. It is built in IHP SG13G2 as a top level
+(`ncc_matcher`) and four copies of one hardened partition
+(`ncc_correlator`), with 15 SRAM macros, in two grades of the same block:
+release 1.1 at 120 MHz (`clk` at 8.333 ns) and release 1.2 at 133 MHz
+(`clk` at 7.5 ns, set in `constraints/grade.sdc`), which also carries spare
+cells for metal-only changes. The 1024 x 64 macro of the first plan
 is withdrawn, and every memory is built from 512 x 64, 256 x 64 and 256 x 48
 macros.
 
@@ -19,7 +22,8 @@ macros.
 | 1.0 | `4dc4c9f` | [r05](runs/r05_release.rst) | `SIGNOFF PASS` at both levels |
 | 1.1, first candidate | `ef366d5` | [r06](runs/r06_release_1_1.rst) | partition `SIGNOFF PASS`; the top run did not finish |
 | 1.1, second candidate | `c2e243f` | [r07](runs/r07_release_1_1_top.rst) | partition `SIGNOFF PASS`; top `SIGNOFF FAIL` on the mutant bar alone (25 of 30 against 26) |
-| 1.1 | `40918be` | [r08](runs/r08_release_1_1.rst) | `SIGNOFF PASS` at both levels |
+| 1.1, 120 MHz | `40918be` | [r08](runs/r08_release_1_1.rst) | `SIGNOFF PASS` at both levels |
+| 1.2, 133 MHz | to be named by its release run | r09 | release run not yet made |
 
 Each release is `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit, which rebuilds both levels to GDS, writes the
@@ -33,42 +37,54 @@ with nothing open, the project's own checks passed, and `make handoff`
 passed on the same build. It differs from the second candidate by one
 committed case, `divider_low_bits`, which the top's `cases` run appends, and
 by which its locked main bench catches 26 of 30 mutants. `40918be`,
-`c2e243f` and `ef366d5` have the same RTL and layout. Figures below come
-from r06, whose layout r07 and r08 rebuilt to the same figures, unless a
-row says otherwise.
+`c2e243f` and `ef366d5` have the same RTL and layout.
+
+Release 1.2 is the 133 MHz grade of the same block: `clk` at 7.5 ns, with
+the same pins, outline, partitions, memories, RTL, testbench and cycle
+figures, and with spare cells in both layouts. Its clean release run has not
+been made yet, so **release 1.1 is the last signed-off release**. The
+figures below are those of release 1.2's layout, from its recorded sign-off
+in the working tree (r09: `signoff run --record`, the partition whole and
+`SIGNOFF PASS`, the top whole but for DRC, `SIGNOFF PARTIAL`), with release
+1.1's (r06, r08) beside them.
 
 ## Targets
 
-| Target | Limit | Measured (r06) | Where |
-|---|---|---|---|
-| Cycles per component, sustained | at most 40,000 | 37,047 | bench `+test=workload` |
-| Cycles per component, from idle | at most 40,000 | 37,607 | bench `+test=workload`, goal |
-| Die area, partition | at most 1,076,300 um2 | 1,076,278 um2 (r05, partition unchanged) | goal |
-| Die area, top | at most 8,619,200 um2 | 8,619,189 um2 (3,590.88 x 2,400.30 um) | goal |
-| clk setup, slow corner, func | 0 or more | +1.028 partition, +0.543 top, +0.543 flat | sign-off, flat timing |
-| clk hold, slow and fast | 0 or more | +0.062 partition, +0.059 top, +0.062 flat (fast) | sign-off, flat timing |
-| Scan shift at 25 MHz, setup | 0 or more | +11.96 partition, +7.90 top | sign-off |
-| clk insertion through the hierarchy | at most 5.1 ns | 3.349 ns (slow), 2.144 (typical), 1.456 (fast) | flat timing |
-| clk skew through the hierarchy | at most 0.7 ns | 0.361 ns (slow), 0.270 (typical), 0.208 (fast) | flat timing |
-| Static IR drop per rail | 1.0% partition, 2.0% top | 0.025% partition, 0.037% top | sign-off |
-| Power, workload, typical | at most 87 mW (release 1.1) | 72.35 mW (top with four partitions; 92.62 in 1.0) | sign-off |
-| SRAM read latency | 2 cycles | 2 cycles, every wrapper size | `make sram-latency` |
-| Mutants at a release, top | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (r08) | sign-off |
-| Starting utilization, partition | 52% | 51.9% | r01 floorplan |
-| Channels between partitions | at most 40 um | 40.0 um | floorplan check |
-| Withdrawn macro in any netlist | none | none in 92 built files | `make withdrawn` |
-| DRC, LVS | clean | clean at both levels | sign-off |
-
-| Cells | First plan | Target of release 1.1 | Synthesized | Routed (placed) |
+| Target | Limit | Release 1.2 (r09) | Release 1.1 (r06, r08) | Where |
 |---|---|---|---|---|
-| Partition (`LANES` = 16) | 16,500 | -- | 11,792 | 14,112 |
-| Top, own | 15,000 | 25,000 synthesized, 33,000 routed | 22,507 | 30,093 |
-| Whole matcher | about 81,000 | 90,000 routed | 69,675 | 86,541 |
+| Grade, `clk` in func | at most 8.333 ns | 7.5 ns, 133.3 MHz | 8.333 ns, 120 MHz | `constraints/grade.sdc`, sign-off `period_ns` |
+| Cycles per component, sustained | at most 40,000 | 37,047 | 37,047 | bench `+test=workload` |
+| Cycles per component, from idle | at most 40,000 | 37,607 | 37,607 | bench `+test=workload`, goal |
+| Throughput, sustained | -- | 277.9 us a component, 3,599 components/s | 308.7 us, 3,239 components/s | cycles times the period |
+| Die area, partition | at most 1,076,300 um2 | 1,076,278 um2 | 1,076,278 um2 | goal |
+| Die area, top | at most 8,619,200 um2 | 8,619,189 um2 (3,590.88 x 2,400.30 um) | the same | goal |
+| clk setup, slow corner, func | 0 or more | +0.470 partition, +0.373 top, +0.371 flat | +1.028, +0.543, +0.543 | sign-off, flat timing |
+| clk hold, slow and fast | 0 or more | +0.052 partition, +0.042 top, +0.047 flat (fast) | +0.062, +0.059, +0.062 | sign-off, flat timing |
+| Scan shift at 25 MHz, setup | 0 or more | +11.11 partition, +7.01 top | +11.96, +7.90 | sign-off |
+| clk insertion through the hierarchy | at most 5.1 ns | 3.575 ns (slow), 2.228 (typical), 1.481 (fast) | 3.349, 2.144, 1.456 | flat timing |
+| clk skew through the hierarchy | at most 0.7 ns | 0.283 ns (slow), 0.179 (typical), 0.137 (fast) | 0.361, 0.270, 0.208 | flat timing |
+| Static IR drop per rail | 1.0% partition, 2.0% top | 0.036% partition, 0.043% top | 0.025%, 0.037% | sign-off |
+| Power, workload, typical | at most 87 mW | 82.67 mW (top with four partitions) | 72.35 mW (92.62 in 1.0) | sign-off |
+| SRAM read latency | 2 cycles | 2 cycles, every wrapper size | the same | `make sram-latency` |
+| Mutants, top, main bench | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 (r08) | sign-off |
+| Starting utilization, partition | 52% | 51.7% in the held outline | 51.9% (r01) | floorplan check |
+| Channels between partitions | at most 40 um | 40.0 um | 40.0 um | floorplan check |
+| Withdrawn macro in any netlist | none | none | none in 92 built files | `make withdrawn` |
+| DRC, LVS | clean | partition clean; top LVS clean, DRC in the release run | clean at both levels | sign-off |
+
+| Cells | First plan | Target | Release 1.2: synthesized | Routed (placed), spares apart | Spares | Release 1.1: routed |
+|---|---|---|---|---|---|---|
+| Partition (`LANES` = 16) | 16,500 | -- | 11,399 | 13,830 | 377 | 14,112 |
+| Top, own | 15,000 | 33,000 routed | 22,801 | 30,307 | 832 | 30,093 |
+| Whole matcher | about 81,000 | 90,000 routed | 68,397 | 85,627 | 2,340 | 86,541 |
 
 ## What is closed and what is open
 
-Closed: every sign-off check of both levels at a release (r08); the locked
-goals on outline and cycles; the size and power targets of release 1.1. The
+Closed: every sign-off check of both levels at release 1.1 (r08); the locked
+goals on outline and cycles; the size and power targets of release 1.1. For
+release 1.2 the recorded sign-off of r09 passed every check at the
+partition and every check but DRC at the top, which the release run makes;
+its clean release run is still to be made. The
 hand-off (`make handoff`) holds the GDS, abstract, timing models at three
 corners, routed netlist with and without supplies, parasitics at three
 corners and stand-alone constraints of both levels, described in
@@ -93,13 +109,20 @@ These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
   (`make wait-test-slowed`). CI holds both.
 - The stream's skid registers take their gate enable from `s_axis_tvalid`
   through one gate, so that input also feeds a clock gate's enable; it is
-  timed, and hold at those registers is the top's worst (+0.059 ns), set by
-  the input budget's reference (r07).
-- The release run leaves the kit's extra DRC rules out at this size.
+  timed, and hold at those registers is the top's worst (+0.042 ns in r09,
+  +0.059 ns in 1.1), set by the input budget's reference (r07). In flat
+  timing the reference takes in the partitions' registers; release 1.2
+  delays each partition clock pin by two buffers so that these arrive with
+  the top's, and flat hold is then +0.188 ns slow and +0.047 ns fast (r09).
+- Release 1.2's spare flops are clocked and draw power: 0.37 mW at the top
+  and 0.17 mW a partition during the workload (r09).
+- The release run leaves the kit's extra DRC rules out at this size. In
+  r09 they ran on release 1.2's partition (clean) and not on its top.
 - The twelve bench runs take 58.7 s on the RTL, against the 40 s that the
   sign-off command asks for, and 95.9 s with every watcher (r07); the new
   case adds 2.3 s to the `cases` run (32.3 s to 34.6 s, r08). In the
-  release run of r08, beside the layout checks, they took 88 s.
+  release run of r08, beside the layout checks, they took 88 s; in the
+  recorded sign-off of r09, 62 s at the top and 73 s at the partition.
 - Not run: `ring_clk` insertion through the hierarchy (only the top has
   `ring_clk` registers), gate-level simulation with delays, and a proof of
   the partition's `cmd_start_q` survivor, which in reset reaches control
