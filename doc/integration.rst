@@ -120,9 +120,9 @@ leaves by a port ends on a flop whose value is known from reset on, so
 ``scan_out`` is known in normal operation too.
 
 ======= ============ ===============================================================================
-Chain   Clock        Flops (run r06, ``make scan-shift``)
+Chain   Clock        Flops (run r09, ``make scan-shift``)
 ======= ============ ===============================================================================
-0 to 7  ``clk``      1,779 to 1,783 each: 574 to 580 at the top, then 1,203 or 1,205 in a partition
+0 to 7  ``clk``      1,780 to 1,784 each: 576 to 580 at the top, then 1,204 in a partition
 8       ``ring_clk`` 137
 ======= ============ ===============================================================================
 

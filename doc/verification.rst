@@ -412,8 +412,22 @@ Check                          What it holds
 ``make sram-latency``          read latency of each SRAM wrapper size on the kit's model, in cycles
 ``make normalizer-test``       every score of the normalizer and its cycle against the reference model's vectors
 ``make pace-checks``           the paced unload's rules in the sustained workload, from watchers bound in the sequencer
-``make flat-timing``           setup and hold of both levels linked, clk insertion and skew through the hierarchy, at each corner
+``make flat-timing``           setup and hold of both levels linked, clk insertion and skew through the hierarchy, at each corner; each SRAM's lead, read and input slack
+``make grade-check``           the designs' clk entries hold the period of ``constraints/grade.sdc``
+``scripts/check_handoff.py``   every view of the hand-off, and the spare list against the netlist and the groups' contents
 ============================== ==============================================================================================================
+
+The 133 MHz grade (release 1.2) changed no RTL and no bench. Every bench
+run, the signed-off ones and the project's own, takes ``+period_ns=7.5``
+from the grade, and the cycle figures, the wait test's counts and its
+listed miss came out as at 8.333 ns (37,047 and 37,607 cycles; 18,540
+scores and 18,432 offers). Since the RTL and the draws are those of release
+1.1, the mutant counts of r08 stand and were taken again in the recorded
+sign-off of r09 (top: 26 of 30 and 17 of 20 by the main bench alone). The
+spare cells are in the final netlists, so gatesim, the equivalence proofs,
+the RTL proof, LVS and DRC ran with them. Spare flops are on no scan chain,
+and the scan shift check leaves them out of the flops that the chains must
+hold.
 
 What is not run: ``ring_clk`` insertion in flat timing, and gate-level
 simulation with delays.

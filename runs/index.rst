@@ -31,7 +31,19 @@ r07 ncc_correlator release   +1.028 0.0    +0.062 --       0   1.076
 r07 ncc_matcher    release   +0.543 0.0    +0.059 --       0   8.619
 r08 ncc_correlator release   +1.028 0.0    +0.062 --       0   1.076
 r08 ncc_matcher    release   +0.543 0.0    +0.059 --       0   8.619
+r09 ncc_correlator placement -0.030 -1.264 -0.194 --       --  1.076
+r09 ncc_matcher    placement -0.009 -0.121 -0.697 --       --  8.619
+r09 ncc_correlator route     +0.470 0.0    +0.052 0        0   1.076
+r09 ncc_matcher    route     +0.371 0.0    +0.071 0        0   8.619
+r09 ncc_correlator sign-off  +0.470 0.0    +0.052 --       0   1.076
+r09 ncc_matcher    sign-off  +0.373 0.0    +0.042 --       --  8.619
 === ============== ========= ====== ====== ====== ======== === =====
+
+From r09 on the period is the 7.5 ns of the 133 MHz grade. The r09
+placement rows are its first run, the 1.1 netlists and flow at 7.5 ns; the
+route rows are its last run, after the final stage; the sign-off rows are
+the recorded sign-off in the working tree, whose top left DRC to the
+release run.
 
 Records
 -------
@@ -46,3 +58,4 @@ Records
    r06_release_1_1
    r07_release_1_1_top
    r08_release_1_1
+   r09_release_1_2

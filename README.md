@@ -13,7 +13,7 @@ cells for metal-only changes. The 1024 x 64 macro of the first plan
 is withdrawn, and every memory is built from 512 x 64, 256 x 64 and 256 x 48
 macros.
 
-<img src="runs/img/r08_ncc_matcher_final.png" width="480" alt="Routed top level of release 1.1, partitions along the south edge">
+<img src="runs/img/r09_ncc_matcher_final.png" width="480" alt="Routed top level of release 1.2, partitions along the south edge">
 
 ## Releases
 
@@ -23,7 +23,7 @@ macros.
 | 1.1, first candidate | `ef366d5` | [r06](runs/r06_release_1_1.rst) | partition `SIGNOFF PASS`; the top run did not finish |
 | 1.1, second candidate | `c2e243f` | [r07](runs/r07_release_1_1_top.rst) | partition `SIGNOFF PASS`; top `SIGNOFF FAIL` on the mutant bar alone (25 of 30 against 26) |
 | 1.1, 120 MHz | `40918be` | [r08](runs/r08_release_1_1.rst) | `SIGNOFF PASS` at both levels |
-| 1.2, 133 MHz | to be named by its release run | r09 | release run not yet made |
+| 1.2, 133 MHz | `d15b274` | [r09](runs/r09_release_1_2.rst) | `SIGNOFF PASS` at both levels |
 
 Each release is `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit, which rebuilds both levels to GDS, writes the
@@ -41,12 +41,13 @@ by which its locked main bench catches 26 of 30 mutants. `40918be`,
 
 Release 1.2 is the 133 MHz grade of the same block: `clk` at 7.5 ns, with
 the same pins, outline, partitions, memories, RTL, testbench and cycle
-figures, and with spare cells in both layouts. Its clean release run has not
-been made yet, so **release 1.1 is the last signed-off release**. The
-figures below are those of release 1.2's layout, from its recorded sign-off
-in the working tree (r09: `signoff run --record`, the partition whole and
-`SIGNOFF PASS`, the top whole but for DRC, `SIGNOFF PARTIAL`), with release
-1.1's (r06, r08) beside them.
+figures, and with spare cells in both layouts. Release 1.2 is `d15b274`:
+its clean release run (r09) gave `SIGNOFF PASS` with `--release` at both
+levels with nothing open, the project's own checks passed, and `make
+handoff` passed on the same build. Release 1.1 (`40918be`) stays the 120 MHz
+release. The figures below are release 1.2's, from r09, with release 1.1's
+(r06, r08) beside them; the release run gave the same figures as the
+recorded sign-off that went into `runs/signoff.csv`.
 
 ## Targets
 
@@ -70,7 +71,7 @@ in the working tree (r09: `signoff run --record`, the partition whole and
 | Starting utilization, partition | 52% | 51.7% in the held outline | 51.9% (r01) | floorplan check |
 | Channels between partitions | at most 40 um | 40.0 um | 40.0 um | floorplan check |
 | Withdrawn macro in any netlist | none | none | none in 92 built files | `make withdrawn` |
-| DRC, LVS | clean | partition clean; top LVS clean, DRC in the release run | clean at both levels | sign-off |
+| DRC, LVS | clean | clean at both levels | clean at both levels | sign-off |
 
 | Cells | First plan | Target | Release 1.2: synthesized | Routed (placed), spares apart | Spares | Release 1.1: routed |
 |---|---|---|---|---|---|---|
@@ -80,11 +81,9 @@ in the working tree (r09: `signoff run --record`, the partition whole and
 
 ## What is closed and what is open
 
-Closed: every sign-off check of both levels at release 1.1 (r08); the locked
-goals on outline and cycles; the size and power targets of release 1.1. For
-release 1.2 the recorded sign-off of r09 passed every check at the
-partition and every check but DRC at the top, which the release run makes;
-its clean release run is still to be made. The
+Closed: every sign-off check of both levels at release 1.1 (r08) and at
+release 1.2 (r09); the locked goals on outline and cycles; the size and
+power targets of both releases. The
 hand-off (`make handoff`) holds the GDS, abstract, timing models at three
 corners, routed netlist with and without supplies, parasitics at three
 corners and stand-alone constraints of both levels, described in
@@ -122,7 +121,7 @@ These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
   sign-off command asks for, and 95.9 s with every watcher (r07); the new
   case adds 2.3 s to the `cases` run (32.3 s to 34.6 s, r08). In the
   release run of r08, beside the layout checks, they took 88 s; in the
-  recorded sign-off of r09, 62 s at the top and 73 s at the partition.
+  release run of r09, 69 s at the top and 70 s at the partition.
 - Not run: `ring_clk` insertion through the hierarchy (only the top has
   `ring_clk` registers), gate-level simulation with delays, and a proof of
   the partition's `cmd_start_q` survivor, which in reset reaches control
@@ -184,6 +183,6 @@ calls it. Logs land in `build/ci/`.
 
 ## Open items
 
-Open items stand in `signoff/pending`, which is empty at release 1.1. The specification is in
+Open items stand in `signoff/pending`, which is empty at releases 1.1 and 1.2. The specification is in
 [doc/specification.rst](doc/specification.rst) and the port-level behaviour in
 [doc/interface.rst](doc/interface.rst).
