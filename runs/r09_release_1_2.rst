@@ -384,6 +384,14 @@ and +0.047 ns fast, insertion 3.575 ns and skew 0.283 ns at slow) and the
 withdrawn macro in 92 files. The bench's twelve runs took 69 s at the top
 and 70 s at the partition, beside the layout checks.
 
+CI (``.ci/run`` in a clean clone of ``d15b274`` with an empty home) passed
+in 20 min 28 s, with the grade check, the model's tests, the watchers, the
+wait test on the slowed copy and as its listed miss, the ``build_start``
+proof and the command's function checks at both levels. ``make own-faults``
+on the working build of the same layout caught all 28 planted faults, the
+stale design entry of the grade check and the dropped spare of the hand-off
+check among them, and missed none (11 min 45 s).
+
 .. image:: img/r09_ncc_matcher_final.png
    :width: 480
    :alt: Routed top level of release 1.2 from the clean release run of d15b274

@@ -159,20 +159,22 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 netlist equal to the RTL. `make handoff` writes and checks the hand-off
 views in `build/handoff/` and compares the top's timing models with its
 layout ([doc/integration.rst](doc/integration.rst)). `make own-faults`
-plants faults into the project's own checks. `make signoff` rebuilds
+plants faults into the project's own checks (28, all caught in r09). `make signoff` rebuilds
 every level to GDS, runs the sign-off command on the partition and then the
-top, and then the project's own checks: scan shift through every chain,
+top, and then the project's own checks: the designs' clk entries against
+the grade (`make grade-check`), scan shift through every chain,
 unknown control outputs after reset, the SRAM wrappers' read latency, the
 normalizer against the model's vectors (`make normalizer-test`), the paced
 unload's rules in the workload (`make pace-checks`), flat timing across the
 hierarchy, the withdrawn macro and the proof that the sequencer's
-`build_start` needs no reset (`make unreset-proof`). `make watch-checks` runs the workload
+`build_start` needs no reset (`make unreset-proof`). `make pictures` draws
+each level's routed layout and its spare cells. `make watch-checks` runs the workload
 with every bound watcher, and `make wait-test` the waiting-unload test;
 `SIGNOFF_FLAGS=--release` holds the release bars. The test command is:
 
     scripts/ci.sh
 
-It runs the model's unit test, the normalizer bench, the pace checks, the
+It runs the grade check, the model's unit test, the normalizer bench, the pace checks, the
 watchers on the workload, the wait test on the slowed copy and as its listed
 miss, the `build_start` proof, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition's flow through global placement with its
