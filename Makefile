@@ -282,3 +282,4 @@ clean:
 
 # Sign-off and the project's own checks
 include signoff.mk
+include eco.mk

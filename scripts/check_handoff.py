@@ -275,17 +275,41 @@ def check_level(root, level, report):
     spares = read_text(folder / f"{level}.spares.txt", report, level)
     if spares and netlist:
         listed = {}
+        marked = {}
         for line in spares.splitlines():
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split()
-            if len(fields) != 5:
+            if len(fields) == 7 and fields[5] == "used":
+                marked[fields[0]] = set(fields[6].split(","))
+            elif len(fields) != 5:
                 report.fail(level, f"{level}.spares.txt line not understood: {line[:60]}")
                 continue
-            name, cell, x, y, _ = fields
+            name, cell, x, y = fields[:4]
             listed[name] = (cell, float(x), float(y))
         instances = dict((name, cell) for cell, name in
                          re.findall(rf"^\s*(sg13g2_\w+)\s+\\?({SPARE_PREFIX}\S+)\s*\(", netlist, re.M))
+
+        # A used spare has the pins and nets that the list gives it; a free
+        # one drives nothing, and its inputs stay on its group's tie cells
+        # (a flop's clock aside).
+        for cell, name, body in re.findall(
+                rf"^\s*(sg13g2_\w+)\s+\\?({SPARE_PREFIX}\S+)\s*\((.*?)\);", netlist, re.M | re.S):
+            pins = dict((pin, net.lstrip("\\"))
+                        for pin, net in re.findall(r"\.(\w+)\(\s*([^\s)]*)\s*\)", body) if net)
+            if name in marked:
+                given = set(f"{pin}={net}" for pin, net in pins.items())
+                if given != marked[name]:
+                    report.fail(level, f"{level}.spares.txt gives used {name} other nets than the netlist: "
+                                       f"{sorted(given ^ marked[name])[:3]}")
+            elif "tie" not in cell:
+                for pin, net in pins.items():
+                    if pin in ("X", "Y", "Q"):
+                        report.fail(level, f"{level}.spares.txt gives {name} as free, but it drives {net}")
+                    elif pin != "CLK" and "tie" not in net:
+                        report.fail(level, f"{level}.spares.txt gives {name} as free, but its {pin} is on {net}")
+        for name in sorted(set(marked) - set(instances)):
+            report.fail(level, f"{level}.spares.txt marks {name} used, which the netlist lacks")
         if not listed:
             report.fail(level, f"{level}.spares.txt lists no spare cell")
         if set(listed) != set(instances):
@@ -307,7 +331,7 @@ def check_level(root, level, report):
             missing = sorted(set(SPARE_KINDS) - kinds)
             if missing:
                 report.fail(level, f"{level}.spares.txt group {group} has no {' '.join(missing)}")
-        report.note(f"{level}: {len(listed)} spare cells in {len(groups)} groups")
+        report.note(f"{level}: {len(listed)} spare cells in {len(groups)} groups, {len(marked)} of them used")
 
     # Constraints
     for mode in MODES:

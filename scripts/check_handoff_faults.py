@@ -77,6 +77,18 @@ def unlisted_spare(folder):
     edit(folder / f"{LEVEL}.spares.txt", r"^spare_g1_xor2_1 .*?\n", "")
 
 
+def free_spare_drives(folder):
+    edit(folder / f"{LEVEL}.v", r"(sg13g2_or2_1 spare_g1_or2_1 \(.*?)\);", r"\1,\n    .X(spare_g1_stray));")
+
+
+def unmarked_used_spare(folder):
+    edit(folder / f"{LEVEL}.spares.txt", r"^(\S+\s+\S+\s+\S+\s+\S+\s+\S+) used \S+$", r"\1")
+
+
+def wrong_spare_net(folder):
+    edit(folder / f"{LEVEL}.spares.txt", r"^(\S+\s+sg13g2_or2_1\s+\S+\s+\S+\s+\S+ used \S*?A=)", r"\1x")
+
+
 FAULTS = [
     (drop_pin, "has no pin s_axis_tvalid"),
     (supply_layer, "supply pin VDD is on TopMetal1"),
@@ -89,6 +101,13 @@ FAULTS = [
     (supply_netlist, "connects no instance to VDD"),
     (empty_block, "references ncc_correlator without its layout"),
     (unlisted_spare, "group g1 has no xor2"),
+    (free_spare_drives, "gives spare_g1_or2_1 as free, but it drives"),
+]
+
+# Hand-off after a metal-only change, whose list marks the spares it used
+USED_FAULTS = [
+    (unmarked_used_spare, "as free, but it drives"),
+    (wrong_spare_net, "other nets than the netlist"),
 ]
 
 
@@ -97,7 +116,10 @@ def main():
     work = Path(sys.argv[2])
     check = [sys.executable, "scripts/check_handoff.py", str(work), LEVEL]
     missed = 0
-    for plant, says in FAULTS:
+    faults = FAULTS
+    if " used " in (source / LEVEL / f"{LEVEL}.spares.txt").read_text():
+        faults = FAULTS + USED_FAULTS
+    for plant, says in faults:
         shutil.rmtree(work, ignore_errors=True)
         shutil.copytree(source / LEVEL, work / LEVEL)
         plant(work / LEVEL)

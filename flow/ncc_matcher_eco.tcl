@@ -1,0 +1,19 @@
+# Metal revision of the matcher top (release 1.3), by stage
+
+# Change
+# The error counter's registers, whose D pins take the patch, and the spare
+# groups that may serve it: those within eco_reach of the registers' centre
+# (Manhattan), nearest first.
+set eco_counter   u_ring.error_count
+set eco_bits      16
+set eco_reach     450.0
+# Spare pins to which 1.2's wiring leaves the router no access point
+# (DRT-0073 in the first route of the change)
+set eco_shut_pins {spare_g57_mux2_1/X}
+set eco_net_stem  eco_errors
+
+# Route
+# The changed nets stay below the grid's layers, and every other wire is
+# held as it is in release 1.2.
+set eco_layers    Metal2-Metal4
+set eco_threads   8
