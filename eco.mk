@@ -136,7 +136,27 @@ handoff: handoff-eco
 ECO_OWN_DIR := $(OWN_DIR)/eco
 ECO_XCHECK_RTL := $(ECO_RTL) $(addprefix $(ECO_SRC)/,$(filter-out $(RTL_ncc_matcher),$(RTL_ncc_correlator)))
 
-.PHONY: eco-flat-timing eco-scan-shift eco-xcheck eco-withdrawn
+.PHONY: eco-start-digest eco-layers eco-flat-timing eco-scan-shift eco-xcheck eco-withdrawn
+
+# Base layers of the change's start
+# The GDS that the change starts from must hold release 1.2's base layers
+# and fill as eco/ncc_matcher_1_2.base.txt records them. The GDS is not a
+# prerequisite, so that this check never rebuilds a layout.
+ECO_START_GDS ?= $(ECO_START)/final.gds
+ECO_DIGEST    ?= eco/ncc_matcher_1_2.base.txt
+
+eco-start-digest:
+	$(PYTHON_EXE) scripts/base_digest.py --check $(ECO_DIGEST) $(ECO_START_GDS) --top ncc_matcher
+
+# Layers of the change
+# The top's own wiring and vias, start against change, may differ only on
+# Metal1 to Metal4 and Via1 to Via3.
+ECO_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+
+eco-layers:
+	mkdir -p $(ECO_OWN_DIR)
+	$(PYTHON_EXE) scripts/layer_diff.py $(ECO_START_GDS) $(ECO_BUILD)/final.gds --top ncc_matcher \
+	    --allow $(ECO_LAYERS) > $(ECO_OWN_DIR)/layers.txt; status=$$?; cat $(ECO_OWN_DIR)/layers.txt; exit $$status
 eco-flat-timing:
 	rm -rf $(ECO_OWN_DIR)/spef && mkdir -p $(ECO_OWN_DIR)/spef
 	ln -s ../../../signoff/ncc_matcher_eco $(ECO_OWN_DIR)/spef/ncc_matcher
@@ -159,7 +179,8 @@ eco-withdrawn:
 # Its layout, references and hand-off join the build, and its sign-off run
 # and own checks follow those of the two levels.
 SIGNOFF_BUILD += eco-layout $(ECO_BUILD)/synth.v handoff-eco
-SIGNOFF_STEPS += signoff-run-ncc_matcher_eco eco-flat-timing eco-scan-shift eco-xcheck eco-withdrawn
+SIGNOFF_STEPS += signoff-run-ncc_matcher_eco eco-start-digest eco-layers eco-flat-timing eco-scan-shift eco-xcheck \
+                 eco-withdrawn
 
 .PHONY: signoff-run-ncc_matcher_eco
 signoff-run-ncc_matcher_eco:
@@ -177,3 +198,15 @@ pictures: $(ECO_BUILD)/change.png $(ECO_BUILD)/final.png
 $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/scripts/image.tcl
 	FLOW_LEVEL=ncc_matcher FLOW_INPUT=$< FLOW_VIEWS=$(FINAL_VIEWS_DIR) FLOW_OUTPUT=$@ \
 	    $(view_run) flow/scripts/image.tcl > $(ECO_BUILD)/final_image.log 2>&1
+
+# Planted faults of the change's own checks
+# A start with one cell moved must fail the base-layer digest.
+ECO_FAULT_DIR := $(ECO_OWN_DIR)/faults
+
+.PHONY: eco-faults
+eco-faults: FAULT_DIR = $(ECO_FAULT_DIR)
+eco-faults:
+	rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
+	$(PYTHON_EXE) tests/faults/move_cell.py $(ECO_START_GDS) $(ECO_FAULT_DIR)/move_cell.gds --top ncc_matcher
+	$(call expect_failure,move_cell,eco-start-digest ECO_START_GDS=$(ECO_FAULT_DIR)/move_cell.gds,\
+	    '^base-digest: FAIL .*layers differ from .*1/0 Activ.drawing')

@@ -6,8 +6,9 @@ it. Each row gives the failing case, its severity, the fix now in the
 specification and the test or run that covers it. Rows R1 to R12 come from
 the first round, S1 to S3 from a second reading of the plan, C1 to C4
 from a reading of the rate changes of release 1.1, V1 from a gap of the
-bench that the mutant check of release 1.1 showed, and G1 to G5 from a
-review of the 133 MHz grade of release 1.2. The testbench runs are
+bench that the mutant check of release 1.1 showed, G1 to G5 from a
+review of the 133 MHz grade of release 1.2, and E1 to E6 from a review of
+the metal-only change of release 1.3. The testbench runs are
 those of ``tests/tb`` (``+test=NAME``).
 
 .. list-table::
@@ -249,6 +250,53 @@ those of ``tests/tb`` (``+test=NAME``).
        partition first, and ``runs/signoff.csv`` goes into the release
        commit.
      - record check in the release run, run r09
+   * - E1
+     - An incremental route on the routed top moves neighbours and clock
+       trunks on Metal1 to Metal4, which a frozen check of Metal5 and above
+       does not see.
+     - high
+     - Every unchanged net is held as special wiring while the changed nets
+       are routed, and only their wiring is spliced into the patched DEF,
+       which must hold every other net's entry exactly as 1.2 has it.
+     - splice check, and frozen with the goal on ``nets_rerouted`` in the
+       changed top's sign-off, run r10
+   * - E2
+     - A resynthesized cone does not map onto the repaired netlist or onto
+       the gate kinds of a spare group.
+     - high
+     - The patch is written on 1.2's netlist at the counter's D pins, in
+       or2, mux2, xor2 and nor2 with an inverter, after the groups within
+       450 um are counted. The changed netlist is proved against the
+       patched RTL's synthesis.
+     - equiv and rtl of the changed top, run r10
+   * - E3
+     - A thirteenth bench run fails the design check.
+     - medium
+     - The saturation test is part of the ``errors`` run.
+     - design and bench checks of the changed top, CI
+   * - E4
+     - Flat timing, scan shift and the four-state check read 1.2's top, not
+       the changed one.
+     - medium
+     - Each has a target of its own that reads the changed top's netlist,
+       and flat timing the parasitics of the changed top's sign-off run.
+     - ``eco-flat-timing``, ``eco-scan-shift``, ``eco-xcheck`` in the
+       release run, run r10
+   * - E5
+     - The frozen check compares the change with whatever was rebuilt, not
+       with release 1.2's masks.
+     - high
+     - A digest of 1.2's base layers and fill, taken from its release GDS,
+       is committed, and the rebuilt start's GDS must match it.
+     - ``eco-start-digest`` in the release run, with a planted start that has
+       one cell moved, run r10
+   * - E6
+     - A spare pin can be shut in by wiring that 1.2 routed over the unused
+       spare, so the router finds no access point (the mux2 of group g57).
+     - medium
+     - Such pins are listed for the patch, which takes that slot from the
+       next group within reach.
+     - route stage of the change, run r10
 
 The rate changes of release 1.1 were read against the plan in the same way,
 by working concrete cases through the new text of the documents and the

@@ -77,6 +77,13 @@ for level in ncc_correlator ncc_matcher; do
     step "signoff_$level" 60m signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants
 done
 
+# Changed top of the metal-only revision, on the patched copy of the sources
+if step eco_sources 5m make eco-src; then
+    step signoff_ncc_matcher_eco 60m signoff run signoff/ncc_matcher_eco.toml --only lock,design,bench,coverage,mutants
+else
+    skip signoff_ncc_matcher_eco "the patches did not apply"
+fi
+
 # Partition through global placement, with its equivalence proof
 if step flow 60m make ci; then
     step early_ncc_correlator 20m signoff run signoff/ncc_correlator.toml --early build/ncc_correlator/stitch.def
