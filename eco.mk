@@ -179,8 +179,8 @@ eco-withdrawn:
 # Its layout, references and hand-off join the build, and its sign-off run
 # and own checks follow those of the two levels.
 SIGNOFF_BUILD += eco-layout $(ECO_BUILD)/synth.v handoff-eco
-SIGNOFF_STEPS += signoff-run-ncc_matcher_eco eco-start-digest eco-layers eco-flat-timing eco-scan-shift eco-xcheck \
-                 eco-withdrawn
+SIGNOFF_STEPS += signoff-run-ncc_matcher_eco eco-start-digest eco-layers errors-proof eco-flat-timing eco-scan-shift \
+                 eco-xcheck eco-withdrawn
 
 .PHONY: signoff-run-ncc_matcher_eco
 signoff-run-ncc_matcher_eco:
@@ -199,9 +199,26 @@ $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/scripts/image.tcl
 	FLOW_LEVEL=ncc_matcher FLOW_INPUT=$< FLOW_VIEWS=$(FINAL_VIEWS_DIR) FLOW_OUTPUT=$@ \
 	    $(view_run) flow/scripts/image.tcl > $(ECO_BUILD)/final_image.log 2>&1
 
+# Error counter
+# scripts/errors_proof.py evaluates the next state of the ring node's
+# error_count, behind its clock gate, for every count and every pair of
+# error events, against min(count + events, 0xFFFF).
+ERRORS_PROOF_RTL ?= $(addprefix $(ECO_SRC)/rtl/,ncc_ring_node.sv ncc_sync.sv ncc_clock_gate.sv)
+ERRORS_PROOF_DIR ?= $(ECO_OWN_DIR)/errors
+
+.PHONY: errors-proof
+errors-proof: $(if $(filter $(ECO_SRC)/%,$(ERRORS_PROOF_RTL)),$(ECO_SRC)/patched)
+	mkdir -p $(ERRORS_PROOF_DIR)
+	python3 scripts/errors_proof.py $(ERRORS_PROOF_RTL) --liberty $(CELL_LIB) --out $(ERRORS_PROOF_DIR) \
+	    > $(ERRORS_PROOF_DIR)/proof.txt; status=$$?; cat $(ERRORS_PROOF_DIR)/proof.txt; \
+	[ $$status -eq 0 ] && tail -n 1 $(ERRORS_PROOF_DIR)/proof.txt | grep -q "^errors-proof: PASS" \
+	    || { echo "errors-proof: FAIL (exit $$status)"; exit 1; }
+
 # Planted faults of the change's own checks
-# A start with one cell moved must fail the base-layer digest.
+# A start with one cell moved must fail the base-layer digest, and 1.2's
+# wrapping counter the proof of the error counter.
 ECO_FAULT_DIR := $(ECO_OWN_DIR)/faults
+ERRORS_WRAPPING_RTL := rtl/ncc_ring_node.sv rtl/ncc_sync.sv rtl/ncc_clock_gate.sv
 
 .PHONY: eco-faults
 eco-faults: FAULT_DIR = $(ECO_FAULT_DIR)
@@ -210,3 +227,5 @@ eco-faults:
 	$(PYTHON_EXE) tests/faults/move_cell.py $(ECO_START_GDS) $(ECO_FAULT_DIR)/move_cell.gds --top ncc_matcher
 	$(call expect_failure,move_cell,eco-start-digest ECO_START_GDS=$(ECO_FAULT_DIR)/move_cell.gds,\
 	    '^base-digest: FAIL .*layers differ from .*1/0 Activ.drawing')
+	$(call expect_failure,wrapping_errors,errors-proof ERRORS_PROOF_DIR=$(ECO_FAULT_DIR)/wrapping_errors \
+	    ERRORS_PROOF_RTL="$(ERRORS_WRAPPING_RTL)",'^errors-proof: FAIL.* count 0xFFFE .* gives 0x0000')
