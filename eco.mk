@@ -229,3 +229,6 @@ eco-faults:
 	    '^base-digest: FAIL .*layers differ from .*1/0 Activ.drawing')
 	$(call expect_failure,wrapping_errors,errors-proof ERRORS_PROOF_DIR=$(ECO_FAULT_DIR)/wrapping_errors \
 	    ERRORS_PROOF_RTL="$(ERRORS_WRAPPING_RTL)",'^errors-proof: FAIL.* count 0xFFFE .* gives 0x0000')
+	python3 scripts/check_handoff_faults.py $(ECO_HANDOFF_DIR) $(ECO_FAULT_DIR)/handoff
+
+own-faults: eco-faults

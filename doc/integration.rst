@@ -227,6 +227,32 @@ the lower left corner of its place in um; the hand-off check compares it
 with the netlist and fails on a spare that either lacks. The gates and ties
 are placed FIXED and kept from repair; the cell tables count them apart.
 
+Release 1.3: metal revision of 1.2
+----------------------------------
+
+Release 1.3 changes one rule of the top, in metal only: ERRORS stops at
+0xFFFF instead of wrapping (:doc:`interface` as patched by
+``eco/doc.patch``). Its base layers are those of release 1.2, so the chip
+keeps 1.2's base masks and takes new masks for Metal1 to Metal4 and Via1 to
+Via3 alone. The partition is 1.2's, unchanged; so are the pins, the outline,
+the memories, the clock tree, the grid on Metal5 and the top metals, and
+every timing and cycle figure but those of the counter's own paths.
+
+Each D pin of the error counter now takes its sum ORed with a wrap signal,
+which is set when bit 15 of the count is set and that of the sum is clear.
+The gates are spare cells of five groups near the ring node (g61, g56,
+g57, g62 and g58), wired on Metal2 to Metal4 with every other net left as
+1.2 routed it. The hand-off of 1.3, in ``build/handoff_eco``, holds 1.2's
+partition views and the changed top's views, whose ``ncc_matcher.spares.txt``
+marks each used spare with ``used`` and the pins and nets that it now has.
+The spares left for later changes are in the table below.
+
+========= ===== ===== ===== ===== ===== ===== ===== ===== =======
+Level     nand2 nor2  and2  or2   inv   mux2  xor2  buf   sdfrbpq
+========= ===== ===== ===== ===== ===== ===== ===== ===== =======
+Top, 1.3  63    59    63    60    59    61    60    59    64
+========= ===== ===== ===== ===== ===== ===== ===== ===== =======
+
 What the views leave out
 ------------------------
 

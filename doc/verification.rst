@@ -414,7 +414,14 @@ Check                          What it holds
 ``make pace-checks``           the paced unload's rules in the sustained workload, from watchers bound in the sequencer
 ``make flat-timing``           setup and hold of both levels linked, clk insertion and skew through the hierarchy, at each corner; each SRAM's lead, read and input slack
 ``make grade-check``           the designs' clk entries hold the period of ``constraints/grade.sdc``
-``scripts/check_handoff.py``   every view of the hand-off, and the spare list against the netlist and the groups' contents
+``scripts/check_handoff.py``   every view of the hand-off, the spare list against the netlist and the groups' contents, used spares' nets
+``make errors-proof``          the error counter's next state for every count and pair of events, against min(count + events, 0xFFFF)
+``make eco-start-digest``      the base layers of the rebuilt 1.2 top's GDS against the digest of release 1.2's masks
+``make eco-layers``            the changed top's own wiring differs from 1.2's only on Metal1 to Metal4 and Via1 to Via3
+``make eco-flat-timing``       flat timing, as above, of the changed top with its partitions
+``make eco-scan-shift``        the scan shift, as above, through the changed top's chains
+``make eco-xcheck``            the four-state check, as above, on the patched RTL and the changed top's netlist
+``make eco-faults``            the digest fails on a start with one cell moved, the proof on 1.2's wrapping counter
 ============================== ==============================================================================================================
 
 The 133 MHz grade (release 1.2) changed no RTL and no bench. Every bench
@@ -428,6 +435,16 @@ spare cells are in the final netlists, so gatesim, the equivalence proofs,
 the RTL proof, LVS and DRC ran with them. Spare flops are on no scan chain,
 and the scan shift check leaves them out of the flops that the chains must
 hold.
+
+The metal revision (release 1.3) changes the RTL, the bench and this
+document only through the patches in ``eco/``, which ``make eco-src``
+applies to a copy in ``build/eco/src``. Its sign-off configuration,
+``signoff/ncc_matcher_eco.toml``, runs the patched bench on the patched RTL
+and on the changed top's netlist, and its equivalence checks prove the
+changed netlist against the patched RTL and its synthesis. The main bench
+alone catches 26 of 30 and 17 of 20 of the patched RTL's mutants, with the
+survivors of release 1.2; none of the drawn mutants lies in the new logic,
+so the saturation rests on the errors run and on ``make errors-proof``.
 
 What is not run: ``ring_clk`` insertion in flat timing, and gate-level
 simulation with delays.

@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                lappend nets [[$iterm getMTerm] getName]=[$net getName]
+                lappend nets [[$iterm getMTerm] getName]=[string map {\\ {}} [$net getName]]
             }
         }
         append line " used [join [lsort $nets] ,]"
