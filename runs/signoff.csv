@@ -28,3 +28,18 @@ ncc_matcher,setup_slack_ns,0.373168
 ncc_matcher,synth_cells,22801
 ncc_matcher,timed_endpoints,27101
 ncc_matcher,wire_length_um,2.80763e+06
+ncc_matcher_eco,bench_component_cycles,37047
+ncc_matcher_eco,bench_isolated_cycles,37607
+ncc_matcher_eco,cell_area_um2,552655
+ncc_matcher_eco,core_area_um2,8.54429e+06
+ncc_matcher_eco,die_area_um2,8.61919e+06
+ncc_matcher_eco,excepted_endpoints,168
+ncc_matcher_eco,exceptions,9
+ncc_matcher_eco,hold_slack_ns,0.04182
+ncc_matcher_eco,max_delays_ns,7.5
+ncc_matcher_eco,period_ns,7.5
+ncc_matcher_eco,power_mw,82.673
+ncc_matcher_eco,setup_slack_ns,0.314428
+ncc_matcher_eco,synth_cells,22699
+ncc_matcher_eco,timed_endpoints,27101
+ncc_matcher_eco,wire_length_um,2.81498e+06

@@ -9,7 +9,9 @@ polarity on a second stream. It is built in IHP SG13G2 as a top level
 (`ncc_correlator`), with 15 SRAM macros, in two grades of the same block:
 release 1.1 at 120 MHz (`clk` at 8.333 ns) and release 1.2 at 133 MHz
 (`clk` at 7.5 ns, set in `constraints/grade.sdc`), which also carries spare
-cells for metal-only changes. The 1024 x 64 macro of the first plan
+cells for metal-only changes. Release 1.3 is a metal revision of 1.2, on
+1.2's base layers: ERRORS stops at 0xFFFF instead of wrapping, made in spare
+cells with new wiring on Metal1 to Metal4. The 1024 x 64 macro of the first plan
 is withdrawn, and every memory is built from 512 x 64, 256 x 64 and 256 x 48
 macros.
 
@@ -24,6 +26,7 @@ macros.
 | 1.1, second candidate | `c2e243f` | [r07](runs/r07_release_1_1_top.rst) | partition `SIGNOFF PASS`; top `SIGNOFF FAIL` on the mutant bar alone (25 of 30 against 26) |
 | 1.1, 120 MHz | `40918be` | [r08](runs/r08_release_1_1.rst) | `SIGNOFF PASS` at both levels |
 | 1.2, 133 MHz | `d15b274` | [r09](runs/r09_release_1_2.rst) | `SIGNOFF PASS` at both levels |
+| 1.3, metal revision of 1.2: base layers of 1.2; new Metal1 to Metal4 and Via1 to Via3 | the commit that r10 names | [r10](runs/r10_release_1_3.rst) | the release run is recorded in r10 |
 
 Each release is `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit, which rebuilds both levels to GDS, writes the
@@ -159,7 +162,8 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 netlist equal to the RTL. `make handoff` writes and checks the hand-off
 views in `build/handoff/` and compares the top's timing models with its
 layout ([doc/integration.rst](doc/integration.rst)). `make own-faults`
-plants faults into the project's own checks (28, all caught in r09). `make signoff` rebuilds
+plants faults into the project's own checks (28, all caught in r09, and
+those of release 1.3's checks). `make signoff` rebuilds
 every level to GDS, runs the sign-off command on the partition and then the
 top, and then the project's own checks: the designs' clk entries against
 the grade (`make grade-check`), scan shift through every chain,
@@ -167,7 +171,16 @@ unknown control outputs after reset, the SRAM wrappers' read latency, the
 normalizer against the model's vectors (`make normalizer-test`), the paced
 unload's rules in the workload (`make pace-checks`), flat timing across the
 hierarchy, the withdrawn macro and the proof that the sequencer's
-`build_start` needs no reset (`make unreset-proof`). `make pictures` draws
+`build_start` needs no reset (`make unreset-proof`). For release 1.3 it
+also applies the patches in `eco/` to a copy of the sources, makes the
+metal revision on 1.2's routed top (`make eco`, in `build/ncc_matcher_eco`),
+signs off the changed top with `signoff/ncc_matcher_eco.toml`, and runs
+the change's own checks: the start's base layers against 1.2's digest
+(`make eco-start-digest`), the changed wiring layers (`make eco-layers`),
+the error counter's next state (`make errors-proof`), and flat timing, scan
+shift, the four-state check and the withdrawn macro on the changed top.
+`make handoff` writes release 1.3's hand-off in `build/handoff_eco/` as
+well. `make pictures` draws
 each level's routed layout and its spare cells. `make watch-checks` runs the workload
 with every bound watcher, and `make wait-test` the waiting-unload test;
 `SIGNOFF_FLAGS=--release` holds the release bars. The test command is:
@@ -177,7 +190,8 @@ with every bound watcher, and `make wait-test` the waiting-unload test;
 It runs the grade check, the model's unit test, the normalizer bench, the pace checks, the
 watchers on the workload, the wait test on the slowed copy and as its listed
 miss, the `build_start` proof, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the partition's flow through global placement with its
+lock,design,bench,coverage,mutants` at both levels and on the changed top
+with the patched copy, the error counter's proof, the partition's flow through global placement with its
 checks and equivalence proof, `signoff run --early` at both levels, the
 floorplan and scan check (`scripts/check_floorplan.py`) with its planted
 faults, and the withdrawn-macro check. `.ci/run` installs what is missing and
