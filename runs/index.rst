@@ -40,6 +40,9 @@ r09 ncc_matcher     sign-off  +0.373 0.0    +0.042 --       --  8.619
 r10 ncc_matcher_eco route     -0.556 -1.756 +0.071 --       0   8.619
 r10 ncc_matcher_eco route     +0.314 0.0    +0.071 --       0   8.619
 r10 ncc_matcher_eco sign-off  +0.314 0.0    +0.042 --       --  8.619
+r10 ncc_correlator  release   +0.470 0.0    +0.052 --       0   1.076
+r10 ncc_matcher     release   +0.373 0.0    +0.042 --       0   8.619
+r10 ncc_matcher_eco release   +0.314 0.0    +0.042 --       0   8.619
 === =============== ========= ====== ====== ====== ======== === =====
 
 From r09 on the period is the 7.5 ns of the 133 MHz grade. The r09
@@ -47,8 +50,9 @@ placement rows are its first run, the 1.1 netlists and flow at 7.5 ns; the
 route rows are its last run, after the final stage; the sign-off rows are
 the recorded sign-off in the working tree, whose top left DRC to the
 release run. The r10 rows are the metal revision of the top (release 1.3):
-its second and third runs after the final stage of the change, and its
-recorded sign-off, which also left DRC to the release run.
+its second and third runs after the final stage of the change, its
+recorded sign-off, which also left DRC to the release run, and the release
+run of release 1.3, which rebuilt both levels of 1.2 and made the change.
 
 Records
 -------

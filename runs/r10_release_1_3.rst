@@ -377,6 +377,58 @@ equivalence checks; the layout is not made from it. The change's stage,
 from 1.2's database to the changed top's GDS, takes about a minute and a
 half.
 
+Release run
+-----------
+
+Release 1.3 is ``0a4dd9b``. Its release run cloned that commit into an
+empty folder with an empty build folder and ran ``make signoff
+SIGNOFF_FLAGS=--release`` and then ``make handoff``: 73 min 19 s and 1 min
+23 s, beside a DRC run of the changed top with the kit's extra rules on
+four cores. It rebuilt both levels of release 1.2, made the change and its
+views and hand-offs, and signed off three configurations::
+
+   SIGNOFF PASS ncc_correlator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ncc_matcher: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ncc_matcher_eco: 32 passed; not applicable: rebuilt, faults
+
+The partition and the top gave r09's figures (setup +0.470 and +0.373 ns,
+hold +0.052 and +0.042 ns, power 14.84 and 82.67 mW), and the changed top
+the recorded ones above, all within the record check's bounds. From the
+changed top's report:
+
+.. code-block:: text
+
+   frozen  ports, clock_tree, placement, base_layers, pins, pin_order, outline: 0 changes;
+           layer/Metal5, TopMetal1, TopMetal2, Via4, TopVia1, TopVia2: 0 changes
+   goals   cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (at most 0);
+           nets_rerouted 56 (at most 56)
+   drc     ran 590 KLayout rules
+   lvs     compared 237008 instances, 30950 nets and 226 ports
+   levels  build/signoff/ncc_correlator/report.json says PASS
+
+The project's own checks passed on the same build, those of 1.2's levels
+and those of the change::
+
+   base-digest: PASS (10 layers of build/ncc_matcher/final.gds match eco/ncc_matcher_1_2.base.txt, 8 s)
+   layer-diff: PASS (7 layers changed, all allowed: 8/0 Metal1.drawing, 10/0 Metal2.drawing, 19/0 Via1.drawing,
+               29/0 Via2.drawing, 30/0 Metal3.drawing, 49/0 Via3.drawing, 50/0 Metal4.drawing)
+   errors-proof: PASS, next error_count = min(error_count + ev_error_stream + ev_error_result, 0xFFFF) in all 262,144 cases
+   flat-timing slow: PASS, typ: PASS, fast: PASS (changed top with its partitions)
+   scan-shift ncc_matcher: PASS (9 chains)
+   xcheck: PASS (13 outputs, 600 cycles after reset), on the patched RTL and on the changed netlists
+   withdrawn: PASS (32 files)
+
+``make handoff`` passed, with ``check-handoff: PASS`` for 1.3's folder
+(``ncc_matcher: 832 spare cells in 64 groups, 28 of them used``). The
+changed top's DEF in the release build equals the one of the working build
+byte for byte.
+
+.. image:: img/r10_change.png
+   :alt: The change: counter registers cyan, used spares yellow, free spares red, new wires by layer
+
+.. image:: img/r10_ncc_matcher_eco_final.png
+   :alt: Routed top of release 1.3
+
 Not run
 -------
 

@@ -26,7 +26,7 @@ macros.
 | 1.1, second candidate | `c2e243f` | [r07](runs/r07_release_1_1_top.rst) | partition `SIGNOFF PASS`; top `SIGNOFF FAIL` on the mutant bar alone (25 of 30 against 26) |
 | 1.1, 120 MHz | `40918be` | [r08](runs/r08_release_1_1.rst) | `SIGNOFF PASS` at both levels |
 | 1.2, 133 MHz | `d15b274` | [r09](runs/r09_release_1_2.rst) | `SIGNOFF PASS` at both levels |
-| 1.3, metal revision of 1.2: base layers of 1.2; new Metal1 to Metal4 and Via1 to Via3 | the commit that r10 names | [r10](runs/r10_release_1_3.rst) | the release run is recorded in r10 |
+| 1.3, metal revision of 1.2: base layers of 1.2; new Metal1 to Metal4 and Via1 to Via3 | `0a4dd9b` | [r10](runs/r10_release_1_3.rst) | `SIGNOFF PASS` for the partition, the top and the changed top |
 
 Each release is `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit, which rebuilds both levels to GDS, writes the
@@ -51,6 +51,32 @@ handoff` passed on the same build. Release 1.1 (`40918be`) stays the 120 MHz
 release. The figures below are release 1.2's, from r09, with release 1.1's
 (r06, r08) beside them; the release run gave the same figures as the
 recorded sign-off that went into `runs/signoff.csv`.
+
+Release 1.3 is `0a4dd9b`, a metal revision of release 1.2: ERRORS stops at
+0xFFFF until `rst_n` instead of wrapping. The RTL, bench and document
+changes are patches in `eco/`, and the layout change is a scripted stage on
+1.2's routed top (`flow/scripts/eco_*.tcl`) that connects 28 spare cells
+of five groups at the error counter's D pins and routes the 56 changed nets
+on Metal2 to Metal4, with every other wire held. Its clean release run
+(r10) rebuilt release 1.2 exactly, base layers checked against a digest of
+1.2's release GDS, and gave `SIGNOFF PASS` with `--release` for the
+partition, the top and the changed top (`signoff/ncc_matcher_eco.toml`,
+with a `[frozen]` table: no cell added, removed, moved or resized, 56 nets
+rerouted, Metal5 and up and every base layer unchanged). The project's own
+checks passed, and `make handoff` passed on the same build. New masks:
+Metal1 to Metal4 and Via1 to Via3.
+
+| Target | Limit | Release 1.3, changed top (r10) | Release 1.2 top (r09) |
+|---|---|---|---|
+| clk setup, slow corner, func | 0 or more | +0.314 top (the new logic's worst), +0.314 flat | +0.373, +0.371 flat |
+| clk hold, slow and fast | 0 or more | +0.042 top, +0.188 and +0.047 flat; +0.99 and +0.35 at the counter | +0.042, +0.188 and +0.047 flat |
+| clk insertion, skew through the hierarchy, slow | 5.1 ns, 0.7 ns | 3.576 ns, 0.275 ns | 3.575 ns, 0.283 ns |
+| Power, workload, typical | at most 87 mW | 82.67 mW | 82.67 mW |
+| Static IR drop, VDD and VSS | 2.0% | 0.043%, 0.038% | the same |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | -- |
+| Nets rerouted | at most the patch's 56 | 56 | -- |
+| Mutants, top, main bench | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 |
+| Cycles, sustained and from idle | at most 40,000 | 37,047 and 37,607 | the same |
 
 ## Targets
 
@@ -85,8 +111,9 @@ recorded sign-off that went into `runs/signoff.csv`.
 ## What is closed and what is open
 
 Closed: every sign-off check of both levels at release 1.1 (r08) and at
-release 1.2 (r09); the locked goals on outline and cycles; the size and
-power targets of both releases. The
+release 1.2 (r09), and of the partition, the top and the changed top at
+release 1.3 (r10); the locked goals on outline and cycles; the size and
+power targets of every release. The
 hand-off (`make handoff`) holds the GDS, abstract, timing models at three
 corners, routed netlist with and without supplies, parasitics at three
 corners and stand-alone constraints of both levels, described in
@@ -125,6 +152,13 @@ These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
   case adds 2.3 s to the `cases` run (32.3 s to 34.6 s, r08). In the
   release run of r08, beside the layout checks, they took 88 s; in the
   release run of r09, 69 s at the top and 70 s at the partition.
+- Release 1.3: two errors counted in one cycle at 0xFFFE are shown at the
+  ports only through the error result's latency in the present RTL, and
+  not at 0xFFFD; `make errors-proof` covers every count and pair of
+  events. No drawn mutant lies in the new logic. The reference model still
+  counts errors without a limit. The GDS checks compare the top's own
+  wiring and the base layers of the whole tree, not the partition's metal,
+  which is the same build's signed-off partition (r10).
 - Not run: `ring_clk` insertion through the hierarchy (only the top has
   `ring_clk` registers), gate-level simulation with delays, and a proof of
   the partition's `cmd_start_q` survivor, which in reset reaches control
