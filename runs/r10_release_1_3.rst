@@ -429,6 +429,13 @@ byte for byte.
 .. image:: img/r10_ncc_matcher_eco_final.png
    :alt: Routed top of release 1.3
 
+CI on ``c1099a5`` (the release commit and a tools note), in a clean clone
+with an empty home, passed in 31 min 36 s, the changed top's function
+checks on the patched copy in 525 s of it, beside ``make own-faults`` on the
+release build. That caught all 45 planted faults: the moved-cell start,
+1.2's wrapping counter and 14 faults of 1.3's hand-off (two of them on used
+spares), and the 29 of the other checks.
+
 Not run
 -------
 

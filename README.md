@@ -196,8 +196,9 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 netlist equal to the RTL. `make handoff` writes and checks the hand-off
 views in `build/handoff/` and compares the top's timing models with its
 layout ([doc/integration.rst](doc/integration.rst)). `make own-faults`
-plants faults into the project's own checks (28, all caught in r09, and
-those of release 1.3's checks). `make signoff` rebuilds
+plants faults into the project's own checks (45 in the release build of
+r10, all caught: 16 for release 1.3's checks and hand-off, 29 for the
+others). `make signoff` rebuilds
 every level to GDS, runs the sign-off command on the partition and then the
 top, and then the project's own checks: the designs' clk entries against
 the grade (`make grade-check`), scan shift through every chain,
