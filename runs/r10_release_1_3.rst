@@ -14,8 +14,8 @@ changed top and of the changed logic, and the figures against r09.
 The change
 ----------
 
-The RTL patch (``eco/rtl.patch``) changes two lines of the ring node's
-counter::
+The RTL patch (``eco/rtl.patch``) adds the sum and the wrap to the ring
+node's counter and changes its update::
 
    assign error_sum = error_count + 16'(ev_error_stream) + 16'(ev_error_result);
    assign error_wrap = error_count[15] & ~error_sum[15];
@@ -39,16 +39,16 @@ are then 0, so it takes no bit 0. A group thus gives four ORs, and the
 group's ``buf`` repeats the wrap to them, keeping every net under the
 fanout limit of 8. The patch takes 28 cells:
 
-======== ===== ==========================================
-Cell     Count Use
-======== ===== ==========================================
-nand2, and2 2  the wrap, in the group nearest bit 15
-buf      5     the wrap's repeater in each group used
-or2      4     ORs
-xor2     4     ORs of bits 1 to 15
-mux2     3     ORs
-nor2, inv 10   ORs, five pairs
-======== ===== ==========================================
+=========== ===== ======================================
+Cells       Count Use
+=========== ===== ======================================
+nand2, and2 2     the wrap, in the group nearest bit 15
+buf         5     the wrap's repeater in each group used
+or2         4     ORs
+xor2        4     ORs of bits 1 to 15
+mux2        3     ORs
+nor2, inv   10    ORs, five pairs
+=========== ===== ======================================
 
 Bench and proof
 ---------------
@@ -338,21 +338,21 @@ Figures against r09
 Recorded sign-off of the changed top in the working tree (all checks but
 DRC, whose run follows in the release run), against r09's recorded top:
 
-=================================== ============== ==============
-Figure                              r09, 1.2 top   r10, 1.3 top
-=================================== ============== ==============
-setup, slow, func                   +0.373 ns      +0.314 ns
-hold, worst corner                  +0.042 ns      +0.042 ns
-power, workload, typical            82.67 mW       82.67 mW
-IR drop, VDD and VSS                0.043%, 0.038% 0.043%, 0.038%
-wire length                         2,807,630 um   2,814,980 um
-cell area                           552,655 um2    552,655 um2
+==================================== ============== ====================
+Figure                               r09, 1.2 top   r10, 1.3 top
+==================================== ============== ====================
+setup, slow, func                    +0.373 ns      +0.314 ns
+hold, worst corner                   +0.042 ns      +0.042 ns
+power, workload, typical             82.67 mW       82.67 mW
+IR drop, VDD and VSS                 0.043%, 0.038% 0.043%, 0.038%
+wire length                          2,807,630 um   2,814,980 um
+cell area                            552,655 um2    552,655 um2
 cells added, removed, moved, resized --             0, 0, 0, 0
-nets rerouted                       --             56 (goal at most 56)
-mutants, main bench                 26/30, 17/20   26/30, 17/20
-coverage, lines and branches        100%, 99.8%    100%, 99.8%
-synthesized cells                   22,801         22,699
-=================================== ============== ==============
+nets rerouted                        --             56 (goal at most 56)
+mutants, main bench                  26/30, 17/20   26/30, 17/20
+coverage, lines and branches         100%, 99.8%    100%, 99.8%
+synthesized cells                    22,801         22,699
+==================================== ============== ====================
 
 Flat timing of the changed top with its partitions (working build, on the
 recorded sign-off's parasitics) against 1.2's:
