@@ -436,6 +436,37 @@ release build. That caught all 45 planted faults: the moved-cell start,
 1.2's wrapping counter and 14 faults of 1.3's hand-off (two of them on used
 spares), and the 29 of the other checks.
 
+DRC with the kit's extra rules
+------------------------------
+
+Outside a release, the sign-off command's DRC of a top runs the kit's
+extra rules as well. Run so on the changed top in the working build (on
+four cores beside the other runs, 3 h 36 min), it ran 862 rules and failed
+on one::
+
+   FAIL  drc          3 of 4 items passed, 12957 s
+         fail rule/metal1_pin_Offgrid: 8192 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid
+         (All features are on a drawing grid of 5 nm)' at (3521.03, 339.78) in ncc_matcher, ... and 8189 more
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist,
+         RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+
+Every one of 512 markers sampled evenly from the 8,192 (the report's cap)
+lies on a Metal1 pin shape of the kit's cell ``RM_IHPSG13_1P_BLDRV`` inside
+a 512 x 64 SRAM. The kit's own GDS of that macro has 795 Metal1 pin shapes
+off the 5 nm grid, so the markers are the kit's drawing, in macros that the
+same check says it takes as black boxes. The six extra rule sets, the front
+and well rules and every other offgrid rule found nothing.
+
+The item stands in ``signoff/pending`` as a fault of the command
+(``tool:``). ``make eco-pin-grid`` (``scripts/pin_grid.py``) stands in for
+it: every Metal1 pin shape of the changed top outside the kit's SRAMs must
+be on the 5 nm grid. It passes (0 of 1,213,737 off; 10,669 of 312,335
+inside the kit's SRAMs are off), and fails on a copy with one pin shape of
+``sg13g2_inv_1`` moved by 1 nm (``make eco-faults``). The release run of
+r10 ran the release bars, which leave the extra rules out, before this was
+found, and the row was added after it; release 1.2's top holds the same
+SRAMs, and its extra rules were not run.
+
 Not run
 -------
 

@@ -146,7 +146,15 @@ These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
 - Release 1.2's spare flops are clocked and draw power: 0.37 mW at the top
   and 0.17 mW a partition during the workload (r09).
 - The release run leaves the kit's extra DRC rules out at this size. In
-  r09 they ran on release 1.2's partition (clean) and not on its top.
+  r09 they ran on release 1.2's partition (clean) and not on its top. In
+  r10 they ran on release 1.3's changed top, after its release run: one
+  rule fails, Metal1 pin shapes off the 5 nm grid, and every sampled marker
+  lies inside the kit's 512 x 64 SRAMs, whose own GDS has such shapes and
+  which the check lists as black boxes. It stands in `signoff/pending` as a
+  fault of the sign-off command (`tool:`), and `make eco-pin-grid` stands
+  in for it: no Metal1 pin shape outside the kit's SRAMs is off the grid.
+  A release run of the current tree would now stop on that open row;
+  release 1.3 is the commit that its release run signed off.
 - The twelve bench runs take 58.7 s on the RTL, against the 40 s that the
   sign-off command asks for, and 95.9 s with every watcher (r07); the new
   case adds 2.3 s to the `cases` run (32.3 s to 34.6 s, r08). In the
@@ -234,6 +242,8 @@ calls it. Logs land in `build/ci/`.
 
 ## Open items
 
-Open items stand in `signoff/pending`, which is empty at releases 1.1 and 1.2. The specification is in
+Open items stand in `signoff/pending`, which is empty at releases 1.1, 1.2
+and 1.3. After release 1.3 it holds one row, a fault of the sign-off
+command in the DRC of the changed top with the kit's extra rules (above). The specification is in
 [doc/specification.rst](doc/specification.rst) and the port-level behaviour in
 [doc/interface.rst](doc/interface.rst).
