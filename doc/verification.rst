@@ -418,10 +418,11 @@ Check                          What it holds
 ``make errors-proof``          the error counter's next state for every count and pair of events, against min(count + events, 0xFFFF)
 ``make eco-start-digest``      the base layers of the rebuilt 1.2 top's GDS against the digest of release 1.2's masks
 ``make eco-layers``            the changed top's own wiring differs from 1.2's only on Metal1 to Metal4 and Via1 to Via3
+``make eco-pin-grid``          every Metal1 pin shape of the changed top outside the kit's SRAMs is on the 5 nm grid
 ``make eco-flat-timing``       flat timing, as above, of the changed top with its partitions
 ``make eco-scan-shift``        the scan shift, as above, through the changed top's chains
 ``make eco-xcheck``            the four-state check, as above, on the patched RTL and the changed top's netlist
-``make eco-faults``            the digest fails on a start with one cell moved, the proof on 1.2's wrapping counter
+``make eco-faults``            the digest fails on a start with one cell moved, the proof on 1.2's wrapping counter, the pin grid on a shifted pin
 ============================== ==============================================================================================================
 
 The 133 MHz grade (release 1.2) changed no RTL and no bench. Every bench
