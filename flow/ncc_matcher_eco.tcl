@@ -7,8 +7,8 @@
 set eco_counter   u_ring.error_count
 set eco_bits      16
 set eco_reach     450.0
-# Spare pins to which 1.2's wiring leaves the router no access point
-# (DRT-0073 in the first route of the change)
+# Spare pins to which 1.2's wiring leaves the router no access point, as
+# the first route of the change found
 set eco_shut_pins {spare_g57_mux2_1/X}
 set eco_net_stem  eco_errors
 

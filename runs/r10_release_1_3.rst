@@ -134,8 +134,8 @@ Each run is the whole scripted stage on 1.2's routed database: patch
 extraction and GDS. It takes about a minute and a half.
 
 Run 1 took the four nearest groups, whose 16 ORs just fit the 16 bits. The
-route stopped before it began: ``[ERROR DRT-0073] No access point for
-spare_g57_mux2_1/X``. 1.2's router had run a wire over the unused spare's
+route stopped before it began: the router found no access point for
+``spare_g57_mux2_1/X``. 1.2's router had run a wire over the unused spare's
 output pin, and a held wire may not move. The pin is listed in
 ``flow/ncc_matcher_eco.tcl`` (``eco_shut_pins``), and the reach grew from
 400 to 450 um so that the slot could come from another group.
@@ -170,9 +170,9 @@ g58, with +0.314 ns::
 Two faults of the route script itself were mended on the way, neither of
 the design: net names with escaped brackets were read back without their
 backslashes, so that the count's bit 15 was held as special wiring and left
-open (``DRT-9828``), and the DEF writer takes no held box of odd width as a
-path (``ODB-0465``), so the held shapes are dropped before the session
-writes its DEF, which only the changed nets' wiring leaves.
+open, and the DEF writer takes no held box of odd width as a path, so the
+held shapes are dropped before the session writes its DEF, which only the
+changed nets' wiring leaves (``tools/README.rst``).
 
 Held wiring and the changed layers
 ----------------------------------
