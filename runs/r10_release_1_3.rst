@@ -462,7 +462,8 @@ The item stands in ``signoff/pending`` as a fault of the command
 it: every Metal1 pin shape of the changed top outside the kit's SRAMs must
 be on the 5 nm grid. It passes (0 of 1,213,737 off; 10,669 of 312,335
 inside the kit's SRAMs are off), and fails on a copy with one pin shape of
-``sg13g2_inv_1`` moved by 1 nm (``make eco-faults``). The release run of
+``sg13g2_inv_1`` moved by 1 nm (``make eco-faults``). CI on ``eb6631e``, with the row
+and the stand-in, passed in 30 min 30 s. The release run of
 r10 ran the release bars, which leave the extra rules out, before this was
 found, and the row was added after it; release 1.2's top holds the same
 SRAMs, and its extra rules were not run.
