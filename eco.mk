@@ -6,17 +6,20 @@
 
 ECO_SRC     := build/eco/src
 ECO_BUILD   := build/ncc_matcher_eco
-ECO_PATCHES := eco/rtl.patch eco/tests.patch eco/doc.patch
-ECO_COPIED  := $(wildcard rtl/*.sv) $(wildcard tests/tb/*) $(wildcard doc/*.rst)
+ECO_PATCHES := eco/rtl.patch eco/tests.patch eco/doc.patch eco/model.patch
+ECO_COPIED  := $(wildcard rtl/*.sv) $(wildcard tests/tb/*) $(wildcard doc/*.rst) $(wildcard model/*.py) \
+               $(wildcard tests/model/*.py) $(wildcard tests/cases/*)
 
 # Patched copy of the sources
 build/eco/src.stamp: $(ECO_COPIED) $(wildcard $(ECO_PATCHES)) FORCE
 	$(call stamp,eco sources)
 
 $(ECO_SRC)/patched: build/eco/src.stamp
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests $(ECO_SRC)/model $(ECO_SRC)/tests/model
 	cp -r rtl doc $(ECO_SRC)/
-	cp -r tests/tb $(ECO_SRC)/tests/
+	cp -r tests/tb tests/cases $(ECO_SRC)/tests/
+	cp model/*.py $(ECO_SRC)/model/
+	cp tests/model/*.py $(ECO_SRC)/tests/model/
 	for patch in $(wildcard $(ECO_PATCHES)); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
@@ -179,8 +182,8 @@ eco-withdrawn:
 # Its layout, references and hand-off join the build, and its sign-off run
 # and own checks follow those of the two levels.
 SIGNOFF_BUILD += eco-layout $(ECO_BUILD)/synth.v handoff-eco
-SIGNOFF_STEPS += signoff-run-ncc_matcher_eco eco-start-digest eco-layers eco-pin-grid errors-proof eco-flat-timing \
-                 eco-scan-shift eco-xcheck eco-withdrawn
+SIGNOFF_STEPS += signoff-run-ncc_matcher_eco eco-start-digest eco-layers eco-pin-grid errors-proof eco-model-test \
+                 eco-flat-timing eco-scan-shift eco-xcheck eco-withdrawn
 
 .PHONY: signoff-run-ncc_matcher_eco
 signoff-run-ncc_matcher_eco:
@@ -225,21 +228,41 @@ errors-proof: $(if $(filter $(ECO_SRC)/%,$(ERRORS_PROOF_RTL)),$(ECO_SRC)/patched
 	[ $$status -eq 0 ] && tail -n 1 $(ERRORS_PROOF_DIR)/proof.txt | grep -q "^errors-proof: PASS" \
 	    || { echo "errors-proof: FAIL (exit $$status)"; exit 1; }
 
+# Model at the error limit
+# The model's unit tests on the patched copy, where its error count stops at
+# 0xFFFF as the ring node's does. We look for the limit test first, because
+# Python 3.11's unittest passes a folder in which it finds no tests.
+ECO_MODEL_TESTS ?= $(ECO_SRC)/tests/model
+
+.PHONY: eco-model-test
+eco-model-test: $(if $(filter $(ECO_SRC)/%,$(ECO_MODEL_TESTS)),$(ECO_SRC)/patched)
+	@[ -f $(ECO_MODEL_TESTS)/test_errors_limit.py ] \
+	    || { echo "eco-model-test: FAIL (no test_errors_limit.py in $(ECO_MODEL_TESTS))"; exit 1; }
+	PYTHONDONTWRITEBYTECODE=1 python3 -m unittest discover -s $(ECO_MODEL_TESTS); status=$$?; \
+	[ $$status -eq 0 ] && echo "eco-model-test: PASS" || { echo "eco-model-test: FAIL (exit $$status)"; exit 1; }
+
 # Planted faults of the change's own checks
-# A start with one cell moved must fail the base-layer digest, and 1.2's
-# wrapping counter the proof of the error counter.
+# A start with one cell moved must fail the base-layer digest, 1.2's
+# wrapping counter the proof of the error counter, and 1.2's model the
+# model's limit test, which runs alone beside it.
 ECO_FAULT_DIR := $(ECO_OWN_DIR)/faults
 ERRORS_WRAPPING_RTL := rtl/ncc_ring_node.sv rtl/ncc_sync.sv rtl/ncc_clock_gate.sv
+UNLIMITED_ERRORS_DIR := $(ECO_FAULT_DIR)/unlimited_errors
 
 .PHONY: eco-faults
 eco-faults: FAULT_DIR = $(ECO_FAULT_DIR)
-eco-faults:
+eco-faults: $(ECO_SRC)/patched
 	rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
 	$(PYTHON_EXE) tests/faults/move_cell.py $(ECO_START_GDS) $(ECO_FAULT_DIR)/move_cell.gds --top ncc_matcher
 	$(call expect_failure,move_cell,eco-start-digest ECO_START_GDS=$(ECO_FAULT_DIR)/move_cell.gds,\
 	    '^base-digest: FAIL .*layers differ from .*1/0 Activ.drawing')
 	$(call expect_failure,wrapping_errors,errors-proof ERRORS_PROOF_DIR=$(ECO_FAULT_DIR)/wrapping_errors \
 	    ERRORS_PROOF_RTL="$(ERRORS_WRAPPING_RTL)",'^errors-proof: FAIL.* count 0xFFFE .* gives 0x0000')
+	mkdir -p $(UNLIMITED_ERRORS_DIR)/model $(UNLIMITED_ERRORS_DIR)/tests/model
+	cp model/ncc_model.py $(UNLIMITED_ERRORS_DIR)/model/
+	cp $(ECO_SRC)/tests/model/test_errors_limit.py $(UNLIMITED_ERRORS_DIR)/tests/model/
+	$(call expect_failure,unlimited_errors,eco-model-test ECO_MODEL_TESTS=$(UNLIMITED_ERRORS_DIR)/tests/model,\
+	    '^AssertionError: .*errors limit: after .* expected 0xFFFF')
 	$(PYTHON_EXE) tests/faults/offgrid_pin.py $(ECO_BUILD)/final.gds $(ECO_FAULT_DIR)/offgrid_pin.gds
 	$(call expect_failure,offgrid_pin,eco-pin-grid ECO_PIN_GDS=$(ECO_FAULT_DIR)/offgrid_pin.gds,\
 	    '^pin-grid: FAIL .*shapes off the grid')

@@ -80,9 +80,11 @@ done
 # Changed top of the metal-only revision, on the patched copy of the sources
 if step eco_sources 5m make eco-src; then
     step errors_proof 5m make errors-proof
+    step eco_model 5m make eco-model-test
     step signoff_ncc_matcher_eco 60m signoff run signoff/ncc_matcher_eco.toml --only lock,design,bench,coverage,mutants
 else
     skip errors_proof "the patches did not apply"
+    skip eco_model "the patches did not apply"
     skip signoff_ncc_matcher_eco "the patches did not apply"
 fi
 
