@@ -58,8 +58,10 @@ define stamp
 endef
 
 # Constraints of a level: its two modes and what they source
-constraints = constraints/$(1).func.sdc constraints/$(1).shift.sdc constraints/ocv.sdc \
-              $(wildcard constraints/$(1).ports.sdc)
+# A level laid out again in another outline names its design in DESIGN_level.
+design_of   = $(or $(DESIGN_$(1)),$(1))
+constraints = constraints/$(call design_of,$(1)).func.sdc constraints/$(call design_of,$(1)).shift.sdc constraints/ocv.sdc \
+              $(wildcard constraints/$(call design_of,$(1)).ports.sdc)
 
 # Synthesis
 define synth_rules
@@ -81,7 +83,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # writes its own, as odb, DEF and Verilog. The fourth argument is the folder
 # of the partition views that the top's stage reads.
 define stage_rules
-build/$(1)/$(2).stamp: $(3) $(5) flow/scripts/$(2).tcl flow/$(1).tcl $(COMMON_SCRIPTS) \
+build/$(1)/$(2).stamp: $(3) $(5) flow/scripts/$(2).tcl flow/$(1).tcl $(SETTINGS_$(1)) $(COMMON_SCRIPTS) \
                        $(call constraints,$(1)) $(if $(BLOCKS_$(1)),$(call views_in,$(4))) FORCE
 	$$(call stamp,$(2))
 
@@ -283,3 +285,4 @@ clean:
 # Sign-off and the project's own checks
 include signoff.mk
 include eco.mk
+include compact.mk

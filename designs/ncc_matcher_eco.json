@@ -36,7 +36,7 @@
     ]
   },
   "spec": "build/eco/src/doc/interface.rst",
-  "model": "model/ncc_model.py",
+  "model": "build/eco/src/model/ncc_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",

@@ -64,6 +64,11 @@ if {![llength $blocks]} {
     set core_width [expr {$sites * $site_width}]
     set die_height [expr {($core_width + 2 * $core_margin) / $aspect_ratio}]
     set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
+    # An outline with an area goal is given in rows, since rounding a ratio
+    # to whole rows can take it over the goal.
+    if {[info exists core_rows]} {
+        set rows $core_rows
+    }
     set partition_area [expr {$count * $partition_width * $partition_height}]
     set macro_area [expr {$macro_area - $partition_area}]
 }

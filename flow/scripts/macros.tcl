@@ -89,7 +89,10 @@ if {$design eq "ncc_correlator"} {
     lassign [size_of $quad0] width height
     set x0 [expr {$core_x1 - 2 * $width - 2 * $macro_gap}]
     set x1 [expr {$core_x1 - $width - $macro_gap}]
-    set y_upper [expr {$core_y1 - $height - $macro_gap}]
+    if {![info exists north_margin]} {
+        set north_margin $macro_gap
+    }
+    set y_upper [expr {$core_y1 - $height - $north_margin}]
     set y_lower [expr {$y_upper - $integral_channel - $height}]
     place $quad0 $x0 $y_lower MX
     place $quad1 $x1 $y_lower MX

@@ -50,8 +50,23 @@ if {$design eq "ncc_correlator"} {
     north scan_out\[$scan_chains\] 0.54
 
     # Stream in on the west, results out on the east
-    set_io_pin_constraint -pin_names [get_ports s_axis_*] -region left:*
-    set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:*
+    set west_range *
+    set east_range *
+    if {[info exists side_pins_in_strip] && $side_pins_in_strip} {
+        # In a low outline the pin placer could set stream pins beside a
+        # partition, where the top has no logic, so they are held to the
+        # edges of the strip above the partitions.
+        set strip_y0 $die_y0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] in $blocks} {
+                set strip_y0 [expr {max($strip_y0, [[$inst getBBox] yMax] / double($dbu))}]
+            }
+        }
+        set west_range [format "%.2f-%.2f" $strip_y0 $die_y1]
+        set east_range $west_range
+    }
+    set_io_pin_constraint -pin_names [get_ports s_axis_*] -region left:$west_range
+    set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:$east_range
     # Ring, resets and test on the north
     set_io_pin_constraint -pin_names [get_ports {ring_* rst_n ring_rst_n scan_en test_mode}] -region top:*
     place_pins -hor_layers $east_west_layer -ver_layers $north_layer \

@@ -1,0 +1,22 @@
+# Matcher top in the compact outline (release 1.4), by stage
+#
+# Release 1.2's settings hold unless they are set again here.
+
+source flow/ncc_matcher.tcl
+
+# Floorplan
+# The partition row's width and 511 rows: 3,590.88 x 1,946.70 um, under the
+# die area goal of 7,000,000 um2. A ratio of 1.84 would round to 514 rows.
+set core_rows 511
+
+# Macros
+# At the east end the strip must hold the broadcast gap, a region macro, two
+# halos, the integral pair with its channel and a margin to the north edge.
+# The row grid leaves 1.2's gap (147.42 um) and channel (58.88 um) exactly
+# as placed, and the upper integral row lands 39.98 um below the core's
+# edge (43.76 in 1.2) with any margin setting from 35.2 to 38.8 um.
+set north_margin 38.0
+
+# Pins
+# Stream and result pins stay beside the strip, not the partitions.
+set side_pins_in_strip 1
