@@ -7,7 +7,7 @@ build=${2:-build/$level}
 views=${3:-build/ncc_correlator}
 placed=$build/stitch.def
 floorplan=$build/floorplan.def
-netlist=$build/synth.v
+netlist=${4:-${NETLIST:-$build/synth.v}}
 settings=flow/$level.tcl
 out=build/checks/faults/$level
 
@@ -17,7 +17,7 @@ caught=0
 failed=0
 
 verdict() {
-    printf '%-11s %-20s %s\n' "$1" "$2" "$3"
+    printf '%-11s %-22s %s\n' "$1" "$2" "$3"
     if [ "$1" = CAUGHT ]; then
         caught=$((caught + 1))
     else
@@ -68,20 +68,45 @@ while read -r levels fault target item says; do
         verdict CAUGHT "$fault" "$(cut -c1-120 <<< "$line")"
     fi
 done <<'TABLE'
-ncc_correlator,ncc_matcher  macro_r90            placed     rotation      turned R90 or R270
-ncc_correlator              macro_flipped        placed     macro_plan    is R0, not MX
-ncc_matcher                 integral_flipped     placed     macro_plan    is R0 with its pins S
-ncc_correlator              channel_narrow       placed     bank_channel  um between the banks
-ncc_correlator,ncc_matcher  keepout_row          placed     keepouts      of rows within
-ncc_correlator,ncc_matcher  pin_south            placed     pins          S, not
-ncc_correlator,ncc_matcher  clock_off_middle     placed     clock_pin     um from the middle
-ncc_correlator,ncc_matcher  chain_cut            placed     chains        stops after
-ncc_correlator,ncc_matcher  unstitched           placed     chains        chain 0 stops after scan_in[0]
-ncc_correlator,ncc_matcher  sync_end             placed     sync_ends     chain 0 on fault_sync.stage[0]
-ncc_correlator,ncc_matcher  withdrawn_macro      placed     withdrawn     the withdrawn macro is used
-ncc_correlator,ncc_matcher  signal_layers        settings   layers        reaches TopMetal2
-ncc_correlator              utilization_outline  floorplan  utilization   of the core in cells and macros
+ncc_correlator,ncc_matcher,ncc_matcher_compact  macro_r90               placed     rotation      turned R90 or R270
+ncc_correlator                                  macro_flipped           placed     macro_plan    is R0, not MX
+ncc_matcher,ncc_matcher_compact                 integral_flipped        placed     macro_plan    is R0 with its pins S
+ncc_matcher,ncc_matcher_compact                 integral_south          placed     macro_plan    below the region macros' top
+ncc_correlator                                  channel_narrow          placed     bank_channel  um between the banks
+ncc_correlator,ncc_matcher,ncc_matcher_compact  keepout_row             placed     keepouts      of rows within
+ncc_correlator,ncc_matcher,ncc_matcher_compact  pin_south               placed     pins          S, not
+ncc_matcher,ncc_matcher_compact                 side_pin_low            placed     pins          beside a partition, not the strip
+ncc_correlator,ncc_matcher,ncc_matcher_compact  clock_off_middle        placed     clock_pin     um from the middle
+ncc_correlator,ncc_matcher,ncc_matcher_compact  chain_cut               placed     chains        stops after
+ncc_correlator,ncc_matcher,ncc_matcher_compact  unstitched              placed     chains        chain 0 stops after scan_in[0]
+ncc_correlator,ncc_matcher,ncc_matcher_compact  sync_end                placed     sync_ends     chain 0 on fault_sync.stage[0]
+ncc_matcher,ncc_matcher_compact                 qualified_lookalike     placed     sync_ends     misses 1 first stages: u_ring.cfg_threshold_sync[0]
+ncc_matcher,ncc_matcher_compact                 qualified_other_source  placed     sync_ends     misses 1 first stages: u_ring.cfg_threshold[16]
+ncc_matcher,ncc_matcher_compact                 qualified_end           placed     sync_ends     destination: chain 8 on u_ring.results_reg[16]
+ncc_correlator,ncc_matcher,ncc_matcher_compact  withdrawn_macro         placed     withdrawn     the withdrawn macro is used
+ncc_correlator,ncc_matcher,ncc_matcher_compact  signal_layers           settings   layers        reaches TopMetal2
+ncc_correlator                                  utilization_outline     floorplan  utilization   of the core in cells and macros
 TABLE
+
+# Sign-off configuration missing or unreadable
+# Without its crossings sync_ends must fail as unchecked, which the table
+# above would count as a miss.
+printf 'include = \n' > "$out/signoff_unparsed.toml"
+for fault in signoff_missing signoff_unparsed; do
+    if ! grep -q "^PASS sync_ends " "$out/clean.txt"; then
+        verdict "NOT SHOWN" "$fault" "the clean input does not pass sync_ends"
+        continue
+    fi
+    python3 scripts/check_floorplan.py "$level" "$placed" --floorplan "$floorplan" --views "$views" \
+        --signoff "$out/$fault.toml" --only sync_ends > "$out/$fault.txt" 2>&1
+    status=$?
+    line=$(grep "^FAIL sync_ends *cannot check: sign-off configuration $out/$fault.toml" "$out/$fault.txt")
+    if [ $status -ne 1 ] || [ -z "$line" ]; then
+        verdict MISSED "$fault" "exit $status, $(head -1 "$out/$fault.txt" | cut -c1-120)"
+    else
+        verdict CAUGHT "$fault" "$(cut -c1-120 <<< "$line")"
+    fi
+done
 
 # Withdrawn macro in a netlist and in a DEF
 for source in "$netlist" "$placed"; do

@@ -23,6 +23,7 @@ BANK_CHANNEL = (90.0, 110.0)
 PARTITION_CHANNEL_MAX = 40.0
 CLOCK_PIN_SHARE = 0.02
 CHAINS = {"ncc_correlator": 2, "ncc_matcher": 9}
+DESIGNS = {"ncc_correlator": "ncc_correlator", "ncc_matcher": "ncc_matcher", "ncc_matcher_compact": "ncc_matcher"}
 
 ROTATED = {"E", "W", "FE", "FW"}
 OPENROAD_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
@@ -36,6 +37,14 @@ class Unchecked(Exception):
 
 def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
+
+
+def register_of(name, bases):
+    """The base among bases that names this flop, with its bit and suffix, or None."""
+    for base in bases:
+        if re.fullmatch(re.escape(base) + r"(\[\d+\])*(\$\S*)?", name):
+            return base
+    return None
 
 
 def tcl_pattern(pattern):
@@ -575,12 +584,14 @@ class Layout:
 # Items
 
 class Check:
-    def __init__(self, level, layout, floorplan, settings, limits):
+    def __init__(self, level, layout, floorplan, settings, limits, signoff):
         self.level = level
+        self.design = DESIGNS[level]
         self.layout = layout
         self.floorplan = floorplan
         self.settings = settings
         self.limits = limits
+        self.signoff = signoff
         self.library = layout.library if layout else None
         self.results = {}
         self.chain_members = {}
@@ -605,7 +616,7 @@ class Check:
         return self.layout
 
     def utilization(self):
-        if self.level != "ncc_correlator":
+        if self.design != "ncc_correlator":
             return None, "no starting utilization target at this level"
         if self.floorplan is None:
             raise Unchecked("no floorplan DEF given")
@@ -673,7 +684,7 @@ class Check:
         return banks
 
     def bank_channel(self):
-        if self.level != "ncc_correlator":
+        if self.design != "ncc_correlator":
             return None, "no template banks at this level"
         lower, upper = self.template_banks()
         gap = self.layout.box(upper)[1] - self.layout.box(lower)[3]
@@ -682,7 +693,7 @@ class Check:
 
     def macro_plan(self):
         layout = self.need_layout()
-        if self.level == "ncc_correlator":
+        if self.design == "ncc_correlator":
             banks = self.template_banks()
             lower, upper = banks
             faults = []
@@ -754,7 +765,7 @@ class Check:
         if boxes[half[0]][2] > min(boxes[n][0] for n in region):
             faults.append(f"{unescape(half[0])} is not west of the region macros")
 
-        # Integral sums two by two at the east end, rows face to face
+        # Integral sums two by two at the north-east corner, rows face to face
         rows = sorted({round(boxes[n][1], 3) for n in integral})
         columns = sorted({round(boxes[n][0], 3) for n in integral})
         if len(rows) != 2 or len(columns) != 2:
@@ -768,12 +779,16 @@ class Check:
                                   f" with its pins {layout.pin_side(name)}")
             if columns[0] < middle:
                 faults.append("the integral macros reach into the west half")
+            region_top = max(boxes[n][3] for n in region)
+            if rows[0] < region_top:
+                faults.append(f"the integral macros reach {region_top - rows[0]:.1f} um below the region macros' top")
         if faults:
             return False, "; ".join(faults)
-        return True, "partitions, region, half-resolution and integral macros where the plan has them"
+        return True, ("partitions R0 along the south edge, region macros R0 pins S, half-resolution macro"
+                      " at the west end, integral macros two by two at the north-east corner, lower MX and upper R0")
 
     def partition_channels(self):
-        if self.level == "ncc_correlator":
+        if self.design == "ncc_correlator":
             return None, "no partitions at this level"
         layout = self.need_layout()
         partitions = sorted(layout.instances_of(self.setting("blocks")[0]), key=lambda n: layout.box(n)[0])
@@ -804,9 +819,15 @@ class Check:
     def pins(self):
         layout = self.need_layout()
         wrong = []
+        strip_y = None
+        if self.design != "ncc_correlator":
+            partitions = layout.instances_of(self.setting("blocks")[0])
+            if not partitions:
+                raise Unchecked("no partitions in the DEF")
+            strip_y = max(layout.box(name)[3] for name in partitions)
         for name in sorted(layout.signal_ports()):
             side = layout.port_side(name)
-            if self.level == "ncc_correlator":
+            if self.design == "ncc_correlator":
                 wanted = "N"
             elif name.startswith("s_axis_"):
                 wanted = "W"
@@ -820,12 +841,21 @@ class Check:
                 continue
             if side != wanted:
                 wrong.append(f"{name} {side}, not {wanted}")
+                continue
+
+            # Stream and result pins beside the strip above the partitions
+            if wanted in ("W", "E") and strip_y is not None:
+                low = min(rect[1] for shapes in layout.ports[name]["ports"] for _, rect in shapes)
+                if low < strip_y - 1e-6:
+                    wrong.append(f"{name} at y {low:.2f}, beside a partition, not the strip above y {strip_y:.2f}")
         count = len(layout.signal_ports())
         if not count:
             raise Unchecked("the DEF has no signal ports")
         if wrong:
             return False, f"{len(wrong)} of {count} ports: {', '.join(wrong[:6])}"
-        return True, f"{count} signal ports on their planned edges"
+        if strip_y is None:
+            return True, f"{count} signal ports on their planned edges"
+        return True, f"{count} signal ports on their planned edges, side ports beside the strip above y {strip_y:.2f}"
 
     def clock_pin(self):
         layout = self.need_layout()
@@ -892,14 +922,14 @@ class Check:
 
     def chains(self):
         layout = self.need_layout()
-        count = CHAINS[self.level]
+        count = CHAINS[self.design]
         inputs = sorted(p for p in layout.ports if p.startswith("scan_in["))
         outputs = sorted(p for p in layout.ports if p.startswith("scan_out["))
         if (inputs != sorted(f"scan_in[{k}]" for k in range(count))
                 or outputs != sorted(f"scan_out[{k}]" for k in range(count))):
             return False, f"ports {', '.join(inputs + outputs)}, where {count} chains are planned"
         partitions = []
-        if self.level != "ncc_correlator":
+        if self.design != "ncc_correlator":
             partitions = layout.instances_of(self.setting("blocks")[0])
             if len(partitions) != (count - 1) // 2:
                 raise Unchecked(f"{len(partitions)} partitions for {count - 1} clk chains")
@@ -1063,6 +1093,39 @@ class Check:
                     found.add(name)
         return found
 
+    def qualified_crossings(self):
+        """The (from, to) register names of the sign-off configuration's qualified crossings."""
+        if isinstance(self.signoff, Unchecked):
+            raise self.signoff
+        crossings = self.signoff.get("crossing", [])
+        if not isinstance(crossings, list) or not all(isinstance(c, dict) for c in crossings):
+            raise Unchecked("the sign-off configuration's crossings are not a list of tables")
+        found = []
+        for number, crossing in enumerate(crossings, 1):
+            if crossing.get("scheme") != "qualified":
+                continue
+            ends = []
+            for key in ("from", "to"):
+                names = crossing.get(key, [])
+                if not isinstance(names, list) or not all(isinstance(n, str) for n in names):
+                    raise Unchecked(f"qualified crossing {number} of the sign-off configuration:"
+                                    f" {key} is not a list of names")
+                ends.append(names)
+            found.append(tuple(ends))
+        return found
+
+    def qualified_destinations(self, found):
+        """First stages that load a qualified crossing's held data from its named source."""
+        layout = self.layout
+        destinations = {}
+        for sources, targets in self.qualified_crossings():
+            for name in found:
+                base = register_of(unescape(name), targets)
+                source = self.driver(layout.pin_net.get((name, "D")))
+                if base and source and source[0] == "cell" and register_of(unescape(source[1]), sources):
+                    destinations[name] = base
+        return destinations
+
     def sync_ends(self):
         layout = self.need_layout()
         if self.results.get("chains") is not True:
@@ -1071,6 +1134,19 @@ class Check:
         named = {n for n, c in layout.components.items() if self.library.is_flop(c["master"])
                  and any(p.match(unescape(n)) for p in patterns)}
         found = self.first_stages()
+
+        # Destinations of qualified crossings
+        # They load held data only after its request toggle has passed a
+        # synchronizer, so they are no first stages; a flop of such a name fed
+        # from any other register stays one.
+        qualified = self.qualified_destinations(found)
+        found -= set(qualified)
+        counts = {}
+        for base in qualified.values():
+            counts[base] = counts.get(base, 0) + 1
+        excluded = (f"{len(qualified)} destinations of qualified crossings left out"
+                    + (f" ({', '.join(f'{b} {n}' for b, n in sorted(counts.items()))})" if counts else ""))
+
         faults = []
         missed = sorted(found - named)
         if missed:
@@ -1079,10 +1155,17 @@ class Check:
         ending = [f"chain {k} on {unescape(end)}" for k, end in self.chain_ends.items() if end in found | named]
         if ending:
             faults.append(f"chains end on a synchronizer's first stage: {', '.join(ending)}")
+
+        # A qualified destination may not end a chain either: its D comes from
+        # a hold register of the other domain that has no reset, so its value
+        # is not known from reset on, as a chain end driving scan_out must be.
+        ending = [f"chain {k} on {unescape(end)}" for k, end in self.chain_ends.items() if end in qualified]
+        if ending:
+            faults.append(f"chains end on a qualified crossing's destination: {', '.join(ending)}")
         if faults:
-            return False, "; ".join(faults)
+            return False, "; ".join(faults) + f"; {excluded}"
         ends = ", ".join(unescape(e) if e else "a partition" for e in self.chain_ends.values())
-        return True, f"{len(found | named)} first stages, none at a chain end ({ends})"
+        return True, f"{len(found | named)} first stages, none at a chain end ({ends}); {excluded}"
 
     def layers(self):
         layout = self.need_layout()
@@ -1140,13 +1223,24 @@ def read_pending(path):
     return rows
 
 
+def read_signoff(path):
+    """The sign-off configuration, or why it cannot be read."""
+    try:
+        return tomllib.loads(Path(path).read_text())
+    except OSError as error:
+        return Unchecked(f"sign-off configuration {path}: {error.strerror}")
+    except tomllib.TOMLDecodeError as error:
+        return Unchecked(f"sign-off configuration {path}: {error}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=sorted(CHAINS))
+    parser.add_argument("level", choices=sorted(DESIGNS))
     parser.add_argument("placed", help="placed DEF")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, for the starting utilization")
     parser.add_argument("--settings", help="flow settings (default flow/LEVEL.tcl)")
     parser.add_argument("--limits", help="locked limits (default signoff/LEVEL.limits.toml)")
+    parser.add_argument("--signoff", help="sign-off configuration, for its crossings (default signoff/LEVEL.toml)")
     parser.add_argument("--views", default="build/ncc_correlator", help="folder of the partition's LEF, for the top")
     parser.add_argument("--lef", action="append", default=[], help="a further LEF")
     parser.add_argument("--pending", help="list of open items, whose rows LEVEL.floorplan.ITEM excuse a miss")
@@ -1155,6 +1249,7 @@ def main():
 
     settings_path = Path(args.settings or ROOT / f"flow/{args.level}.tcl")
     limits_path = Path(args.limits or ROOT / f"signoff/{args.level}.limits.toml")
+    signoff_path = Path(args.signoff or ROOT / f"signoff/{args.level}.toml")
     messages = {}
     layout = floorplan = None
     settings = {}
@@ -1163,7 +1258,8 @@ def main():
     try:
         settings = read_settings(settings_path, ["design", "macros", "blocks", "macro_halo", "signal_layers",
                                                  "sync_first_stages", "scan_twins", "tech_lef", "cell_lef"])
-        if settings.get("design") != [args.level]:
+        design = DESIGNS[args.level]
+        if settings.get("design") != [design]:
             raise Unchecked(f"{settings_path} sets design {settings.get('design')}")
         try:
             limits = tomllib.loads(limits_path.read_text())
@@ -1185,12 +1281,12 @@ def main():
         if args.floorplan:
             floorplan = Layout(args.floorplan, library)
         for candidate in (layout, floorplan):
-            if candidate is not None and candidate.design != args.level:
+            if candidate is not None and candidate.design != design:
                 raise Unchecked(f"{candidate.path} holds design {candidate.design}")
     except Unchecked as error:
         setup_error = str(error)
 
-    check = Check(args.level, layout, floorplan, settings, limits)
+    check = Check(args.level, layout, floorplan, settings, limits, read_signoff(signoff_path))
     results = check.results
     for item in ITEMS:
         try:

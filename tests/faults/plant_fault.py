@@ -10,6 +10,7 @@ from pathlib import Path
 WITHDRAWN = "RM_IHPSG13_1P_" + "1024" + "x64" + "_c2_bm_bist"
 TEMPLATE_MACRO = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 INTEGRAL_MACRO = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+PARTITION = "ncc_correlator"
 
 
 class NotPlanted(Exception):
@@ -85,6 +86,41 @@ def move_pin(text, name, x=None, y=None):
     return text[:block.start()] + moved + text[block.end():]
 
 
+def add_cells(text, cells):
+    """Puts cells, as (name, master), where some placed cell stands."""
+    location = re.search(r"^    - \S+ sg13g2_\S+ \+ PLACED (\( -?\d+ -?\d+ \)) N ;$", text, re.M)
+    if not location:
+        raise NotPlanted("no placed cell")
+    lines = "".join(f"    - {name} {master} + PLACED {location[1]} N ;\n" for name, master in cells)
+    return replace_once(text, r"^END COMPONENTS", lines + "END COMPONENTS", "COMPONENTS section")
+
+
+def add_nets(text, nets):
+    return replace_once(text, r"^END NETS", "".join(nets) + "END NETS", "NETS section")
+
+
+def add_loads(text, pin_pattern, loads, what):
+    """Adds loads, as (owner, pin), to the net that holds the pin matched."""
+    added = "".join(f" ( {owner} {pin} )" for owner, pin in loads)
+    return replace_once(text, pin_pattern, lambda match: match[0] + added, what)
+
+
+def end_chain(text, chain, flop, net):
+    """Makes flop the last of a chain, its Q on a new net to the chain's scan_out."""
+    text = replace_once(text, rf"^    - scan_out\[{chain}\] \+ NET \S+", f"    - scan_out[{chain}] + NET {net}",
+                        f"pin scan_out[{chain}]")
+    text = replace_once(text, rf" \( PIN scan_out\[{chain}\] \)", f" ( {flop} SCD )", f"net of scan_out[{chain}]")
+    return add_nets(text, [f"    - {net} ( PIN scan_out[{chain}] ) ( {flop} Q ) + USE SIGNAL ;\n"])
+
+
+def first_stage(text, flop, clock, source):
+    """Adds a scan flop on a clock port that takes its D from the Q of source, a DEF name."""
+    text = add_cells(text, [(flop, "sg13g2_sdfrbpq_1")])
+    text = add_loads(text, rf" \( PIN {clock} \)", [(flop, "CLK")], f"net of {clock}")
+    text = add_loads(text, rf" \( PIN scan_en \)", [(flop, "SCE")], "net of scan_en")
+    return add_loads(text, rf" \( {re.escape(source)} Q \)", [(flop, "D")], f"Q of {source}")
+
+
 # Faults
 
 def macro_r90(text):
@@ -145,21 +181,51 @@ def sync_end(text):
     # first stage takes a one from a tie cell and feeds the second, and the
     # chain leaves from the first stage's Q.
     first, second = r"fault_sync.stage\[0\]", r"fault_sync.stage\[1\]"
-    location = re.search(r"^    - \S+ sg13g2_\S+ \+ PLACED (\( -?\d+ -?\d+ \)) N ;$", text, re.M)
-    if not location:
-        raise NotPlanted("no placed cell")
-    cells = "".join(f"    - {name} {master} + PLACED {location[1]} N ;\n" for name, master in (
-        (first, "sg13g2_sdfrbpq_1"), (second, "sg13g2_sdfrbpq_1"), ("fault_sync.tie", "sg13g2_tiehi")))
-    text = replace_once(text, r"^END COMPONENTS", cells + "END COMPONENTS", "COMPONENTS section")
-    text = replace_once(text, r"^    - scan_out\[0\] \+ NET \S+", "    - scan_out[0] + NET fault_sync_q",
-                        "pin scan_out[0]")
-    text = replace_once(text, r" \( PIN scan_out\[0\] \)", f" ( {first} SCD )", "net of scan_out[0]")
+    text = add_cells(text, [(first, "sg13g2_sdfrbpq_1"), (second, "sg13g2_sdfrbpq_1"),
+                            ("fault_sync.tie", "sg13g2_tiehi")])
+    text = end_chain(text, 0, first, "fault_sync_q")
     for port, pin in (("clk", "CLK"), ("scan_en", "SCE"), ("rst_n", "RESET_B")):
-        text = replace_once(text, rf" \( PIN {port} \)",
-                            lambda match: f"{match[0]} ( {first} {pin} ) ( {second} {pin} )", f"net of {port}")
-    net = (f"    - fault_sync_q ( PIN scan_out[0] ) ( {first} Q ) ( {second} D ) + USE SIGNAL ;\n"
-           f"    - fault_sync_one ( fault_sync.tie L_HI ) ( {first} D ) + USE SIGNAL ;\n")
-    return replace_once(text, r"^END NETS", net + "END NETS", "NETS section")
+        text = add_loads(text, rf" \( PIN {port} \)", [(first, pin), (second, pin)], f"net of {port}")
+    text = add_loads(text, rf" \( {re.escape(first)} Q \)", [(second, "D")], "Q of the first stage")
+    return add_nets(text, [f"    - fault_sync_one ( fault_sync.tie L_HI ) ( {first} D ) + USE SIGNAL ;\n"])
+
+
+def qualified_lookalike(text):
+    # A first stage whose name only begins like a qualified destination, fed
+    # from that crossing's held data.
+    return first_stage(text, r"u_ring.cfg_threshold_sync\[0\]", "clk", r"u_ring.threshold_hold\[0\]$_DFF_P_")
+
+
+def qualified_other_source(text):
+    # A first stage named as a qualified destination's next bit, fed from a
+    # ring register that is no source of that crossing.
+    return first_stage(text, r"u_ring.cfg_threshold\[16\]$_DFF_PP0_", "clk", "u_ring.threshold_req$_DFFE_PP0P_")
+
+
+def qualified_end(text):
+    # A further destination of the status snapshot closes chain 8.
+    flop = r"u_ring.results_reg\[16\]$_DFF_PP0_"
+    text = first_stage(text, flop, "ring_clk", r"u_ring.snapshot_hold\[0\]$_DFF_P_")
+    return end_chain(text, 8, flop, "fault_results_q")
+
+
+def side_pin_low(text):
+    ports = sorted(re.findall(r"^    - (s_axis_\S+) \+ NET ", text, re.M))
+    partition = re.search(rf"^    - \S+ {PARTITION} \+ (?:FIXED|PLACED) \( -?\d+ (-?\d+) \) N ;$", text, re.M)
+    if not ports or not partition:
+        raise NotPlanted("no stream input or no partition")
+    return move_pin(text, ports[0], y=int(partition[1]) + 100 * dbu(text))
+
+
+def integral_south(text):
+    # The lower integral row drops to the region macros' row.
+    region_y = re.search(r"\( -?\d+ (-?\d+) \)", banks(text)[0])[1]
+    lower = re.findall(rf"^    - \S+ {INTEGRAL_MACRO} \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) FS ;$", text, re.M)
+    if not lower:
+        raise NotPlanted("no mirrored integral macro")
+    for line in lower:
+        text = text.replace(line, re.sub(r"\( (-?\d+) -?\d+ \)", rf"( \1 {region_y} )", line))
+    return text
 
 
 def integral_flipped(text):
@@ -174,6 +240,9 @@ def withdrawn_macro(text):
 
 
 def signal_layers(text):
+    # A level that takes the setting from a sourced file gets it set again at the end.
+    if not re.search(r"^set signal_layers\s", text, re.M):
+        return text.rstrip("\n") + "\nset signal_layers Metal2-TopMetal2\n"
     return replace_once(text, r"^set signal_layers\s+\S+", "set signal_layers Metal2-TopMetal2",
                         "signal_layers setting")
 
@@ -203,7 +272,12 @@ FAULTS = {
     "chain_cut": chain_cut,
     "unstitched": unstitched,
     "sync_end": sync_end,
+    "qualified_lookalike": qualified_lookalike,
+    "qualified_other_source": qualified_other_source,
+    "qualified_end": qualified_end,
+    "side_pin_low": side_pin_low,
     "integral_flipped": integral_flipped,
+    "integral_south": integral_south,
     "withdrawn_macro": withdrawn_macro,
     "signal_layers": signal_layers,
     "utilization_outline": utilization_outline,
