@@ -57,6 +57,9 @@ handoff-compact: handoff-ncc_correlator $(compact_handoff_sources)
 	$(foreach corner,$(CORNERS),cp $(COMPACT_BUILD)/final_$(corner).spef $(COMPACT_HANDOFF_DIR)/ncc_matcher/ncc_matcher_$(corner).spef;)
 	$(foreach mode,func shift,cp $(COMPACT_BUILD)/final.$(mode).sdc $(COMPACT_HANDOFF_DIR)/ncc_matcher/ncc_matcher.$(mode).sdc;)
 	cp $(COMPACT_BUILD)/final.spares.txt $(COMPACT_HANDOFF_DIR)/ncc_matcher/ncc_matcher.spares.txt
+	$(MAKE) -f $(MAIN_MAKEFILE) --no-print-directory sram-latency LATENCY_DIR=$(COMPACT_HANDOFF_DIR)/latency
+	grep "^latency\|^sram-latency" $(COMPACT_HANDOFF_DIR)/latency/rtl.log > $(COMPACT_HANDOFF_DIR)/ncc_matcher/ncc_matcher.sram_latency.txt
+	rm -rf $(COMPACT_HANDOFF_DIR)/latency
 	python3 scripts/check_handoff.py $(COMPACT_HANDOFF_DIR) $(LEVELS) > $(COMPACT_HANDOFF_DIR)/check.txt; status=$$?; \
 	    cat $(COMPACT_HANDOFF_DIR)/check.txt; exit $$status
 
@@ -128,6 +131,7 @@ compact-faults:
 	    '^pin-grid: FAIL .*shapes off the grid')
 	$(call expect_failure,compact_flat_missing_spef,compact-flat-timing COMPACT_SIGNOFF=$(COMPACT_FAULT_DIR)/none \
 	    COMPACT_OWN_DIR=$(COMPACT_FAULT_DIR),'^FAIL spef/')
+	scripts/check_faults.sh $(COMPACT) $(COMPACT_BUILD) $(FINAL_VIEWS_DIR) $(ECO_BUILD)/synth.v
 	python3 scripts/check_handoff_faults.py $(COMPACT_HANDOFF_DIR) $(COMPACT_FAULT_DIR)/handoff
 
 own-faults: compact-faults

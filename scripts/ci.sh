@@ -111,9 +111,18 @@ else
     skip early_ncc_matcher "the top was not synthesized"
 fi
 
+# Compact top
+# Its early run reads the synthesized netlist that it shares with the
+# changed top; it places nothing in CI.
+if step synth_ncc_matcher_eco 60m make synth-ncc_matcher_eco; then
+    step early_ncc_matcher_compact 20m signoff run signoff/ncc_matcher_compact.toml --early build/ncc_matcher_eco/synth.v
+else
+    skip early_ncc_matcher_compact "the patched top was not synthesized"
+fi
+
 # Withdrawn macro in what was built and in the sources
 built=()
-for level in ncc_correlator ncc_matcher; do
+for level in ncc_correlator ncc_matcher ncc_matcher_eco; do
     [ -d build/$level ] && built+=(build/$level)
 done
 step withdrawn_built 5m scripts/check_withdrawn.sh "${built[@]}"
