@@ -7,8 +7,10 @@ specification and the test or run that covers it. Rows R1 to R12 come from
 the first round, S1 to S3 from a second reading of the plan, C1 to C4
 from a reading of the rate changes of release 1.1, V1 from a gap of the
 bench that the mutant check of release 1.1 showed, G1 to G5 from a
-review of the 133 MHz grade of release 1.2, and E1 to E6 from a review of
-the metal-only change of release 1.3. The testbench runs are
+review of the 133 MHz grade of release 1.2, E1 to E6 from a review of
+the metal-only change of release 1.3, D1 to D4 from a review of the compact
+derivative of release 1.4, and D5 to D8 from a second reading of release
+1.3's documents and records. The testbench runs are
 those of ``tests/tb`` (``+test=NAME``).
 
 .. list-table::
@@ -297,6 +299,81 @@ those of ``tests/tb`` (``+test=NAME``).
      - Such pins are listed for the patch, which takes that slot from the
        next group within reach.
      - route stage of the change, run r10
+   * - D1
+     - The east end's macro stack does not fit in 511 rows: 150 + 191.34 +
+       12 + 118.78 + 60 + 118.78 + 40 = 690.9 um against 687.96 um, and an
+       outline of 1.84:1 rounds to 514 rows and 7,031,087 um2, over the
+       area goal.
+     - high
+     - The outline is set as 511 rows. Places round down to the row grid,
+       so 1.2's gap and channel stand exactly as placed (147.42 and
+       58.88 um), and the north margin gives way from 43.76 to 39.98 um.
+       The congestion map at global route, with a second density, kept the
+       gap and the density of 1.2.
+     - floorplan check of the compact level and the die area goal of its
+       sign-off, run r11
+   * - D2
+     - The DRC row of the changed top and its pin grid check cover the
+       changed top only, while the compact top has the same SRAMs.
+     - medium
+     - The compact top runs the kit's extra rules outside the release, and
+       the pin grid check runs on its GDS in the release run with a planted
+       off-grid pin. The row's cause was found to be the order of the runs
+       (D7).
+     - ``compact-pin-grid`` and ``compact-faults``, DRC with the extra
+       rules, run r11
+   * - D3
+     - CI places no top, and the floorplan check knows only the partition
+       and 1.2's top.
+     - medium
+     - CI runs the compact top's early run on the synthesis that it shares
+       with the changed top. The floorplan check learns the compact level
+       and runs on it in the release run, with its planted faults; its
+       scan item now leaves out the destinations of qualified crossings,
+       which failed it at both tops.
+     - ``early_ncc_matcher_compact`` in CI, ``compact-floorplan`` and
+       ``check_faults.sh`` for the compact level, run r11
+   * - D4
+     - The derivative's area goal is not in the locked limits.
+     - low
+     - The compact top's configuration adds ``die_area_um2`` at most
+       7,000,000 to the locked limits, which leave the outline out.
+     - goals check of the compact top, run r11
+   * - D5
+     - The README listed ``signoff/pending`` as empty among what is closed
+       while it held a row.
+     - low
+     - The README lists the row and what the release run does with it.
+     - README, run r11
+   * - D6
+     - The README said a release run of the current tree would stop on the
+       open row, but a row under which nothing fails must be removed, and
+       with ``--release`` the extra rules are not run.
+     - medium
+     - The row was tried again (D7) and removed, and the README says what
+       the release run of 1.4 did.
+     - release run, run r11
+   * - D7
+     - The DRC row rested on 512 sampled markers, and did not say whether
+       they lie in the top's SRAMs or in the partitions', nor why the
+       partition's own run with the same macro was clean.
+     - high
+     - All 8,192 markers lie in the partitions' 512 x 64 SRAMs (1,024 in
+       each), none in the top's. The check takes a hardened block as a
+       black box only when it finds a passing whole run of that block on
+       the same GDS. The changed top's DRC had run before the partition's
+       whole run on that GDS, so the partitions were checked flat with
+       their SRAMs inside. Run after it, the same check passes.
+     - DRC of the changed and the compact top with the extra rules after
+       the partition's whole run, run r11
+   * - D8
+     - The reference model counted errors without a limit while the
+       changed and the compact top stop at 0xFFFF.
+     - medium
+     - ``eco/model.patch`` limits the patched model's count, with a model
+       test from 0xFFFD and from reset that fails on the unlimited count.
+     - ``make eco-model-test`` in CI and the release run, planted fault
+       ``unlimited_errors``, run r11
 
 The rate changes of release 1.1 were read against the plan in the same way,
 by working concrete cases through the new text of the documents and the

@@ -243,6 +243,127 @@ registers behind a gate, on their data and scan inputs: 241 cells against
 the tree's mean. A gate's distance from its registers does not explain that
 spread (correlation 0.01). Run r07 gives the tables.
 
+
+Compact top of release 1.4
+--------------------------
+
+Release 1.4 lays the same top out again in a lower outline, for a slot as
+wide as the partition row but shorter. The partition, its views and the
+partition row stay as they are. The top starts from the synthesis of the
+patched sources of release 1.3, so it carries the saturating ERRORS in its
+own gates, and its settings (``flow/ncc_matcher_compact.tcl``) change only
+the outline, one margin and the side pins.
+
+Outline
+~~~~~~~
+
+The outline is given as a row count, since a ratio rounds to whole rows and
+can take the die over its area goal of 7,000,000 um2. A ratio of 1.84 rounds
+to 514 rows and 7,031,087 um2. With 511 rows the die is 3,590.88 x
+1,946.70 um, or 6,990,366 um2, about 1.84:1 where the specification's
+outline is 1.5:1.
+
+============================== ================= =================
+Item                           1.2               1.4
+============================== ================= =================
+Die                            3,590.88 x        3,590.88 x
+                               2,400.30 um       1,946.70 um
+Die area                       8,619,189 um2     6,990,366 um2
+Rows                           631               511
+Strip height                   1,141.56 um       687.96 um
+Utilization of the strip       28 %              47 %
+============================== ================= =================
+
+Macros
+~~~~~~
+
+The east end sets the height. Where region macro 1 and the integral pair
+overlap in x, from 2,313.60 to 2,599.84 um, the strip must hold the
+broadcast gap, the region macro, two halos, the integral pair with its
+channel, and a margin to the north edge. With the plan's figures that is
+150 + 191.34 + 12 + 118.78 + 60 + 118.78 + 40 = 690.9 um, about 3 um more
+than the strip's 687.96 um.
+
+The integral pair cannot leave the region macro's x range. The pair is
+1,232.96 um wide, east of region macro 1 there are 986.72 um, and the region
+pair can move west by only 122 um before it meets the half-resolution macro.
+The macro stage rounds every place down to the row grid, so 1.2's figures as
+placed are smaller than the plan's: a broadcast gap of 147.42 um, a channel
+of 58.88 um and 43.76 um from the upper integral row to the core's edge. In
+511 rows the first five stay exactly as in 1.2, and the north margin gives
+way, from 43.76 to 39.98 um. We kept the gap, because the global route is
+tightest there (below), and the channel, which holds the window sum
+registers between the four reads. The margin to the north edge only carries
+the escape of the north pins above the pair, ``scan_in[6]`` to
+``scan_out[7]``, and at 39.98 um it still holds about 95 tracks a layer.
+Any ``north_margin`` from 35.2 to 38.8 um gives this place, and the setting
+is 38 um.
+
+======================= ============================ ============================
+Memory                  1.2, lower left corner       1.4, lower left corner
+======================= ============================ ============================
+512x64, region buffer   990.72 and 1,815.36, 1,398.60 the same
+256x64, half resolution 44.16, 1,398.60               the same
+256x48, integral, lower 2,313.60 and 2,950.08,        2,313.60 and 2,950.08,
+                        2,052.54 (MX)                 1,602.72 (MX)
+256x48, integral, upper 2,313.60 and 2,950.08,        2,313.60 and 2,950.08,
+                        2,230.20 (R0)                 1,780.38 (R0)
+======================= ============================ ============================
+
+Placement density and the broadcast gap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's cells now fill half the strip rather than a third, and the band
+of the broadcast gap holds 10,477 cells where 1.2's held 7,735. We judged the
+density at global route, on the congestion map (gcell edges over their
+adjusted capacity, from ``scripts/congestion_picture.py``) and the slack,
+before any detailed route.
+
+================================== ============= ============= =============
+Global route                       1.2, 0.55     1.4, 0.55     1.4, 0.65
+================================== ============= ============= =============
+Edges over the adjusted capacity   983           2,280         1,494
+Of them in the broadcast gap       592           1,490         939
+Tracks over, whole die             998           2,936         1,608
+Edges without a free track         0             0             0
+Worst setup, slow corner           +0.345 ns     +0.427 ns     -0.024 ns
+================================== ============= ============= =============
+
+A density of 0.65 packs the cells closer to their macros and frees a third
+of the gap's crowded edges, but it costs 0.45 ns of setup at global route.
+At 0.55 every crowded edge still has free tracks, so the flow keeps 1.2's
+density, and the detailed route ended with no violation (run r11).
+
+Pins, grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep 1.2's sides and order. The stream and result pins are held to
+the edges of the strip (``side_pins_in_strip``), where the placer put them
+from 1,543 to 1,682 um (west) and from 1,472 to 1,610 um (east). The north
+pins stand at the same shares of the width as in 1.2.
+
+The grid keeps its straps. The area array at a pitch of 140 um gives 163 VDD
+and 162 VSS bumps over the lower die, against 213 and 212. The flow's own
+drop at the slow corner, with the timer's default activity, is 0.70 % on VDD
+and 0.74 % on VSS (1.2: 0.49 % and 0.69 %), within the top's 2.0 %.
+
+Spare cells follow 1.2's rule. The compact top has 63 groups of 13 cells,
+819 cells at 1.07 % of the rows where placement put logic, against 64
+groups in 1.2.
+
+Mended wiring
+~~~~~~~~~~~~~
+
+In the compact top the detailed router opened a ring of wire on one spare
+tie net (``spare_g5_tie_lo0_net``) and left its paths in an order in which
+a later path starts at a point that no earlier one has reached. A reader of
+the DEF then takes the branch to the OR gate's inputs as a separate piece,
+and the extraction of sign-off gave that net partial parasitics. The mend
+stage (``flow/scripts/mend.tcl``) finds such nets from the flow's own
+extraction and writes their paths again in an order that starts from the
+driver's path, with the same shapes. It runs after routing in the compact
+top's flow and passes the database on unchanged when no net is partial.
+
 Scan
 ----
 
@@ -274,7 +395,7 @@ those fed from ports, which at the level above are valids that reset holds.
 The stitch takes the known flop nearest the chain's far end, from the chain's
 own share or else from its neighbour's, and fails where there is none. In the
 partition five flops qualify, the registered valids of the command, region
-and template inputs; chain 0 ends on ``roi_first_q``, chain 1 on
+and template inputs; chain 0 ends on ``roi_valid_q``, chain 1 on
 ``cmd_start_q``. Chain 8 at the top ends on ``u_ring.ring_alive``.
 
 Power grid

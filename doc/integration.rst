@@ -253,6 +253,59 @@ Level     nand2 nor2  and2  or2   inv   mux2  xor2  buf   sdfrbpq
 Top, 1.3  63    59    63    60    59    61    60    59    64
 ========= ===== ===== ===== ===== ===== ===== ===== ===== =======
 
+
+Release 1.4: compact top
+------------------------
+
+Release 1.4 is the same block in a lower outline, for a slot as wide as the
+partition row but shorter: 3,590.88 x 1,946.70 um (6.99 mm2) where 1.2 and
+1.3 take 3,590.88 x 2,400.30 um (8.62 mm2). It carries 1.3's function, so
+ERRORS stops at 0xFFFF, in its own gates rather than in spare cells. The
+partition and its views are those of 1.2 and 1.3, from the same build.
+The ports, clocks, modes, scan chains, memories, grade (``clk`` at 7.5 ns)
+and timing budgets are 1.2's, and so are the pin sides and their order.
+
+========= ======= ============================================================
+Edge      Layer   Place in the compact outline
+========= ======= ============================================================
+north     Metal4  at the same shares of the die's width as in 1.2
+west      Metal3  ``s_axis_*``, from 1,543 to 1,682 um, beside the strip
+east      Metal3  ``m_axis_*``, from 1,472 to 1,610 um, beside the strip
+========= ======= ============================================================
+
+The side pins stand only beside the strip above the partitions (above
+1,251.18 um), which is 695.52 um to the die's north edge. The supply is fed
+as before from an area array at a pitch of 140 um on the top's TopMetal2
+straps, now 163 VDD and 162 VSS bumps; the places are those of
+``signoff/ncc_matcher_compact.toml``. The compact top's hand-off, in
+``build/handoff_compact``, holds the partition's views and the compact top's
+GDS, abstract, timing models at three corners, routed netlists with and
+without supplies, parasitics at three corners, stand-alone constraints,
+spare list, and ``ncc_matcher.sram_latency.txt`` with the read latency of
+each SRAM wrapper size on the kit's models (2 cycles for all three). The
+figures below are those of the recorded sign-off of the compact top and
+its flat timing in run r11.
+
+============================================ ================== ==================
+Figure                                       1.4, compact       1.3, changed top
+============================================ ================== ==================
+clk setup, slow corner, top                  +0.177 ns          +0.314 ns
+clk hold, fast corner, top                   +0.055 ns          +0.042 ns
+Flat hold, slow and fast                     +0.234, +0.052 ns  +0.188, +0.047 ns
+clk insertion through the hierarchy, slow    3.372 ns           3.576 ns
+clk skew through the hierarchy, slow         0.423 ns           0.275 ns
+Power, workload, typical                     82.71 mW           82.67 mW
+Static IR drop, VDD and VSS                  0.052 %, 0.040 %   0.043 %, 0.038 %
+Signal wire                                  3.02 m             2.81 m
+Spare cells at the top                       819 in 63 groups   832 in 64 groups
+============================================ ================== ==================
+
+The compact top's worst setup path runs inside the integral unit, from its
+read stage to its FIFO. Through the hierarchy its earliest register at the
+slow corner is one of ``u_corr3`` (2.789 ns) and its latest a read register
+of region macro 1 (3.212 ns). Both figures stay within the specification's
+limits.
+
 What the views leave out
 ------------------------
 

@@ -307,6 +307,15 @@ side channel on each side (856.80 um), so it is 325 rows tall, and the die is
 top's die is 3,590.88 x 2,400.30 um (8.62 mm2). These outlines were fixed at
 RTL freeze. :doc:`floorplan` gives the rest of the derivation.
 
+Release 1.4 is a compact derivative of the top, for a slot as wide as the
+partition row but shorter. Its die is 3,590.88 x 1,946.70 um (511 rows,
+6.99 mm2) against a goal of at most 7,000,000 um2, so its outline is about
+1.84:1 and departs from the 1.5:1 above on purpose. Everything else stands
+as in release 1.3: the partition and its views, the ports, clocks, modes,
+chains, memories, pin sides and order, the grade, and ERRORS stopping at
+0xFFFF, which the compact top builds in its own gates from the patched
+sources.
+
 RTL freeze
 ~~~~~~~~~~
 

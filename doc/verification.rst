@@ -404,7 +404,7 @@ Project checks
 ============================== ==============================================================================================================
 Check                          What it holds
 ============================== ==============================================================================================================
-``scripts/check_floorplan.py`` utilization, keep-outs, bank channel, partition channels, pin edges, macro orientation, chains, routing layers
+``scripts/check_floorplan.py`` utilization, keep-outs, bank channel, partition channels, pin edges, macro orientation, chains, routing layers, at three levels
 ``scripts/check_faults.sh``    each floorplan item fails on its planted fault
 ``scripts/check_withdrawn.sh`` no withdrawn macro in any netlist, DEF or source file
 ``make scan-shift``            a walking one and a pseudo-random pattern through every chain of the routed netlists
@@ -422,7 +422,15 @@ Check                          What it holds
 ``make eco-flat-timing``       flat timing, as above, of the changed top with its partitions
 ``make eco-scan-shift``        the scan shift, as above, through the changed top's chains
 ``make eco-xcheck``            the four-state check, as above, on the patched RTL and the changed top's netlist
-``make eco-faults``            the digest fails on a start with one cell moved, the proof on 1.2's wrapping counter, the pin grid on a shifted pin
+``make eco-faults``            the digest fails on a start with one cell moved, the proof on 1.2's wrapping counter, the pin grid on a shifted pin, the model test on 1.2's model
+``make eco-model-test``        the model's unit tests on the patched copy, with the error count taken to 0xFFFF from 0xFFFD and from reset
+``make compact-flat-timing``   flat timing, as above, of the compact top with its partitions
+``make compact-scan-shift``    the scan shift, as above, through the compact top's chains
+``make compact-xcheck``        the four-state check, as above, on the patched RTL and the compact top's netlist
+``make compact-floorplan``     the floorplan check of the compact level: keep-outs, channels, macro plan, pin edges and the side pins beside the strip, chains, layers
+``make compact-ir``            the flow's static drop of the compact top at the slow corner against the top's 2.0 %
+``make compact-pin-grid``      every Metal1 pin shape of the compact top outside the kit's SRAMs is on the 5 nm grid
+``make compact-faults``        the pin grid on a shifted pin, flat timing without parasitics, the floorplan faults of the compact level, the hand-off faults
 ============================== ==============================================================================================================
 
 The 133 MHz grade (release 1.2) changed no RTL and no bench. Every bench
@@ -446,6 +454,29 @@ changed netlist against the patched RTL and its synthesis. The main bench
 alone catches 26 of 30 and 17 of 20 of the patched RTL's mutants, with the
 survivors of release 1.2; none of the drawn mutants lies in the new logic,
 so the saturation rests on the errors run and on ``make errors-proof``.
+
+The model's error count stops at 0xFFFF from release 1.3 on, as the ring
+node's counter does, through ``eco/model.patch`` on the patched copy, so the
+frozen model of 1.2 stays as it is. ``make eco-model-test`` runs the model's
+unit tests there, with ``test_errors_limit.py``, which takes the count to
+the limit from 0xFFFD through every kind of error packet and from reset
+through packets alone. It runs in CI as ``eco_model`` and in the release
+run. Among the planted faults, the limit test runs against 1.2's model,
+where the count passes 0xFFFF, and must fail with its ``errors limit``
+message. The model counts one error a packet where the counter can add two
+in one cycle, and since both stop at the limit their totals agree.
+
+The compact top of release 1.4 has the sources and bench of the changed top,
+so the function checks of the patched RTL run once, in the changed top's
+configuration, and the compact top's own sign-off repeats them on its own
+netlist (gatesim, equiv, rtl). The floorplan check reads the compact
+level's settings and limits, and its scan item leaves out the 72
+destinations of the qualified crossings in the ring node, which take held
+data of the other domain only after its request has passed a synchronizer;
+before, that item failed on both tops, where the check had not been run.
+A chain may still not end on such a destination, which is not known from
+reset. Nothing in the floorplan check tells the compact outline from 1.2's;
+the die area goal of the compact top's sign-off holds it.
 
 What is not run: ``ring_clk`` insertion in flat timing, and gate-level
 simulation with delays.

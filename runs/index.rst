@@ -11,39 +11,44 @@ die in mm2. The first r04 row of the top is the first run from a clean
 checkout, before the flow timed on sign-off's extraction; the last two rows
 are the second.
 
-=== =============== ========= ====== ====== ====== ======== === =====
-Run Level           Stage     WNS    TNS    Hold   Overflow DRC Area
-=== =============== ========= ====== ====== ====== ======== === =====
-r01 ncc_correlator  placement +0.795 0.0    -0.235 0.099    --  1.076
-r01 ncc_matcher     placement +0.742 0.0    -0.678 0.099    --  8.619
-r02 ncc_correlator  route     +0.937 0.0    +0.094 0        0   1.076
-r02 ncc_matcher     route     +0.459 0.0    +0.070 0        0   8.619
-r03 ncc_correlator  sign-off  +0.946 0.0    +0.064 --       0   1.076
-r03 ncc_matcher     sign-off  +0.198 0.0    +0.071 --       0   8.619
-r04 ncc_matcher     sign-off  -0.002 -0.002 +0.047 --       0   8.619
-r04 ncc_correlator  sign-off  +1.028 0.0    +0.062 --       0   1.076
-r04 ncc_matcher     sign-off  +0.369 0.0    +0.082 --       0   8.619
-r05 ncc_correlator  release   +1.028 0.0    +0.062 --       0   1.076
-r05 ncc_matcher     release   +0.369 0.0    +0.082 --       0   8.619
-r06 ncc_matcher     route     +0.543 0.0    +0.067 0        0   8.619
-r06 ncc_matcher     sign-off  +0.543 0.0    +0.059 --       0   8.619
-r07 ncc_correlator  release   +1.028 0.0    +0.062 --       0   1.076
-r07 ncc_matcher     release   +0.543 0.0    +0.059 --       0   8.619
-r08 ncc_correlator  release   +1.028 0.0    +0.062 --       0   1.076
-r08 ncc_matcher     release   +0.543 0.0    +0.059 --       0   8.619
-r09 ncc_correlator  placement -0.030 -1.264 -0.194 --       --  1.076
-r09 ncc_matcher     placement -0.009 -0.121 -0.697 --       --  8.619
-r09 ncc_correlator  route     +0.470 0.0    +0.052 0        0   1.076
-r09 ncc_matcher     route     +0.371 0.0    +0.071 0        0   8.619
-r09 ncc_correlator  sign-off  +0.470 0.0    +0.052 --       0   1.076
-r09 ncc_matcher     sign-off  +0.373 0.0    +0.042 --       --  8.619
-r10 ncc_matcher_eco route     -0.556 -1.756 +0.071 --       0   8.619
-r10 ncc_matcher_eco route     +0.314 0.0    +0.071 --       0   8.619
-r10 ncc_matcher_eco sign-off  +0.314 0.0    +0.042 --       --  8.619
-r10 ncc_correlator  release   +0.470 0.0    +0.052 --       0   1.076
-r10 ncc_matcher     release   +0.373 0.0    +0.042 --       0   8.619
-r10 ncc_matcher_eco release   +0.314 0.0    +0.042 --       0   8.619
-=== =============== ========= ====== ====== ====== ======== === =====
+=== =================== ========= ====== ====== ====== ======== === =====
+Run Level               Stage     WNS    TNS    Hold   Overflow DRC Area
+=== =================== ========= ====== ====== ====== ======== === =====
+r01 ncc_correlator      placement +0.795 0.0    -0.235 0.099    --  1.076
+r01 ncc_matcher         placement +0.742 0.0    -0.678 0.099    --  8.619
+r02 ncc_correlator      route     +0.937 0.0    +0.094 0        0   1.076
+r02 ncc_matcher         route     +0.459 0.0    +0.070 0        0   8.619
+r03 ncc_correlator      sign-off  +0.946 0.0    +0.064 --       0   1.076
+r03 ncc_matcher         sign-off  +0.198 0.0    +0.071 --       0   8.619
+r04 ncc_matcher         sign-off  -0.002 -0.002 +0.047 --       0   8.619
+r04 ncc_correlator      sign-off  +1.028 0.0    +0.062 --       0   1.076
+r04 ncc_matcher         sign-off  +0.369 0.0    +0.082 --       0   8.619
+r05 ncc_correlator      release   +1.028 0.0    +0.062 --       0   1.076
+r05 ncc_matcher         release   +0.369 0.0    +0.082 --       0   8.619
+r06 ncc_matcher         route     +0.543 0.0    +0.067 0        0   8.619
+r06 ncc_matcher         sign-off  +0.543 0.0    +0.059 --       0   8.619
+r07 ncc_correlator      release   +1.028 0.0    +0.062 --       0   1.076
+r07 ncc_matcher         release   +0.543 0.0    +0.059 --       0   8.619
+r08 ncc_correlator      release   +1.028 0.0    +0.062 --       0   1.076
+r08 ncc_matcher         release   +0.543 0.0    +0.059 --       0   8.619
+r09 ncc_correlator      placement -0.030 -1.264 -0.194 --       --  1.076
+r09 ncc_matcher         placement -0.009 -0.121 -0.697 --       --  8.619
+r09 ncc_correlator      route     +0.470 0.0    +0.052 0        0   1.076
+r09 ncc_matcher         route     +0.371 0.0    +0.071 0        0   8.619
+r09 ncc_correlator      sign-off  +0.470 0.0    +0.052 --       0   1.076
+r09 ncc_matcher         sign-off  +0.373 0.0    +0.042 --       --  8.619
+r10 ncc_matcher_eco     route     -0.556 -1.756 +0.071 --       0   8.619
+r10 ncc_matcher_eco     route     +0.314 0.0    +0.071 --       0   8.619
+r10 ncc_matcher_eco     sign-off  +0.314 0.0    +0.042 --       --  8.619
+r10 ncc_correlator      release   +0.470 0.0    +0.052 --       0   1.076
+r10 ncc_matcher         release   +0.373 0.0    +0.042 --       0   8.619
+r10 ncc_matcher_eco     release   +0.314 0.0    +0.042 --       0   8.619
+r11 ncc_matcher_compact placement -0.221 -0.658 -0.688 0.099    --  6.990
+r11 ncc_matcher_compact glob. rt. +0.427 0.0    +0.097 0        --  6.990
+r11 ncc_matcher_compact glob. rt. -0.024 -0.024 +0.099 0        --  6.990
+r11 ncc_matcher_compact route     +0.177 0.0    +0.055 0        0   6.990
+r11 ncc_matcher_compact sign-off  +0.177 0.0    +0.055 --       --  6.990
+=== =================== ========= ====== ====== ====== ======== === =====
 
 From r09 on the period is the 7.5 ns of the 133 MHz grade. The r09
 placement rows are its first run, the 1.1 netlists and flow at 7.5 ns; the
@@ -53,6 +58,10 @@ release run. The r10 rows are the metal revision of the top (release 1.3):
 its second and third runs after the final stage of the change, its
 recorded sign-off, which also left DRC to the release run, and the release
 run of release 1.3, which rebuilt both levels of 1.2 and made the change.
+The r11 rows are the compact top of release 1.4: placement, global route
+at the placement densities of 0.55 and 0.65 (the flow keeps 0.55), the
+final stage of the run at 0.55, and its recorded sign-off, which left DRC
+to runs of its own.
 
 Records
 -------
@@ -69,3 +78,4 @@ Records
    r08_release_1_1
    r09_release_1_2
    r10_release_1_3
+   r11_release_1_4

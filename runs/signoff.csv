@@ -28,6 +28,21 @@ ncc_matcher,setup_slack_ns,0.373168
 ncc_matcher,synth_cells,22801
 ncc_matcher,timed_endpoints,27101
 ncc_matcher,wire_length_um,2.80763e+06
+ncc_matcher_compact,bench_component_cycles,37047
+ncc_matcher_compact,bench_isolated_cycles,37607
+ncc_matcher_compact,cell_area_um2,555234
+ncc_matcher_compact,core_area_um2,6.91938e+06
+ncc_matcher_compact,die_area_um2,6.99037e+06
+ncc_matcher_compact,excepted_endpoints,168
+ncc_matcher_compact,exceptions,9
+ncc_matcher_compact,hold_slack_ns,0.054596
+ncc_matcher_compact,max_delays_ns,7.5
+ncc_matcher_compact,period_ns,7.5
+ncc_matcher_compact,power_mw,82.7098
+ncc_matcher_compact,setup_slack_ns,0.177182
+ncc_matcher_compact,synth_cells,22699
+ncc_matcher_compact,timed_endpoints,27101
+ncc_matcher_compact,wire_length_um,3.02224e+06
 ncc_matcher_eco,bench_component_cycles,37047
 ncc_matcher_eco,bench_isolated_cycles,37607
 ncc_matcher_eco,cell_area_um2,552655

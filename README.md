@@ -11,7 +11,10 @@ release 1.1 at 120 MHz (`clk` at 8.333 ns) and release 1.2 at 133 MHz
 (`clk` at 7.5 ns, set in `constraints/grade.sdc`), which also carries spare
 cells for metal-only changes. Release 1.3 is a metal revision of 1.2, on
 1.2's base layers: ERRORS stops at 0xFFFF instead of wrapping, made in spare
-cells with new wiring on Metal1 to Metal4. The 1024 x 64 macro of the first plan
+cells with new wiring on Metal1 to Metal4. Release 1.4 is a compact
+derivative of 1.3: the same partition, function and pins, with the top laid
+out again in 3,590.88 x 1,946.70 um (6.99 mm2, 1.84:1) in place of
+3,590.88 x 2,400.30 um. The 1024 x 64 macro of the first plan
 is withdrawn, and every memory is built from 512 x 64, 256 x 64 and 256 x 48
 macros.
 
@@ -27,6 +30,7 @@ macros.
 | 1.1, 120 MHz | `40918be` | [r08](runs/r08_release_1_1.rst) | `SIGNOFF PASS` at both levels |
 | 1.2, 133 MHz | `d15b274` | [r09](runs/r09_release_1_2.rst) | `SIGNOFF PASS` at both levels |
 | 1.3, metal revision of 1.2: base layers of 1.2; new Metal1 to Metal4 and Via1 to Via3 | `0a4dd9b` | [r10](runs/r10_release_1_3.rst) | `SIGNOFF PASS` for the partition, the top and the changed top |
+| 1.4, compact derivative of 1.3: 3,590.88 x 1,946.70 um | release candidate | [r11](runs/r11_release_1_4.rst) | its release run follows |
 
 Each release is `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit, which rebuilds both levels to GDS, writes the
@@ -65,6 +69,28 @@ with a `[frozen]` table: no cell added, removed, moved or resized, 56 nets
 rerouted, Metal5 and up and every base layer unchanged). The project's own
 checks passed, and `make handoff` passed on the same build. New masks:
 Metal1 to Metal4 and Via1 to Via3.
+
+Release 1.4 is a compact derivative of release 1.3, for a slot as wide as
+the partition row but shorter. The partition is the one that the same
+build makes for 1.2 and 1.3. The top (`signoff/ncc_matcher_compact.toml`,
+built in `build/ncc_matcher_compact` with `flow/ncc_matcher_compact.tcl`)
+starts from the synthesis of the patched sources, so ERRORS stops at 0xFFFF
+in its own gates, and keeps every port, clock, mode, chain and memory of
+1.2 with the same pin sides and order, at 7.5 ns. Its outline is 511 rows,
+3,590.88 x 1,946.70 um: 6,990,366 um2 against its goal of at most
+7,000,000 um2. That is about 1.84:1, where the specification's outline is
+1.5:1, on purpose ([doc/floorplan.rst](doc/floorplan.rst) derives it).
+
+| Target | Limit | Release 1.4, compact top (r11) | Release 1.3, changed top (r10) |
+|---|---|---|---|
+| Die area | at most 7,000,000 um2 (1.4's goal) | 6,990,366 um2 | 8,619,189 um2 |
+| clk setup, slow corner, func | 0 or more | +0.177 top, +0.177 flat | +0.314, +0.314 flat |
+| clk hold | 0 or more | +0.055 top, +0.234 and +0.052 flat (slow, fast) | +0.042, +0.188 and +0.047 flat |
+| clk insertion, skew through the hierarchy, slow | 5.1 ns, 0.7 ns | 3.372 ns, 0.423 ns | 3.576 ns, 0.275 ns |
+| Power, workload, typical | at most 87 mW | 82.71 mW | 82.67 mW |
+| Static IR drop, VDD and VSS | 2.0% | 0.052%, 0.040% | 0.043%, 0.038% |
+| Mutants, top, main bench | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 17 of 20 |
+| Cycles, sustained and from idle | at most 40,000 | 37,047 and 37,607 | the same |
 
 | Target | Limit | Release 1.3, changed top (r10) | Release 1.2 top (r09) |
 |---|---|---|---|
@@ -113,11 +139,15 @@ Metal1 to Metal4 and Via1 to Via3.
 Closed: every sign-off check of both levels at release 1.1 (r08) and at
 release 1.2 (r09), and of the partition, the top and the changed top at
 release 1.3 (r10); the locked goals on outline and cycles; the size and
-power targets of every release. The
+power targets of every release. The compact top of release 1.4 passed
+every check but DRC in its recorded sign-off (r11), with its die area goal;
+its release run follows. The
 hand-off (`make handoff`) holds the GDS, abstract, timing models at three
 corners, routed netlist with and without supplies, parasitics at three
 corners and stand-alone constraints of both levels, described in
-[doc/integration.rst](doc/integration.rst). `signoff/pending` is empty.
+[doc/integration.rst](doc/integration.rst), and those of the changed and
+the compact top beside the partition's. `signoff/pending` is empty: the
+one row that it held after release 1.3 was removed in r11 (below).
 
 These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
 
@@ -147,14 +177,19 @@ These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
   and 0.17 mW a partition during the workload (r09).
 - The release run leaves the kit's extra DRC rules out at this size. In
   r09 they ran on release 1.2's partition (clean) and not on its top. In
-  r10 they ran on release 1.3's changed top, after its release run: one
-  rule fails, Metal1 pin shapes off the 5 nm grid, and every sampled marker
-  lies inside the kit's 512 x 64 SRAMs, whose own GDS has such shapes and
-  which the check lists as black boxes. It stands in `signoff/pending` as a
-  fault of the sign-off command (`tool:`), and `make eco-pin-grid` stands
-  in for it: no Metal1 pin shape outside the kit's SRAMs is off the grid.
-  A release run of the current tree would now stop on that open row;
-  release 1.3 is the commit that its release run signed off.
+  r10 a DRC of release 1.3's changed top outside a release failed on one
+  rule, Metal1 pin shapes off the 5 nm grid, which then stood in
+  `signoff/pending` as a fault of the sign-off command. That was wrong. The
+  rule is in the kit's main deck, not among the extra rules, and all 8,192
+  markers lie in the partitions' 512 x 64 SRAMs (1,024 in each), none in
+  the top's own. The sign-off command takes a hardened block as a black box
+  only when it finds a passing whole run of that block on the same GDS, and
+  that DRC ran before the partition's whole run on its GDS, so the
+  partitions were checked flat with the kit's SRAMs inside. In the release
+  run the partition's run comes first, and the same rule passed on the
+  changed top there (r10). The row was removed (r11). The pin grid checks
+  that stood in for it (`make eco-pin-grid`, `make compact-pin-grid`) still
+  run in the release run, on shapes that DRC now also covers.
 - The twelve bench runs take 58.7 s on the RTL, against the 40 s that the
   sign-off command asks for, and 95.9 s with every watcher (r07); the new
   case adds 2.3 s to the `cases` run (32.3 s to 34.6 s, r08). In the
@@ -206,7 +241,7 @@ views in `build/handoff/` and compares the top's timing models with its
 layout ([doc/integration.rst](doc/integration.rst)). `make own-faults`
 plants faults into the project's own checks (45 in the release build of
 r10, all caught: 16 for release 1.3's checks and hand-off, 29 for the
-others). `make signoff` rebuilds
+others; release 1.4 adds the compact top's and the patched model's). `make signoff` rebuilds
 every level to GDS, runs the sign-off command on the partition and then the
 top, and then the project's own checks: the designs' clk entries against
 the grade (`make grade-check`), scan shift through every chain,
@@ -223,7 +258,13 @@ the change's own checks: the start's base layers against 1.2's digest
 the error counter's next state (`make errors-proof`), and flat timing, scan
 shift, the four-state check and the withdrawn macro on the changed top.
 `make handoff` writes release 1.3's hand-off in `build/handoff_eco/` as
-well. `make pictures` draws
+well. For release 1.4 it lays out the compact top (`make compact`, in
+`build/ncc_matcher_compact`), signs it off with
+`signoff/ncc_matcher_compact.toml`, and runs on it flat timing, scan shift,
+the four-state check, the withdrawn macro, the flow's static drop, the
+floorplan check of its level and the pin grid check (`make compact-*`), and
+`make eco-model-test` runs the patched model's tests; `make handoff` writes
+its hand-off, with the SRAMs' read latencies, in `build/handoff_compact/`. `make pictures` draws
 each level's routed layout and its spare cells. `make watch-checks` runs the workload
 with every bound watcher, and `make wait-test` the waiting-unload test;
 `SIGNOFF_FLAGS=--release` holds the release bars. The test command is:
@@ -234,8 +275,10 @@ It runs the grade check, the model's unit test, the normalizer bench, the pace c
 watchers on the workload, the wait test on the slowed copy and as its listed
 miss, the `build_start` proof, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels and on the changed top
-with the patched copy, the error counter's proof, the partition's flow through global placement with its
-checks and equivalence proof, `signoff run --early` at both levels, the
+with the patched copy, the error counter's proof and the patched model's
+tests, the partition's flow through global placement with its
+checks and equivalence proof, `signoff run --early` at both levels and on
+the compact top's synthesized netlist, which it shares with the changed top, the
 floorplan and scan check (`scripts/check_floorplan.py`) with its planted
 faults, and the withdrawn-macro check. `.ci/run` installs what is missing and
 calls it. Logs land in `build/ci/`.
@@ -243,7 +286,8 @@ calls it. Logs land in `build/ci/`.
 ## Open items
 
 Open items stand in `signoff/pending`, which is empty at releases 1.1, 1.2
-and 1.3. After release 1.3 it holds one row, a fault of the sign-off
-command in the DRC of the changed top with the kit's extra rules (above). The specification is in
+and 1.3, and again from r11 on. Between r10 and r11 it held one row on the
+DRC of the changed top, which r11 found to come from the order of the runs
+rather than from the sign-off command (above). The specification is in
 [doc/specification.rst](doc/specification.rst) and the port-level behaviour in
 [doc/interface.rst](doc/interface.rst).
