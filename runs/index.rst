@@ -48,6 +48,10 @@ r11 ncc_matcher_compact glob. rt. +0.427 0.0    +0.097 0        --  6.990
 r11 ncc_matcher_compact glob. rt. -0.024 -0.024 +0.099 0        --  6.990
 r11 ncc_matcher_compact route     +0.177 0.0    +0.055 0        0   6.990
 r11 ncc_matcher_compact sign-off  +0.177 0.0    +0.055 --       --  6.990
+r11 ncc_correlator      release   +0.470 0.0    +0.052 --       0   1.076
+r11 ncc_matcher         release   +0.373 0.0    +0.042 --       0   8.619
+r11 ncc_matcher_eco     release   +0.314 0.0    +0.042 --       0   8.619
+r11 ncc_matcher_compact release   +0.177 0.0    +0.055 --       0   6.990
 === =================== ========= ====== ====== ====== ======== === =====
 
 From r09 on the period is the 7.5 ns of the 133 MHz grade. The r09
@@ -60,8 +64,9 @@ recorded sign-off, which also left DRC to the release run, and the release
 run of release 1.3, which rebuilt both levels of 1.2 and made the change.
 The r11 rows are the compact top of release 1.4: placement, global route
 at the placement densities of 0.55 and 0.65 (the flow keeps 0.55), the
-final stage of the run at 0.55, and its recorded sign-off, which left DRC
-to runs of its own.
+final stage of the run at 0.55, its recorded sign-off, which left DRC to
+runs of its own, and the release run of release 1.4, which rebuilt every
+level and signed off all four configurations.
 
 Records
 -------

@@ -121,6 +121,15 @@ passes (3 of 3).
 Sign-off of the compact top
 ---------------------------
 
+.. image:: img/r11_ncc_matcher_compact_final.png
+   :width: 640
+   :alt: Routed compact top: partitions along the south edge, the strip above them filled with the top's logic
+
+.. image:: img/r11_ncc_matcher_compact_spares.png
+   :width: 640
+   :alt: Spare cells of the compact top in red over its routed layout
+
+
 The recorded sign-off ran every check but DRC (``--only`` with
 ``--record``, build/so_compact_rec), after the partition's whole run on the
 same partition GDS::
@@ -243,4 +252,75 @@ The pin grid checks that stood in for it still run in the release run.
 The compact top and the changed top then ran DRC with the kit's extra rules
 outside a release, after the partition's whole run on the same GDS
 (build/so_compact_drc, build/so_eco_drc2). Neither checked GDS holds the
-partition or a kit SRAM.
+partition or a kit SRAM, and both passed every one of the 862 rules::
+
+   PASS  drc          3 of 3 items passed, 3496 s      (compact top)
+   PASS  drc          3 of 3 items passed, 5305 s      (changed top)
+         note: black boxes, not checked inside: ncc_correlator (passed in
+         build/signoff/ncc_correlator/report.json)
+         note: nothing fails under the pending row
+         ncc_matcher_eco:drc:rule/metal1_pin_Offgrid in signoff 1.6d: remove
+         the row if its fault is mended
+
+The second run had read ``signoff/pending`` before the row was taken out.
+The compact top therefore needs no row of its own: with the partition's
+whole run before it, no rule of the kit fails on it. The planted off-grid
+pin of ``compact-faults`` shows that the pin grid check still fails on a
+shifted pin of the top's own cells.
+
+Release run
+-----------
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone of ``69afe57`` on an empty build folder, on 8 threads, in 80 min 14 s,
+while the two DRC runs above still ran beside it. It rebuilt the partition
+once, 1.2's top, the change of 1.3 and the compact top, and ended::
+
+   SIGNOFF PASS ncc_correlator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ncc_matcher: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ncc_matcher_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS ncc_matcher_compact: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check passed at every level: every figure equals the recorded
+one (the compact top's setup +0.17718 ns, hold +0.054596 ns, power
+82.71 mW, die area 6,990,366 um2 against its goal of 7,000,000). The DRC of
+each run took the main deck (590 rules), as a release does above 10,000
+cells, and passed, with ``signoff/pending`` empty. Every project check in
+the run passed, among them 1.2's base-layer digest (``base-digest: PASS``,
+so the changed scripts rebuild 1.2's top with its base layers), the error
+counter's proof and the patched model's tests, and on the compact top flat
+timing at three corners, the scan shift through its nine chains, the
+four-state check, the withdrawn macro (27 files), the flow's drop (0.700 %
+and 0.744 %), the floorplan check of its level and the pin grid (990,047
+Metal1 pin shapes outside the kit's SRAMs, none off the grid). ``make
+handoff`` on the same build then passed in 1 min 56 s: three hand-off
+checks, the compact top's among them, and the model comparison within
+0.01 ns.
+
+``make own-faults`` on the release build then caught all 81 planted
+faults and missed none (28 min 12 s): those of release 1.2's and 1.3's
+checks and hand-offs, the patched model's limit test against 1.2's model,
+and for the compact top the pin grid, flat timing without parasitics, the
+20 floorplan faults of its level and its hand-off faults.
+
+CI
+--
+
+CI in a clean clone of ``69afe57`` with an empty home passed in 27 min 27 s
+on an otherwise idle machine (1,647 s of steps), against 30 min 30 s for
+release 1.3's. Its new steps are the patched model's tests (``eco_model``,
+7 s), the synthesis of the patched top (8 s) and the compact top's early
+run on that netlist (23 s). An earlier run of the same commit, beside the
+two DRC runs and the recorded sign-off, took 37 min 23 s.
+
+What was not run
+----------------
+
+- The kit's density rules, which no configuration asks for.
+- Gate-level simulation with delays, and ``ring_clk`` insertion through
+  the hierarchy, as in earlier releases.
+- The floorplan check does not tell the compact outline from 1.2's; the
+  die area goal of the compact top's sign-off holds it.
+- Only one other placement density (0.65) was routed globally; the
+  broadcast gap was not varied, since the strip left no room to widen it
+  and 1.2's placed gap stands exactly.

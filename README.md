@@ -19,6 +19,7 @@ is withdrawn, and every memory is built from 512 x 64, 256 x 64 and 256 x 48
 macros.
 
 <img src="runs/img/r09_ncc_matcher_final.png" width="480" alt="Routed top level of release 1.2, partitions along the south edge">
+<img src="runs/img/r11_ncc_matcher_compact_final.png" width="480" alt="Routed compact top of release 1.4, in the lower outline">
 
 ## Releases
 
@@ -30,7 +31,7 @@ macros.
 | 1.1, 120 MHz | `40918be` | [r08](runs/r08_release_1_1.rst) | `SIGNOFF PASS` at both levels |
 | 1.2, 133 MHz | `d15b274` | [r09](runs/r09_release_1_2.rst) | `SIGNOFF PASS` at both levels |
 | 1.3, metal revision of 1.2: base layers of 1.2; new Metal1 to Metal4 and Via1 to Via3 | `0a4dd9b` | [r10](runs/r10_release_1_3.rst) | `SIGNOFF PASS` for the partition, the top and the changed top |
-| 1.4, compact derivative of 1.3: 3,590.88 x 1,946.70 um | release candidate | [r11](runs/r11_release_1_4.rst) | its release run follows |
+| 1.4, compact derivative of 1.3: 3,590.88 x 1,946.70 um | `69afe57` | [r11](runs/r11_release_1_4.rst) | `SIGNOFF PASS` for the partition, the top, the changed top and the compact top |
 
 Each release is `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of its commit, which rebuilds both levels to GDS, writes the
@@ -79,7 +80,12 @@ in its own gates, and keeps every port, clock, mode, chain and memory of
 1.2 with the same pin sides and order, at 7.5 ns. Its outline is 511 rows,
 3,590.88 x 1,946.70 um: 6,990,366 um2 against its goal of at most
 7,000,000 um2. That is about 1.84:1, where the specification's outline is
-1.5:1, on purpose ([doc/floorplan.rst](doc/floorplan.rst) derives it).
+1.5:1, on purpose ([doc/floorplan.rst](doc/floorplan.rst) derives it). Release 1.4 is `69afe57`: its clean release run
+(r11) rebuilt the partition once, 1.2's top, 1.3's change and the compact
+top, and gave `SIGNOFF PASS` with `--release` for all four configurations
+with nothing open, in 80 min 14 s. The project's own checks passed on every
+top, and `make handoff` passed on the same build with the compact top's
+views in `build/handoff_compact/`.
 
 | Target | Limit | Release 1.4, compact top (r11) | Release 1.3, changed top (r10) |
 |---|---|---|---|
@@ -132,6 +138,7 @@ in its own gates, and keeps every port, clock, mode, chain and memory of
 |---|---|---|---|---|---|---|
 | Partition (`LANES` = 16) | 16,500 | -- | 11,399 | 13,830 | 377 | 14,112 |
 | Top, own | 15,000 | 33,000 routed | 22,801 | 30,307 | 832 | 30,093 |
+| Top, own, compact top of 1.4 (patched RTL) | 15,000 | 33,000 routed | 22,699 | 30,495 | 819 | -- |
 | Whole matcher | about 81,000 | 90,000 routed | 68,397 | 85,627 | 2,340 | 86,541 |
 
 ## What is closed and what is open
@@ -139,9 +146,9 @@ in its own gates, and keeps every port, clock, mode, chain and memory of
 Closed: every sign-off check of both levels at release 1.1 (r08) and at
 release 1.2 (r09), and of the partition, the top and the changed top at
 release 1.3 (r10); the locked goals on outline and cycles; the size and
-power targets of every release. The compact top of release 1.4 passed
-every check but DRC in its recorded sign-off (r11), with its die area goal;
-its release run follows. The
+power targets of every release; every sign-off check of the partition,
+the top, the changed top and the compact top at release 1.4 (r11), with
+the compact top's die area goal. The
 hand-off (`make handoff`) holds the GDS, abstract, timing models at three
 corners, routed netlist with and without supplies, parasitics at three
 corners and stand-alone constraints of both levels, described in
@@ -187,9 +194,12 @@ These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
   that DRC ran before the partition's whole run on its GDS, so the
   partitions were checked flat with the kit's SRAMs inside. In the release
   run the partition's run comes first, and the same rule passed on the
-  changed top there (r10). The row was removed (r11). The pin grid checks
-  that stood in for it (`make eco-pin-grid`, `make compact-pin-grid`) still
-  run in the release run, on shapes that DRC now also covers.
+  changed top there (r10). The row was removed (r11). After the partition's
+  whole run, the changed top and the compact top both passed all 862 rules
+  of the kit's deck with the extra rules, outside a release (r11). The pin
+  grid checks that stood in for the row (`make eco-pin-grid`, `make
+  compact-pin-grid`) still run in the release run, on shapes that DRC now
+  also covers.
 - The twelve bench runs take 58.7 s on the RTL, against the 40 s that the
   sign-off command asks for, and 95.9 s with every watcher (r07); the new
   case adds 2.3 s to the `cases` run (32.3 s to 34.6 s, r08). In the
@@ -241,7 +251,9 @@ views in `build/handoff/` and compares the top's timing models with its
 layout ([doc/integration.rst](doc/integration.rst)). `make own-faults`
 plants faults into the project's own checks (45 in the release build of
 r10, all caught: 16 for release 1.3's checks and hand-off, 29 for the
-others; release 1.4 adds the compact top's and the patched model's). `make signoff` rebuilds
+others; 81 in the release build of r11, all caught, with the compact
+top's checks, its floorplan check's faults and hand-off, and the patched
+model's test). `make signoff` rebuilds
 every level to GDS, runs the sign-off command on the partition and then the
 top, and then the project's own checks: the designs' clk entries against
 the grade (`make grade-check`), scan shift through every chain,
