@@ -208,10 +208,19 @@ These weaknesses stay listed ([doc/verification.rst](doc/verification.rst)):
 - Release 1.3: two errors counted in one cycle at 0xFFFE are shown at the
   ports only through the error result's latency in the present RTL, and
   not at 0xFFFD; `make errors-proof` covers every count and pair of
-  events. No drawn mutant lies in the new logic. The reference model still
-  counts errors without a limit. The GDS checks compare the top's own
-  wiring and the base layers of the whole tree, not the partition's metal,
-  which is the same build's signed-off partition (r10).
+  events. No drawn mutant lies in the new logic. From r11 the patched
+  model's count stops at 0xFFFF too (`eco/model.patch`, `make
+  eco-model-test`); 1.2's model keeps the unlimited count. The GDS checks
+  compare the top's own wiring and the base layers of the whole tree, not
+  the partition's metal, which is the same build's signed-off partition
+  (r10).
+- Release 1.4: the floorplan check does not tell the compact outline from
+  1.2's, which the die area goal of the compact top's sign-off holds. The
+  compact top's clock skew through the hierarchy is 0.423 ns at the slow
+  corner, against 0.283 ns in 1.2, within the 0.7 ns limit. Its
+  detailed route opened a ring of wire on one spare tie net in an order
+  that extraction could not follow; the mend stage writes such nets again,
+  and runs in the compact top's flow only (r11).
 - Not run: `ring_clk` insertion through the hierarchy (only the top has
   `ring_clk` registers), gate-level simulation with delays, and a proof of
   the partition's `cmd_start_q` survivor, which in reset reaches control
