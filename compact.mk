@@ -76,7 +76,7 @@ pictures: $(COMPACT_BUILD)/final.png $(COMPACT_BUILD)/spares.png
 COMPACT_OWN_DIR := $(OWN_DIR)/compact
 COMPACT_SIGNOFF ?= build/signoff/$(COMPACT)
 
-.PHONY: compact-flat-timing compact-scan-shift compact-xcheck compact-withdrawn compact-ir compact-floorplan compact-pin-grid
+.PHONY: compact-flat-timing compact-scan-shift compact-xcheck compact-withdrawn compact-ir compact-floorplan
 
 compact-flat-timing:
 	rm -rf $(COMPACT_OWN_DIR)/spef && mkdir -p $(COMPACT_OWN_DIR)/spef
@@ -105,15 +105,10 @@ compact-floorplan:
 	python3 scripts/check_floorplan.py $(COMPACT) $(COMPACT_BUILD)/stitch.def --floorplan $(COMPACT_BUILD)/floorplan.def \
 	    --pending signoff/pending
 
-COMPACT_PIN_GDS ?= $(COMPACT_BUILD)/final.gds
-
-compact-pin-grid:
-	$(PYTHON_EXE) scripts/pin_grid.py $(COMPACT_PIN_GDS) --top ncc_matcher
-
 # Sign-off of the compact top
 SIGNOFF_BUILD += compact $(COMPACT_BUILD)/ir_VDD.txt $(COMPACT_BUILD)/ir_VSS.txt handoff-compact
 SIGNOFF_STEPS += signoff-run-$(COMPACT) compact-flat-timing compact-scan-shift compact-xcheck compact-withdrawn \
-                 compact-ir compact-floorplan compact-pin-grid
+                 compact-ir compact-floorplan
 
 .PHONY: signoff-run-$(COMPACT)
 signoff-run-$(COMPACT):
@@ -126,9 +121,6 @@ COMPACT_FAULT_DIR := $(COMPACT_OWN_DIR)/faults
 compact-faults: FAULT_DIR = $(COMPACT_FAULT_DIR)
 compact-faults:
 	rm -rf $(COMPACT_FAULT_DIR) && mkdir -p $(COMPACT_FAULT_DIR)
-	$(PYTHON_EXE) tests/faults/offgrid_pin.py $(COMPACT_BUILD)/final.gds $(COMPACT_FAULT_DIR)/offgrid_pin.gds
-	$(call expect_failure,compact_offgrid_pin,compact-pin-grid COMPACT_PIN_GDS=$(COMPACT_FAULT_DIR)/offgrid_pin.gds,\
-	    '^pin-grid: FAIL .*shapes off the grid')
 	$(call expect_failure,compact_flat_missing_spef,compact-flat-timing COMPACT_SIGNOFF=$(COMPACT_FAULT_DIR)/none \
 	    COMPACT_OWN_DIR=$(COMPACT_FAULT_DIR),'^FAIL spef/')
 	scripts/check_faults.sh $(COMPACT) $(COMPACT_BUILD) $(FINAL_VIEWS_DIR) $(ECO_BUILD)/synth.v

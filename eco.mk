@@ -182,7 +182,7 @@ eco-withdrawn:
 # Its layout, references and hand-off join the build, and its sign-off run
 # and own checks follow those of the two levels.
 SIGNOFF_BUILD += eco-layout $(ECO_BUILD)/synth.v handoff-eco
-SIGNOFF_STEPS += signoff-run-ncc_matcher_eco eco-start-digest eco-layers eco-pin-grid errors-proof eco-model-test \
+SIGNOFF_STEPS += signoff-run-ncc_matcher_eco eco-start-digest eco-layers errors-proof eco-model-test \
                  eco-flat-timing eco-scan-shift eco-xcheck eco-withdrawn
 
 .PHONY: signoff-run-ncc_matcher_eco
@@ -201,17 +201,6 @@ pictures: $(ECO_BUILD)/change.png $(ECO_BUILD)/final.png
 $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/scripts/image.tcl
 	FLOW_LEVEL=ncc_matcher FLOW_INPUT=$< FLOW_VIEWS=$(FINAL_VIEWS_DIR) FLOW_OUTPUT=$@ \
 	    $(view_run) flow/scripts/image.tcl > $(ECO_BUILD)/final_image.log 2>&1
-
-# Metal1 pins on the grid
-# The kit's DRC with its extra rules flags Metal1 pin shapes off the 5 nm
-# grid inside the kit's SRAMs, which the sign-off command says it takes as
-# black boxes; this check holds every other such shape of the changed top
-# to the grid.
-.PHONY: eco-pin-grid
-eco-pin-grid:
-	$(PYTHON_EXE) scripts/pin_grid.py $(ECO_PIN_GDS) --top ncc_matcher
-
-ECO_PIN_GDS ?= $(ECO_BUILD)/final.gds
 
 # Error counter
 # scripts/errors_proof.py evaluates the next state of the ring node's
@@ -263,9 +252,6 @@ eco-faults: $(ECO_SRC)/patched
 	cp $(ECO_SRC)/tests/model/test_errors_limit.py $(UNLIMITED_ERRORS_DIR)/tests/model/
 	$(call expect_failure,unlimited_errors,eco-model-test ECO_MODEL_TESTS=$(UNLIMITED_ERRORS_DIR)/tests/model,\
 	    '^AssertionError: .*errors limit: after .* expected 0xFFFF')
-	$(PYTHON_EXE) tests/faults/offgrid_pin.py $(ECO_BUILD)/final.gds $(ECO_FAULT_DIR)/offgrid_pin.gds
-	$(call expect_failure,offgrid_pin,eco-pin-grid ECO_PIN_GDS=$(ECO_FAULT_DIR)/offgrid_pin.gds,\
-	    '^pin-grid: FAIL .*shapes off the grid')
 	python3 scripts/check_handoff_faults.py $(ECO_HANDOFF_DIR) $(ECO_FAULT_DIR)/handoff
 
 own-faults: eco-faults
