@@ -10,17 +10,17 @@ export TMPDIR=/tmp
 logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
-names=()
-verdicts=()
-times=()
 
-record() {
-    names+=("$1")
-    verdicts+=("$2")
-    times+=("$3")
-}
+# Cores
+# The three sign-off runs go side by side with 4 cores each, and the other
+# steps share the last 3 in a lane of their own. The counts are pinned so
+# that a run repeats exactly.
+SIGNOFF_CORES=4
+export THREADS=3
 
 # Runs one step under a time limit, with its output in build/ci/NAME.log.
+# Its time and verdict go to build/ci/NAME.result for the summary, since
+# the lanes run in subshells.
 step() {
     local name=$1 limit=$2
     shift 2
@@ -30,29 +30,21 @@ step() {
     local status=$?
     local took=$((SECONDS - start))
     if [ $status -eq 0 ]; then
-        tail -n 3 "$logs/$name.log"
-        record "$name" PASS $took
+        tail -n 3 "$logs/$name.log" | sed "s/^/$name| /"
+        printf '%s\n%s\n' $took PASS > "$logs/$name.result"
     else
-        tail -n 25 "$logs/$name.log"
+        tail -n 25 "$logs/$name.log" | sed "s/^/$name| /"
         [ $status -eq 124 ] && echo "$name: timed out after $limit"
-        record "$name" "FAIL ($status)" $took
+        printf '%s\n%s\n' $took "FAIL ($status)" > "$logs/$name.result"
     fi
+    echo "== $name: $( [ $status -eq 0 ] && echo passed || echo failed ) in $took s"
     return $status
 }
 
 skip() {
     echo "== $1: not run, $2"
-    record "$1" "NOT RUN ($2)" 0
+    printf '%s\n%s\n' 0 "NOT RUN ($2)" > "$logs/$1.result"
 }
-
-# Model and benches
-step grade 1m make grade-check
-step model 10m python3 -m unittest discover -s tests/model
-step normalizer 10m make normalizer-test
-step pace 10m make pace-checks
-step watch 10m make watch-checks
-step wait_slowed 10m make wait-test-slowed
-step unreset 5m make unreset-proof
 
 # Listed miss: no input makes a coarse unload wait for the integral build, so
 # the wait test fails on that rule. Any other outcome fails this step.
@@ -72,53 +64,86 @@ wait_miss() {
     echo "wait-test: fails only on its listed miss"
 }
 export -f wait_miss
-step wait_miss 10m bash -c wait_miss
-for level in ncc_correlator ncc_matcher; do
-    step "signoff_$level" 60m signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants
-done
+
+# Lanes
+function_of() {
+    step "signoff_$1" 60m signoff run signoff/$1.toml -j $SIGNOFF_CORES --only lock,design,bench,coverage,mutants
+}
 
 # Changed top of the metal-only revision, on the patched copy of the sources
-if step eco_sources 5m make eco-src; then
-    step errors_proof 5m make errors-proof
-    step eco_model 5m make eco-model-test
-    step signoff_ncc_matcher_eco 60m signoff run signoff/ncc_matcher_eco.toml --only lock,design,bench,coverage,mutants
-else
-    skip errors_proof "the patches did not apply"
-    skip eco_model "the patches did not apply"
-    skip signoff_ncc_matcher_eco "the patches did not apply"
-fi
+eco_lane() {
+    if [ $eco_sources = yes ]; then
+        step errors_proof 5m make errors-proof
+        step eco_model 5m make eco-model-test
+        function_of ncc_matcher_eco
+    else
+        skip errors_proof "the patches did not apply"
+        skip eco_model "the patches did not apply"
+        skip signoff_ncc_matcher_eco "the patches did not apply"
+    fi
+}
 
-# Partition through global placement, with its equivalence proof
-if step flow 60m make ci; then
-    step early_ncc_correlator 20m signoff run signoff/ncc_correlator.toml --early build/ncc_correlator/stitch.def
-    step floorplan_ncc_correlator 5m python3 scripts/check_floorplan.py ncc_correlator build/ncc_correlator/stitch.def \
-        --floorplan build/ncc_correlator/floorplan.def --pending signoff/pending
-    step faults 10m scripts/check_faults.sh ncc_correlator build/ncc_correlator
-else
-    for name in early_ncc_correlator floorplan_ncc_correlator faults; do
-        skip $name "the flow failed"
-    done
-fi
+# Benches of the project, then the partition through global placement with
+# its equivalence proof, and the early runs of the three tops.
+# The top is synthesized on the placed partition's views, so it follows the
+# partition's flow. The compact top's early run reads the netlist that it
+# shares with the changed top; CI places nothing of it.
+flow_lane() {
+    step model 10m python3 -m unittest discover -s tests/model
+    step normalizer 10m make normalizer-test
+    step pace 10m make pace-checks
+    step watch 10m make watch-checks
+    step wait_slowed 10m make wait-test-slowed
+    step unreset 5m make unreset-proof
+    step wait_miss 10m bash -c wait_miss
 
-# Top level
-# Its early run reads the placed DEF where a make target has built one, and
-# the synthesized netlist otherwise.
-if step synth_ncc_matcher 60m make synth-ncc_matcher; then
-    top=build/ncc_matcher/synth.v
-    [ -s build/ncc_matcher/stitch.def ] && top=build/ncc_matcher/stitch.def
-    step early_ncc_matcher 20m signoff run signoff/ncc_matcher.toml --early $top
-else
-    skip early_ncc_matcher "the top was not synthesized"
-fi
+    if step flow 60m make ci; then
+        step early_ncc_correlator 20m signoff run signoff/ncc_correlator.toml -j $THREADS \
+            --early build/ncc_correlator/stitch.def
+        step floorplan_ncc_correlator 5m python3 scripts/check_floorplan.py ncc_correlator \
+            build/ncc_correlator/stitch.def --floorplan build/ncc_correlator/floorplan.def --pending signoff/pending
+        step faults 10m scripts/check_faults.sh ncc_correlator build/ncc_correlator
+    else
+        for name in early_ncc_correlator floorplan_ncc_correlator faults; do
+            skip $name "the flow failed"
+        done
+    fi
 
-# Compact top
-# Its early run reads the synthesized netlist that it shares with the
-# changed top; it places nothing in CI.
-if step synth_ncc_matcher_eco 60m make synth-ncc_matcher_eco; then
-    step early_ncc_matcher_compact 20m signoff run signoff/ncc_matcher_compact.toml --early build/ncc_matcher_eco/synth.v
-else
-    skip early_ncc_matcher_compact "the patched top was not synthesized"
-fi
+    # The top's early run reads the placed DEF where a make target has
+    # built one, and the synthesized netlist otherwise.
+    if step synth_ncc_matcher 60m make synth-ncc_matcher; then
+        local top=build/ncc_matcher/synth.v
+        [ -s build/ncc_matcher/stitch.def ] && top=build/ncc_matcher/stitch.def
+        step early_ncc_matcher 20m signoff run signoff/ncc_matcher.toml -j $THREADS --early $top
+    else
+        skip early_ncc_matcher "the top was not synthesized"
+    fi
+
+    if [ $eco_sources = no ]; then
+        skip synth_ncc_matcher_eco "the patches did not apply"
+        skip early_ncc_matcher_compact "the patched top was not synthesized"
+    elif step synth_ncc_matcher_eco 60m make synth-ncc_matcher_eco; then
+        step early_ncc_matcher_compact 20m signoff run signoff/ncc_matcher_compact.toml -j $THREADS \
+            --early build/ncc_matcher_eco/synth.v
+    else
+        skip early_ncc_matcher_compact "the patched top was not synthesized"
+    fi
+}
+
+# Shared inputs
+# The patched copy of the sources is made once, ahead of the lanes that
+# read it.
+step grade 1m make grade-check
+eco_sources=no
+step eco_sources 5m make eco-src && eco_sources=yes
+
+# Lanes side by side
+# Their lines interleave in this log; each step's own log is whole.
+function_of ncc_correlator &
+function_of ncc_matcher &
+eco_lane &
+flow_lane &
+wait
 
 # Withdrawn macro in what was built and in the sources
 built=()
@@ -130,20 +155,37 @@ if git ls-files --cached --others --exclude-standard > "$logs/files.txt" 2> /dev
     step withdrawn_sources 5m xargs -a "$logs/files.txt" -d '\n' scripts/check_withdrawn.sh
 else
     echo "== withdrawn_sources: git lists no files"
-    record withdrawn_sources "FAIL (git lists no files)" 0
+    printf '%s\n%s\n' 0 "FAIL (git lists no files)" > "$logs/withdrawn_sources.result"
 fi
 
 # Summary
+# Every step is listed in its lane's order; a step without a result file
+# counts as failed.
+steps=(grade eco_sources
+       signoff_ncc_correlator
+       signoff_ncc_matcher
+       errors_proof eco_model signoff_ncc_matcher_eco
+       model normalizer pace watch wait_slowed unreset wait_miss flow early_ncc_correlator
+       floorplan_ncc_correlator faults synth_ncc_matcher early_ncc_matcher synth_ncc_matcher_eco
+       early_ncc_matcher_compact
+       withdrawn_built withdrawn_sources)
 echo
-echo "CI summary"
+echo "CI summary (lanes side by side: partition, top, changed top, benches and flow)"
 failed=0
-for i in "${!names[@]}"; do
-    printf '  %-26s %-40s %5d s\n' "${names[$i]}" "${verdicts[$i]}" "${times[$i]}"
-    [ "${verdicts[$i]}" = PASS ] || failed=$((failed + 1))
+for name in "${steps[@]}"; do
+    if [ -f "$logs/$name.result" ]; then
+        took=$(sed -n 1p "$logs/$name.result")
+        verdict=$(sed -n 2p "$logs/$name.result")
+    else
+        took=0
+        verdict="FAIL (no result)"
+    fi
+    printf '  %-26s %-40s %5d s\n' "$name" "$verdict" "$took"
+    [ "$verdict" = PASS ] || failed=$((failed + 1))
 done
 echo "  total $SECONDS s"
 if [ $failed -gt 0 ]; then
-    echo "CI: FAIL ($failed of ${#names[@]} steps)"
+    echo "CI: FAIL ($failed of ${#steps[@]} steps)"
     exit 1
 fi
 echo "CI: PASS"
