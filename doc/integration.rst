@@ -95,12 +95,40 @@ typical 2.228 ns        0.179 ns
 fast    1.481 ns        0.137 ns
 ======= =============== ======
 
-Sign-off counts the top's own registers alone and gives a mean ``clk``
-arrival of 3.25 ns at the slow corner in r09 (3.05 ns in release 1.1), and
-0.84 ns for ``ring_clk``. Each partition's clock pin lags behind two
-buffers at the pin, so that the partitions' registers, which the tree
-builder would otherwise balance by the longest clock path of their model,
-arrive with the top's.
+Each partition's clock pin lags behind two buffers at the pin, so that the
+partitions' registers, which the tree builder would otherwise balance by the
+longest clock path of their model, arrive with the top's.
+
+Only the top has ``ring_clk`` registers (137, all on scan chain 8), so
+sign-off's clock check of each top measures every one of them. It gives the
+mean arrival of each clock at the top's own registers, and the largest
+distance of any register's arrival from that mean. In shift mode every
+register is reached from a port through its chain, so the distance there
+covers all 4,615 ``clk`` and all 137 ``ring_clk`` registers of the top. The
+figures below come from the sign-off runs of the release build of r11.
+At the slow corner every ``ring_clk`` register of every top is clocked
+between 0.69 and 0.86 ns after the pin.
+
+============ ======= ============ ========== ============ ==========
+Top          Corner  ``clk``                 ``ring_clk``
+------------ ------- ----------------------- -----------------------
+..                   Mean arrival Largest    Mean arrival Largest
+                                  distance                distance
+============ ======= ============ ========== ============ ==========
+1.2          slow    3.252 ns     0.153 ns   0.840 ns     0.008 ns
+1.2          typical 2.025 ns     0.096 ns   0.523 ns     0.007 ns
+1.2          fast    1.334 ns     0.075 ns   0.343 ns     0.004 ns
+1.3, changed slow    3.252 ns     0.153 ns   0.842 ns     0.010 ns
+1.3, changed typical 2.025 ns     0.096 ns   0.525 ns     0.007 ns
+1.3, changed fast    1.335 ns     0.075 ns   0.344 ns     0.005 ns
+1.4, compact slow    3.071 ns     0.140 ns   0.716 ns     0.025 ns
+1.4, compact typical 1.939 ns     0.101 ns   0.449 ns     0.016 ns
+1.4, compact fast    1.295 ns     0.085 ns   0.294 ns     0.009 ns
+============ ======= ============ ========== ============ ==========
+
+These ``clk`` figures leave out the partitions' registers, which the flat
+timing above takes in. ``ring_clk`` needs no such run, since no partition
+register is on it.
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. Each must stay low for at least
@@ -304,7 +332,7 @@ The compact top's worst setup path runs inside the integral unit, from its
 read stage to its FIFO. Through the hierarchy its earliest register at the
 slow corner is one of ``u_corr3`` (2.789 ns) and its latest a read register
 of region macro 1 (3.212 ns). Both figures stay within the specification's
-limits.
+limits. The floorplan document gives why the spread is wider than in 1.2.
 
 What the views leave out
 ------------------------
@@ -322,7 +350,5 @@ What the views leave out
   and hold arcs have the project's derates built in. The chip's timing must
   apply its cell derate to the models, as ``make model-compare`` does; left
   out, the top's clock-to-output arcs read 0.22 ns short at the slow corner.
-- ``ring_clk`` insertion is not measured through the hierarchy, since only
-  the top has ``ring_clk`` flops.
 - No timing with delays was simulated on the netlists. The gate-level runs
   of the testbench are zero-delay.
