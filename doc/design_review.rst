@@ -317,11 +317,14 @@ those of ``tests/tb`` (``+test=NAME``).
        changed top only, while the compact top has the same SRAMs.
      - medium
      - The compact top runs the kit's extra rules outside the release, and
-       the pin grid check runs on its GDS in the release run with a planted
+       the pin grid check ran on its GDS in the release run with a planted
        off-grid pin. The row's cause was found to be the order of the runs
-       (D7).
-     - ``compact-pin-grid`` and ``compact-faults``, DRC with the extra
-       rules, run r11
+       (D7). Both pin grid checks were retired after r11, because the
+       off-grid Metal1 rule is in the kit's main deck, which sign-off's DRC
+       runs in every release run (:doc:`verification`, Project checks).
+     - ``compact-pin-grid`` and ``compact-faults`` in the release run, DRC
+       with the extra rules, run r11. After r11, sign-off's DRC in every
+       release run, where the rule passed in r10 and r11.
    * - D3
      - CI places no top, and the floorplan check knows only the partition
        and 1.2's top.

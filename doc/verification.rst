@@ -406,32 +406,77 @@ Check                          What it holds
 ============================== ==============================================================================================================
 ``scripts/check_floorplan.py`` utilization, keep-outs, bank channel, partition channels, pin edges, macro orientation, chains, routing layers, at three levels
 ``scripts/check_faults.sh``    each floorplan item fails on its planted fault
-``scripts/check_withdrawn.sh`` no withdrawn macro in any netlist, DEF or source file
+``scripts/check_withdrawn.sh`` no withdrawn macro in any netlist, DEF or source file (``make withdrawn`` on the built levels)
 ``make scan-shift``            a walking one and a pseudo-random pattern through every chain of the routed netlists
 ``make xcheck``                no unknown control output after both resets, from an all-X start, on the RTL and the routed netlists
 ``make sram-latency``          read latency of each SRAM wrapper size on the kit's model, in cycles
 ``make normalizer-test``       every score of the normalizer and its cycle against the reference model's vectors
 ``make pace-checks``           the paced unload's rules in the sustained workload, from watchers bound in the sequencer
+``make watch-checks``          the workload with every bound watcher, each with its summary line and no failure
+``make wait-test``             at least one coarse unload waits for the integral build, with every score and result compared (a listed miss)
+``make wait-test-slowed``      the wait test on a copy whose build reads in one cycle of four, where unloads wait and every score and result matches
+``make unreset-proof``         the sequencer's ``build_start`` needs no reset, from the flattened RTL
 ``make flat-timing``           setup and hold of both levels linked, clk insertion and skew through the hierarchy, at each corner; each SRAM's lead, read and input slack
 ``make grade-check``           the designs' clk entries hold the period of ``constraints/grade.sdc``
-``scripts/check_handoff.py``   every view of the hand-off, the spare list against the netlist and the groups' contents, used spares' nets
+``scripts/check_handoff.py``   every view of the hand-off, the spare list against the netlist and the groups' contents, used spares' nets (``make handoff``, which also compares the top's timing models with its layout)
 ``make errors-proof``          the error counter's next state for every count and pair of events, against min(count + events, 0xFFFF)
 ``make eco-start-digest``      the base layers of the rebuilt 1.2 top's GDS against the digest of release 1.2's masks
 ``make eco-layers``            the changed top's own wiring differs from 1.2's only on Metal1 to Metal4 and Via1 to Via3
-``make eco-pin-grid``          every Metal1 pin shape of the changed top outside the kit's SRAMs is on the 5 nm grid
 ``make eco-flat-timing``       flat timing, as above, of the changed top with its partitions
 ``make eco-scan-shift``        the scan shift, as above, through the changed top's chains
 ``make eco-xcheck``            the four-state check, as above, on the patched RTL and the changed top's netlist
-``make eco-faults``            the digest fails on a start with one cell moved, the proof on 1.2's wrapping counter, the pin grid on a shifted pin, the model test on 1.2's model
+``make eco-withdrawn``         the withdrawn macro, as above, in the changed top's build
 ``make eco-model-test``        the model's unit tests on the patched copy, with the error count taken to 0xFFFF from 0xFFFD and from reset
+``make eco-faults``            the digest fails on a start with one cell moved, the proof on 1.2's wrapping counter, the model test on 1.2's model, the hand-off check on the hand-off faults of 1.3
 ``make compact-flat-timing``   flat timing, as above, of the compact top with its partitions
 ``make compact-scan-shift``    the scan shift, as above, through the compact top's chains
 ``make compact-xcheck``        the four-state check, as above, on the patched RTL and the compact top's netlist
+``make compact-withdrawn``     the withdrawn macro, as above, in the compact top's build
 ``make compact-floorplan``     the floorplan check of the compact level: keep-outs, channels, macro plan, pin edges and the side pins beside the strip, chains, layers
 ``make compact-ir``            the flow's static drop of the compact top at the slow corner against the top's 2.0 %
-``make compact-pin-grid``      every Metal1 pin shape of the compact top outside the kit's SRAMs is on the 5 nm grid
-``make compact-faults``        the pin grid on a shifted pin, flat timing without parasitics, the floorplan faults of the compact level, the hand-off faults
+``make compact-faults``        flat timing without parasitics, the floorplan faults of the compact level, the hand-off faults
+``make own-faults``            every planted fault, those of ``eco-faults`` and ``compact-faults`` among them, makes its check fail with the expected message
 ============================== ==============================================================================================================
+
+``make signoff`` runs the project's checks after the sign-off command, on
+whatever it gave. On 1.2's levels these are the grade check, the scan
+shift, the four-state check, the SRAM read latency, the normalizer bench,
+the pace checks, the ``build_start`` proof, flat timing and the withdrawn
+macro. For release 1.3 it also applies the patches in ``eco/`` to a copy of
+the sources (``make eco-src``), makes the metal revision on 1.2's routed
+top (``make eco``, in ``build/ncc_matcher_eco``), signs off the changed top
+and runs the ``eco-`` checks, the error counter's proof and the patched
+model's tests. For release 1.4 it lays out the compact top (``make
+compact``, in ``build/ncc_matcher_compact``), signs it off and runs the
+``compact-`` checks. ``make handoff`` writes the hand-off of each top in
+``build/handoff/``, ``build/handoff_eco/`` and ``build/handoff_compact/``
+(:doc:`integration`). ``make pictures`` draws each level's routed layout
+and its spare cells.
+
+CI (``scripts/ci.sh``) runs the grade check, the model's unit test, the
+normalizer bench, the pace checks, the watchers on the workload, the wait
+test on the slowed copy and as its listed miss, and the ``build_start``
+proof. It runs the sign-off command's function checks (``signoff run
+--only lock,design,bench,coverage,mutants``) at both levels and on the
+changed top with the patched copy, with the error counter's proof and the
+patched model's tests. ``make ci`` takes the partition through its first
+placement and proves the netlist equal to the RTL. CI then runs the
+sign-off command's early runs (``--early``) on the placed partition, on the
+top's synthesized netlist and on the compact top's, which it shares with
+the changed top, and the floorplan and scan check with its planted faults
+and the withdrawn-macro check.
+
+The pin-grid checks of the changed and the compact top (``make
+eco-pin-grid``, ``make compact-pin-grid``) and their planted off-grid pins
+were retired after r11. They held every Metal1 pin shape outside the kit's
+SRAMs to the 5 nm grid while the DRC row of release 1.3 stood open, and
+the rule they repeated, ``metal1_pin_Offgrid``, is in the kit's main deck.
+Sign-off's DRC runs that deck in every release run, so sign-off holds the
+rule. In r10's release run it ran on the changed top and passed. In r11's
+release run it passed on the changed top and on the compact top, and in
+r11's runs with the kit's extra rules, after the partition's whole run,
+both tops passed all 862 rules. ``make own-faults`` caught 81 of 81 faults
+in r11, and the two pin-grid faults were retired with their checks.
 
 The 133 MHz grade (release 1.2) changed no RTL and no bench. Every bench
 run, the signed-off ones and the project's own, takes ``+period_ns=7.5``
@@ -475,8 +520,75 @@ destinations of the qualified crossings in the ring node, which take held
 data of the other domain only after its request has passed a synchronizer;
 before, that item failed on both tops, where the check had not been run.
 A chain may still not end on such a destination, which is not known from
-reset. Nothing in the floorplan check tells the compact outline from 1.2's;
-the die area goal of the compact top's sign-off holds it.
+reset.
 
-What is not run: ``ring_clk`` insertion in flat timing, and gate-level
-simulation with delays.
+Listed weaknesses
+-----------------
+
+The weaknesses below stay listed at release 1.4. Most are described in
+full with their checks above, and the list gathers them.
+
+- Mutant survivors (`Surviving mutants`_). At the top the sequencer's
+  ``build_start`` without reset shows at no functional input, and ``make
+  unreset-proof`` settles it by the project's own script rather than a
+  model checker. At a release, where the main bench alone counts, four
+  more survive at the top: the integral build gate's test enable, lane 1's
+  gate enable in partition 2, the integral read condition and a decimator
+  line gate's enable. The watchers of the extra bench catch them, and the
+  sign-off command's proofs decided none of them. At the partition the
+  template pin register loaded after a write, ``cmd_start_q`` without reset
+  and lane 11's accumulator loaded in every lane clock cycle survive.
+- The extra benches count for coverage and mutants only outside a release,
+  and never on netlists.
+- Listed miss: the wait test fails, because no input makes a coarse unload
+  wait for the integral build (`Coarse unload held by the integral
+  build`_). The first coarse unload of a component is ready 213 cycles
+  after its rows. The slowed copy shows that the wait works, and CI holds
+  both.
+- The stream's skid registers take their gate enable from
+  ``s_axis_tvalid`` through one gate, so that input also feeds a clock
+  gate's enable. It is timed, and hold at those registers is the worst of
+  1.2's top (+0.042 ns in r09, +0.059 ns in 1.1), set by the input
+  budget's reference (r07). In flat timing the reference takes in the
+  partitions' registers. Release 1.2 delays each partition clock pin by two
+  buffers so that these arrive with the top's, and flat hold is then
+  +0.188 ns slow and +0.047 ns fast (r09).
+- Spare flops are clocked and draw power: 0.37 mW at the top and 0.17 mW a
+  partition in the workload (r09).
+- A release run takes the kit's main deck alone (590 rules) at this size,
+  so the kit's extra rules run outside a release. They ran clean on release
+  1.2's partition in r09 and were not run on 1.2's top. In r11 the changed
+  top and the compact top passed them after the partition's whole run on
+  the same GDS. The order matters, because a top's DRC takes a hardened
+  partition as a black box only when it finds a passing whole run of that
+  partition on the same GDS, and otherwise checks it flat with the kit's
+  SRAMs inside. In r10 a DRC of the changed top ran before the partition's
+  whole run on that GDS and failed on ``metal1_pin_Offgrid`` with 8,192
+  markers, all on the kit's own drawing inside the partitions' 512 x 64
+  SRAMs. The row that it left in ``signoff/pending`` was removed in r11.
+- The twelve bench runs take longer than the 40 s that the sign-off command
+  asks for: 58.7 s on the RTL in r07 (`Testbench`_), 88 s in r08's release
+  run beside the layout checks, and 69 s at the top and 70 s at the
+  partition in r09's.
+- Release 1.3: two errors counted in one cycle at 0xFFFE are shown at the
+  ports only through the error result's latency in the present RTL, and
+  not at 0xFFFD. ``make errors-proof`` covers every count and pair of
+  events. No drawn mutant lies in the new logic. The GDS checks compare the
+  top's own wiring and the base layers of the whole tree, not the
+  partition's metal, which is the same build's signed-off partition (r10).
+- Release 1.4: the floorplan check does not tell the compact outline from
+  1.2's, and the die area goal of the compact top's sign-off holds it. The
+  compact top's clock skew through the hierarchy is 0.423 ns at the slow
+  corner, against 0.283 ns in 1.2, within the 0.7 ns limit. Its detailed
+  route opened a ring of wire on one spare tie net in an order that
+  extraction could not follow. The mend stage writes such nets again, and
+  runs in the compact top's flow only (r11).
+- Not run: gate-level simulation with delays, the kit's density rules,
+  which no configuration asks for (r11), and a proof of the partition's
+  ``cmd_start_q`` survivor, which in reset reaches control registers
+  without a reset.
+
+Only the top has ``ring_clk`` registers, so ``ring_clk`` needs no flat
+timing. Its insertion and skew at each top and corner are taken from
+sign-off's clock reports and stand in :doc:`integration`, under Clock and
+reset.

@@ -68,6 +68,9 @@ final stage of the run at 0.55, its recorded sign-off, which left DRC to
 runs of its own, and the release run of release 1.4, which rebuilt every
 level and signed off all four configurations.
 
+Each release's commit, run and figures against its targets are gathered in
+:doc:`../doc/releases`.
+
 Records
 -------
 
