@@ -12,11 +12,13 @@ rm -rf "$logs"
 mkdir -p "$logs"
 
 # Cores
-# The three sign-off runs go side by side with 4 cores each, and the other
-# steps share the last 3 in a lane of their own. The counts are pinned so
-# that a run repeats exactly.
-SIGNOFF_CORES=4
-export THREADS=3
+# The three sign-off runs go side by side on 6, 4 and 5 cores, in
+# proportion to their work (the partition has the most mutants, the
+# changed top the longest errors run), beside one lane of single-thread
+# steps. Synthesis and placement run first, alone, at the 8 threads of the
+# release build, so that CI's netlists are the release build's. The counts
+# are pinned so that a run repeats exactly.
+export THREADS=8
 
 # Runs one step under a time limit, with its output in build/ci/NAME.log.
 # Its time and verdict go to build/ci/NAME.result for the summary, since
@@ -67,7 +69,7 @@ export -f wait_miss
 
 # Lanes
 function_of() {
-    step "signoff_$1" 60m signoff run signoff/$1.toml -j $SIGNOFF_CORES --only lock,design,bench,coverage,mutants
+    step "signoff_$1" 60m signoff run signoff/$1.toml -j $2 --only lock,design,bench,coverage,mutants
 }
 
 # Changed top of the metal-only revision, on the patched copy of the sources
@@ -75,7 +77,7 @@ eco_lane() {
     if [ $eco_sources = yes ]; then
         step errors_proof 5m make errors-proof
         step eco_model 5m make eco-model-test
-        function_of ncc_matcher_eco
+        function_of ncc_matcher_eco 5
     else
         skip errors_proof "the patches did not apply"
         skip eco_model "the patches did not apply"
@@ -83,12 +85,9 @@ eco_lane() {
     fi
 }
 
-# Benches of the project, then the partition through global placement with
-# its equivalence proof, and the early runs of the three tops.
-# The top is synthesized on the placed partition's views, so it follows the
-# partition's flow. The compact top's early run reads the netlist that it
-# shares with the changed top; CI places nothing of it.
-flow_lane() {
+# Benches of the project, and the checks and early runs on what the
+# prelude built
+check_lane() {
     step model 10m python3 -m unittest discover -s tests/model
     step normalizer 10m make normalizer-test
     step pace 10m make pace-checks
@@ -97,8 +96,8 @@ flow_lane() {
     step unreset 5m make unreset-proof
     step wait_miss 10m bash -c wait_miss
 
-    if step flow 60m make ci; then
-        step early_ncc_correlator 20m signoff run signoff/ncc_correlator.toml -j $THREADS \
+    if [ $flow = yes ]; then
+        step early_ncc_correlator 20m signoff run signoff/ncc_correlator.toml -j 1 \
             --early build/ncc_correlator/stitch.def
         step floorplan_ncc_correlator 5m python3 scripts/check_floorplan.py ncc_correlator \
             build/ncc_correlator/stitch.def --floorplan build/ncc_correlator/floorplan.def --pending signoff/pending
@@ -111,38 +110,48 @@ flow_lane() {
 
     # The top's early run reads the placed DEF where a make target has
     # built one, and the synthesized netlist otherwise.
-    if step synth_ncc_matcher 60m make synth-ncc_matcher; then
+    if [ $synth_top = yes ]; then
         local top=build/ncc_matcher/synth.v
         [ -s build/ncc_matcher/stitch.def ] && top=build/ncc_matcher/stitch.def
-        step early_ncc_matcher 20m signoff run signoff/ncc_matcher.toml -j $THREADS --early $top
+        step early_ncc_matcher 20m signoff run signoff/ncc_matcher.toml -j 1 --early $top
     else
         skip early_ncc_matcher "the top was not synthesized"
     fi
 
-    if [ $eco_sources = no ]; then
-        skip synth_ncc_matcher_eco "the patches did not apply"
-        skip early_ncc_matcher_compact "the patched top was not synthesized"
-    elif step synth_ncc_matcher_eco 60m make synth-ncc_matcher_eco; then
-        step early_ncc_matcher_compact 20m signoff run signoff/ncc_matcher_compact.toml -j $THREADS \
+    # The compact top's early run reads the netlist that it shares with the
+    # changed top; CI places nothing of it.
+    if [ $synth_eco = yes ]; then
+        step early_ncc_matcher_compact 20m signoff run signoff/ncc_matcher_compact.toml -j 1 \
             --early build/ncc_matcher_eco/synth.v
     else
         skip early_ncc_matcher_compact "the patched top was not synthesized"
     fi
 }
 
-# Shared inputs
-# The patched copy of the sources is made once, ahead of the lanes that
-# read it.
+# Prelude
+# The patched copy of the sources, the partition through global placement
+# with its equivalence proof, and both tops' synthesis, which reads the
+# placed partition's views.
 step grade 1m make grade-check
 eco_sources=no
 step eco_sources 5m make eco-src && eco_sources=yes
+flow=no
+step flow 60m make ci && flow=yes
+synth_top=no
+step synth_ncc_matcher 60m make synth-ncc_matcher && synth_top=yes
+synth_eco=no
+if [ $eco_sources = yes ]; then
+    step synth_ncc_matcher_eco 60m make synth-ncc_matcher_eco && synth_eco=yes
+else
+    skip synth_ncc_matcher_eco "the patches did not apply"
+fi
 
 # Lanes side by side
 # Their lines interleave in this log; each step's own log is whole.
-function_of ncc_correlator &
-function_of ncc_matcher &
+function_of ncc_correlator 6 &
+function_of ncc_matcher 4 &
 eco_lane &
-flow_lane &
+check_lane &
 wait
 
 # Withdrawn macro in what was built and in the sources
@@ -161,16 +170,15 @@ fi
 # Summary
 # Every step is listed in its lane's order; a step without a result file
 # counts as failed.
-steps=(grade eco_sources
+steps=(grade eco_sources flow synth_ncc_matcher synth_ncc_matcher_eco
        signoff_ncc_correlator
        signoff_ncc_matcher
        errors_proof eco_model signoff_ncc_matcher_eco
-       model normalizer pace watch wait_slowed unreset wait_miss flow early_ncc_correlator
-       floorplan_ncc_correlator faults synth_ncc_matcher early_ncc_matcher synth_ncc_matcher_eco
-       early_ncc_matcher_compact
+       model normalizer pace watch wait_slowed unreset wait_miss early_ncc_correlator
+       floorplan_ncc_correlator faults early_ncc_matcher early_ncc_matcher_compact
        withdrawn_built withdrawn_sources)
 echo
-echo "CI summary (lanes side by side: partition, top, changed top, benches and flow)"
+echo "CI summary (after the prelude, four lanes side by side: partition, top, changed top, checks)"
 failed=0
 for name in "${steps[@]}"; do
     if [ -f "$logs/$name.result" ]; then
