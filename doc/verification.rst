@@ -416,7 +416,7 @@ Check                          What it holds
 ``make wait-test``             at least one coarse unload waits for the integral build, with every score and result compared (a listed miss)
 ``make wait-test-slowed``      the wait test on a copy whose build reads in one cycle of four, where unloads wait and every score and result matches
 ``make unreset-proof``         the sequencer's ``build_start`` needs no reset, from the flattened RTL
-``make flat-timing``           setup and hold of both levels linked, clk insertion and skew through the hierarchy, at each corner; each SRAM's lead, read and input slack
+``make flat-timing``           setup and hold of both levels linked, clk insertion and skew through the hierarchy, at each corner; the clock paths of the earliest and latest register; each SRAM's lead, read and input slack
 ``make grade-check``           the designs' clk entries hold the period of ``constraints/grade.sdc``
 ``scripts/check_handoff.py``   every view of the hand-off, the spare list against the netlist and the groups' contents, used spares' nets (``make handoff``, which also compares the top's timing models with its layout)
 ``make errors-proof``          the error counter's next state for every count and pair of events, against min(count + events, 0xFFFF)
@@ -579,7 +579,8 @@ full with their checks above, and the list gathers them.
 - Release 1.4: the floorplan check does not tell the compact outline from
   1.2's, and the die area goal of the compact top's sign-off holds it. The
   compact top's clock skew through the hierarchy is 0.423 ns at the slow
-  corner, against 0.283 ns in 1.2, within the 0.7 ns limit. Its detailed
+  corner, against 0.283 ns in 1.2, within the 0.7 ns limit, and the
+  floorplan document gives its cause. Its detailed
   route opened a ring of wire on one spare tie net in an order that
   extraction could not follow. The mend stage writes such nets again, and
   runs in the compact top's flow only (r11).

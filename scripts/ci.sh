@@ -12,12 +12,12 @@ rm -rf "$logs"
 mkdir -p "$logs"
 
 # Cores
-# The three sign-off runs go side by side on 6, 4 and 5 cores, in
-# proportion to their work (the partition has the most mutants, the
-# changed top the longest errors run), beside one lane of single-thread
-# steps. Synthesis and placement run first, alone, at the 8 threads of the
-# release build, so that CI's netlists are the release build's. The counts
-# are pinned so that a run repeats exactly.
+# The three sign-off runs go side by side on 7, 5 and 5 cores, beside one
+# lane of single-thread steps. Each run leaves cores idle in its serial
+# phases (proofs, the bench's build), so these counts keep the machine's 15
+# cores busy without a queue. Synthesis and placement run first, alone, at
+# the 8 threads of the release build, so that CI's netlists are the release
+# build's. The counts are pinned so that a run repeats exactly.
 export THREADS=8
 
 # Runs one step under a time limit, with its output in build/ci/NAME.log.
@@ -148,8 +148,8 @@ fi
 
 # Lanes side by side
 # Their lines interleave in this log; each step's own log is whole.
-function_of ncc_correlator 6 &
-function_of ncc_matcher 4 &
+function_of ncc_correlator 7 &
+function_of ncc_matcher 5 &
 eco_lane &
 check_lane &
 wait

@@ -178,6 +178,18 @@ verdict skew/$scene [expr {$skew <= $max_skew}] \
     [format "%.3f ns at most %.1f, from %.3f at %s to %.3f at %s" $skew $max_skew \
          [lindex $earliest 2] [lindex $earliest 0] [lindex $last 2] [lindex $last 0]]
 
+# Clock paths of the earliest and the latest register
+# The hold check into each register shows its whole late clock path, buffer
+# by buffer, which is where a change of skew is read.
+foreach entry [list $earliest $last] {
+    set register [[get_pins [lindex $entry 0]] instance]
+    with_output_to_variable path {
+        report_checks -path_delay min -scenes $scene -to $register -format full_clock_expanded -digits 3
+    }
+    puts $report "clock path to [get_full_name $register]"
+    puts $report $path
+}
+
 # Arrivals by part of the hierarchy, for the record
 foreach part [concat $instances top] {
     set pattern [expr {$part eq "top" ? "*" : "$part/*"}]

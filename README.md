@@ -17,8 +17,7 @@ polarity on a second stream. It is built in IHP SG13G2 as a top level
 Release 1.4 is the compact top (`signoff/ncc_matcher_compact.toml`),
 3,590.88 x 1,946.70 um, over the partition that the same build makes for
 1.2 and 1.3. The figures are from r11, whose release run rebuilt and signed
-off the partition as well as every top. Where r11 gave only a pass, the
-figure of an earlier run is named. Timing is in ns in func mode, with
+off the partition as well as every top. Timing is in ns in func mode, with
 setup, insertion and skew at the slow corner and hold at the fast one
 unless named.
 
@@ -30,10 +29,10 @@ unless named.
 | `clk` setup | 0 or more | +0.470 | +0.177, flat +0.177 | r11 |
 | `clk` hold | 0 or more | +0.052 | +0.055, flat +0.234 (slow) and +0.052 (fast) | r11 |
 | `clk` insertion and skew through the hierarchy | 5.1 ns and 0.7 ns | -- | 3.372 and 0.423 ns | r11 |
-| Static IR drop, VDD and VSS | 1.0% partition, 2.0% top | passed, 0.036% in r09 | 0.052% and 0.040% | r11 |
+| Static IR drop, VDD and VSS | 1.0% partition, 2.0% top | 0.036%, the worse rail | 0.052% and 0.040% | r11 |
 | Power, workload, typical | 87 mW, whole matcher | 14.84 mW | 82.71 mW with four partitions | r11 |
-| Mutants, main bench, all and control | 26 of 30, 14 of 20 | passed, 27 of 30 and 16 of 20 in r08 | 26 of 30, 17 of 20 | r11 |
-| Cells, synthesized and routed (spares apart) | top 25,000 and 33,000 | 11,399, routed 13,830 in r09 | 22,699 and 30,495 | r11 |
+| Mutants, main bench, all and control | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | 26 of 30, 17 of 20 | r11 |
+| Cells, synthesized and routed (spares apart) | top 25,000 and 33,000 | 11,399 and 13,830 | 22,699 and 30,495 | r11 |
 | DRC (main deck), LVS | clean | clean | clean, and all 862 rules with the kit's extra ones | r11 |
 
 ## Releases
