@@ -466,6 +466,33 @@ top's synthesized netlist and on the compact top's, which it shares with
 the changed top, and the floorplan and scan check with its planted faults
 and the withdrawn-macro check.
 
+CI runs its steps side by side. The partition's function run starts first,
+beside a prelude that makes the patched copy, takes the partition through
+global placement with its proof and synthesizes both tops at the release
+build's 8 threads. The function runs of the top and the changed top and a
+lane of the single-thread steps then run beside it, on 7, 5 and 5 cores
+for the three sign-off runs. The log ends with each step's verdict and time
+and the whole time.
+
+The partition's function run sets CI's time. Alone on the machine it takes
+about 10 minutes (606 s in release 1.3's CI, where the steps ran one after
+another), and beside the other two about 20 (1,207 s). Its mutants that
+survive or are proved equivalent each repeat the bench's twelve runs, about
+70 s on the RTL, one after another, and every run is slower when all cores
+are busy. The bench is the locked main bench, and the mutant and coverage
+bars are the specification's, so the run cannot be shortened without
+dropping a check that the specification asks for. Measured on an idle
+machine from a clean clone:
+
+============================================= ========= ======= =========== ===========
+Arrangement                                   Partition Top     Changed top Whole
+============================================= ========= ======= =========== ===========
+one after another, on all cores (release 1.3) 606 s     507 s   512 s       30 min 30 s
+side by side on 4, 4 and 4 cores              1,797 s   1,261 s 1,318 s     29 min 59 s
+side by side on 6, 4 and 5 cores              1,208 s   1,114 s 942 s       20 min 49 s
+side by side on 7, 5 and 5 cores              1,207 s   1,047 s 1,049 s     20 min 59 s
+============================================= ========= ======= =========== ===========
+
 The pin-grid checks of the changed and the compact top (``make
 eco-pin-grid``, ``make compact-pin-grid``) and their planted off-grid pins
 were retired after r11. They held every Metal1 pin shape outside the kit's

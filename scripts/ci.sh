@@ -15,9 +15,10 @@ mkdir -p "$logs"
 # The three sign-off runs go side by side on 7, 5 and 5 cores, beside one
 # lane of single-thread steps. Each run leaves cores idle in its serial
 # phases (proofs, the bench's build), so these counts keep the machine's 15
-# cores busy without a queue. Synthesis and placement run first, alone, at
-# the 8 threads of the release build, so that CI's netlists are the release
-# build's. The counts are pinned so that a run repeats exactly.
+# cores busy without a queue. Synthesis and placement run at the 8 threads
+# of the release build, so that CI's netlists are the release build's,
+# beside the partition's run alone. The counts are pinned so that a run
+# repeats exactly.
 export THREADS=8
 
 # Runs one step under a time limit, with its output in build/ci/NAME.log.
@@ -129,12 +130,16 @@ check_lane() {
 }
 
 # Prelude
-# The patched copy of the sources, the partition through global placement
-# with its equivalence proof, and both tops' synthesis, which reads the
-# placed partition's views.
+# The patched copy of the sources, then the partition through global
+# placement with its equivalence proof and both tops' synthesis, which reads
+# the placed partition's views. The partition's function run is the longest
+# step and needs none of these, so it starts beside them.
 step grade 1m make grade-check
 eco_sources=no
 step eco_sources 5m make eco-src && eco_sources=yes
+
+function_of ncc_correlator 7 &
+
 flow=no
 step flow 60m make ci && flow=yes
 synth_top=no
@@ -148,7 +153,6 @@ fi
 
 # Lanes side by side
 # Their lines interleave in this log; each step's own log is whole.
-function_of ncc_correlator 7 &
 function_of ncc_matcher 5 &
 eco_lane &
 check_lane &
@@ -178,7 +182,7 @@ steps=(grade eco_sources flow synth_ncc_matcher synth_ncc_matcher_eco
        floorplan_ncc_correlator faults early_ncc_matcher early_ncc_matcher_compact
        withdrawn_built withdrawn_sources)
 echo
-echo "CI summary (after the prelude, four lanes side by side: partition, top, changed top, checks)"
+echo "CI summary (the partition beside the prelude, then the top, changed top and checks beside it)"
 failed=0
 for name in "${steps[@]}"; do
     if [ -f "$logs/$name.result" ]; then
