@@ -354,19 +354,20 @@ groups in 1.2.
 Clock skew
 ~~~~~~~~~~
 
-Flat timing at the slow corner (r11) puts the compact top's earliest
-register in partition 3 (``u_corr3/tpl_wr_addr_q[8]``, 2.789 ns midway
-between early and late) and its latest at a read register of region macro 1
+Flat timing at the slow corner (r11, and r12 with the clock paths) puts
+the compact top's earliest register in partition 3
+(``u_corr3/tpl_wr_addr_q[8]``, 2.789 ns midway between early and late) and
+its latest at a read register of region macro 1
 (``u_buffer.g_full[1].u_sram.rdata[27]``, 3.212 ns), where 1.2's top spans
 from ``u_ring.snapshot_ack_delay[0]`` (3.122 ns) to
 ``u_stream.skid_count[1]`` (3.405 ns). In the lower die the tree builder
 reaches the partitions' taps through four buffers with a 16x root, where 1.2
 used five with a 4x root, so partition 3's clock pin, still behind 1.2's two
-lag buffers, is reached 0.47 ns earlier (1.126 against 1.593 ns, late). The
-top's latest branches, which the builder pads to its own target with small
-buffers, came only 0.09 ns earlier (3.372 against 3.463 ns, late, at
-``rdata[27]``), so the partitions now open the spread where in 1.2 they sat
-inside it.
+lag buffers, is reached 0.47 ns earlier (1.126 ns late, against 1.593 ns
+when 1.2's top of the r11 build is timed the same way). The top's latest
+branches, which the builder pads to its own target with small buffers, came
+only 0.09 ns earlier (3.372 against 3.463 ns late at ``rdata[27]``), so the
+partitions now open the spread where in 1.2 they sat inside it.
 
 Mended wiring
 ~~~~~~~~~~~~~

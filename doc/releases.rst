@@ -175,6 +175,6 @@ Die area                                               at most 7,000,000 um2 (1.
 ``clk`` insertion and skew through the hierarchy, slow 5.1 ns, 0.7 ns                     3.372 ns, 0.423 ns                              3.576 ns, 0.275 ns
 Power, workload, typical                               at most 87 mW                      82.71 mW                                        82.67 mW
 Static IR drop, VDD and VSS                            2.0%                               0.052%, 0.040%                                  0.043%, 0.038%
-Mutants, top, main bench                               26 of 30, 14 of 20                 26 of 30, 17 of 20                              26 of 30, 17 of 20
+Mutants, top, main bench                               26 of 30, 14 of 20                 27 of 30, 17 of 20                              26 of 30, 17 of 20
 Cycles, sustained and from idle                        at most 40,000                     37,047 and 37,607                               the same
 ====================================================== ================================== =============================================== ==============================

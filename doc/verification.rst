@@ -476,13 +476,15 @@ and the whole time.
 
 The partition's function run sets CI's time. Alone on the machine it takes
 about 10 minutes (606 s in release 1.3's CI, where the steps ran one after
-another), and beside the other two about 20 (1,207 s). Its mutants that
-survive or are proved equivalent each repeat the bench's twelve runs, about
-70 s on the RTL, one after another, and every run is slower when all cores
-are busy. The bench is the locked main bench, and the mutant and coverage
-bars are the specification's, so the run cannot be shortened without
-dropping a check that the specification asks for. Measured on an idle
-machine from a clean clone:
+another), and beside the other two 14 to 20 minutes (867 to 1,207 s), as
+the machine's speed varies. Its mutants that survive or are proved
+equivalent each repeat the bench's twelve runs, about 70 s on the RTL, one
+after another, and every run is slower when all cores are busy. The bench
+is the locked main bench, and the mutant and coverage bars are the
+specification's, so the run cannot be shortened without dropping a check
+that the specification asks for. Measured on an idle
+machine from a clean clone, the last row being the arrangement in use (r12),
+where the machine ran faster than for the rows above it:
 
 ============================================= ========= ======= =========== ===========
 Arrangement                                   Partition Top     Changed top Whole
@@ -491,6 +493,7 @@ one after another, on all cores (release 1.3) 606 s     507 s   512 s       30 m
 side by side on 4, 4 and 4 cores              1,797 s   1,261 s 1,318 s     29 min 59 s
 side by side on 6, 4 and 5 cores              1,208 s   1,114 s 942 s       20 min 49 s
 side by side on 7, 5 and 5 cores              1,207 s   1,047 s 1,049 s     20 min 59 s
+the partition beside the prelude, 7, 5 and 5  867 s     746 s   776 s       14 min 28 s
 ============================================= ========= ======= =========== ===========
 
 The pin-grid checks of the changed and the compact top (``make
@@ -565,6 +568,13 @@ full with their checks above, and the list gathers them.
   sign-off command's proofs decided none of them. At the partition the
   template pin register loaded after a write, ``cmd_start_q`` without reset
   and lane 11's accumulator loaded in every lane clock cycle survive.
+- The tops' mutant count by the main bench can differ by one between
+  release runs of the same sources. The sign-off command sets aside the
+  decimator line gate's enable stuck on (mutant 20) only when its analysis
+  of the gated registers ends within its time, and then draws another,
+  which the bench catches. The changed top caught 27 of 30 in r11 and 26
+  in r12, the compact top 27 in both and 1.2's top 26 in both. The bar is
+  26.
 - The extra benches count for coverage and mutants only outside a release,
   and never on netlists.
 - Listed miss: the wait test fails, because no input makes a coarse unload

@@ -52,6 +52,10 @@ r11 ncc_correlator      release   +0.470 0.0    +0.052 --       0   1.076
 r11 ncc_matcher         release   +0.373 0.0    +0.042 --       0   8.619
 r11 ncc_matcher_eco     release   +0.314 0.0    +0.042 --       0   8.619
 r11 ncc_matcher_compact release   +0.177 0.0    +0.055 --       0   6.990
+r12 ncc_correlator      release   +0.470 0.0    +0.052 --       0   1.076
+r12 ncc_matcher         release   +0.373 0.0    +0.042 --       0   8.619
+r12 ncc_matcher_eco     release   +0.314 0.0    +0.042 --       0   8.619
+r12 ncc_matcher_compact release   +0.177 0.0    +0.055 --       0   6.990
 === =================== ========= ====== ====== ====== ======== === =====
 
 From r09 on the period is the 7.5 ns of the 133 MHz grade. The r09
@@ -66,7 +70,9 @@ The r11 rows are the compact top of release 1.4: placement, global route
 at the placement densities of 0.55 and 0.65 (the flow keeps 0.55), the
 final stage of the run at 0.55, its recorded sign-off, which left DRC to
 runs of its own, and the release run of release 1.4, which rebuilt every
-level and signed off all four configurations.
+level and signed off all four configurations. The r12 rows repeat that
+release run on the hand-off state of release 1.4, after the documents, CI
+and the project's checks changed.
 
 Each release's commit, run and figures against its targets are gathered in
 :doc:`../doc/releases`.
@@ -87,3 +93,4 @@ Records
    r09_release_1_2
    r10_release_1_3
    r11_release_1_4
+   r12_handoff_1_4
