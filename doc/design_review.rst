@@ -324,7 +324,7 @@ those of ``tests/tb`` (``+test=NAME``).
        runs in every release run (:doc:`verification`, Project checks).
      - ``compact-pin-grid`` and ``compact-faults`` in the release run, DRC
        with the extra rules, run r11. After r11, sign-off's DRC in every
-       release run, where the rule passed in r10 and r11.
+       release run, where the rule passed in r10, r11 and r12.
    * - D3
      - CI places no top, and the floorplan check knows only the partition
        and 1.2's top.

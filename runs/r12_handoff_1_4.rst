@@ -100,6 +100,8 @@ home, on an idle machine right after this run, it passed in 14 min 28 s
 (868 s of steps), against 27 min 27 s for r11's CI with its steps one after
 another. The partition's function run set the time (867 s); the top's took
 746 s and the changed top's 776 s. The mean load was 13.5 on 15 cores.
+CI of ``114c494``, which adds this record, passed in 13 min 52 s (832 s of
+steps, the partition's run 830 s, mean load 13.0).
 
 The machine's speed varies between runs. Earlier the same evening the
 sign-off runs in CI took up to 40 % longer in the arrangements that the
