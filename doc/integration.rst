@@ -132,9 +132,9 @@ register is on it.
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. Each must stay low for at least
-160 ns (20 ``clk`` cycles, 4 ``ring_clk`` cycles), with its clock running.
-The way from each reset pin to its synchronizer is held to one ``clk``
-period.
+160 ns at any ``clk`` period (4 ``ring_clk`` cycles), with its clock
+running. The way from each reset pin to its synchronizer is held to one
+``clk`` period.
 
 Scan
 ----

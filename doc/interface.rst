@@ -36,9 +36,12 @@ Port                    Dir Clock        Function
 ======================= === ============ ========================================================
 
 Every input is captured by a flop, with at most an enable mux ahead of it,
-and every output comes from a flop, with one exception. ``m_axis_tready``
+and every output comes from a flop, with two exceptions. ``m_axis_tready``
 drives the hold enable of the result registers directly, because a
 registered ready would present an accepted word a second time.
+``ring_in_valid`` and ``ring_in_data`` pass through the frame decode and the
+response select before the ``ring_out_data`` flop, which keeps the
+pass-through to one cycle.
 ``s_axis_tvalid`` also enables the clock gates of the stream's skid entries,
 and :doc:`units` gives that path's timing.
 
@@ -85,11 +88,14 @@ can be taken before it falls, and a two-word skid buffer holds them. Nothing
 is written until those results have been formed.
 
 Template words are then taken at one every four cycles, with
-``s_axis_tready`` pacing the source, so a template takes 514 cycles. Each of
-its 128 words takes four, and two more follow the last word while the two
-sums words are written, after which the next header can be taken. With its
-header a template occupies the stream for 515 cycles, and all 24 angles load
-in 12,360 cycles (103 us). Template loads lie outside the 40,000-cycle
+``s_axis_tready`` pacing the source, so a template takes at most 514 cycles.
+Each of its 128 words takes four, and two more follow the last word while
+the two sums words are written, after which the next header can be taken.
+With its header a template occupies the stream for at most 515 cycles, and
+all 24 angles load in at most 12,360 cycles (103 us). A template that
+follows an idle stream is quicker, because its first payload words are taken
+on consecutive cycles into the skid buffer, and takes 507 cycles to the next
+header. Template loads lie outside the 40,000-cycle
 figure of a component, and at this rate the matcher forms the sums of a
 template with three 8-bit squarers instead of twelve, a quarter of the
 word's pixels a cycle.
@@ -212,8 +218,8 @@ When an error bit is set, bits 55:16 are 0.
 Throughput
 ----------
 
-With all templates loaded, one component takes at most 40,000 ``clk``
-cycles from its region header to its result word. When regions follow each
+With all templates loaded, a component that finds the matcher idle takes
+at most 40,000 ``clk`` cycles from its region header to its result word. When regions follow each
 other without a gap in the stream and results are taken at once, a result
 leaves at most every 40,000 cycles. The next region streams into the other
 buffer while the current one is matched.
@@ -234,8 +240,8 @@ Bits  Field
 31:30 operation: 0 read, 1 write, 2 response, 3 reserved
 29:24 node address; this node is 0x21
 23:20 register
-19:16 status, in a response
-15:0  data: write data, or read data in a response
+19:16 status in a response; ignored in a request
+15:0  write data, or read data in a response; ignored in a read request
 ===== ==================================================
 
 A response keeps the node address and register of its request. For a write
@@ -245,9 +251,9 @@ its data field holds the written value.
 Status Meaning
 ====== ============================================================
 0      done
-1      no such register
+1      no such register (7 to 15); a read returns data 0
 2      register is read-only
-3      refused: the ``clk`` domain is in reset, nothing was written
+3      refused: the node does not see the ``clk`` domain out of reset, nothing was written
 ====== ============================================================
 
 Registers
@@ -258,11 +264,11 @@ Reg Name      Type Reset  Contents
 === ========= ==== ====== =============================================================
 0   ID        RO   0x4E43 identifies the matcher
 1   THRESHOLD RW   0x4000 presence threshold, signed Q1.15
-2   STATUS    RO   0      bit 0: the ``clk`` domain is out of reset and holds THRESHOLD
+2   STATUS    RO   0      bit 0: the ``clk`` domain is out of reset and holds THRESHOLD; bits 15:1 read 0
 3   RESULTS   RO   0      result words sent, modulo 2^16
 4   ERRORS    RO   0      error results and dropped packets, modulo 2^16
 5   VALID_LO  RO   0      valid bits of angles 15 to 0
-6   VALID_HI  RO   0      valid bits of angles 23 to 16 in bits 7:0
+6   VALID_HI  RO   0      valid bits of angles 23 to 16 in bits 7:0; bits 15:8 read 0
 === ========= ==== ====== =============================================================
 
 Registers 3 to 6 come from a snapshot that the ``clk`` domain sends whenever
@@ -271,8 +277,14 @@ whole snapshot, never a mix of two. The ``clk`` domain holds a copy of
 THRESHOLD. The ring node sends the register to the copy after every write
 and after either reset ends. A write that arrives while a transfer is in
 flight is sent when that transfer has arrived, so the copy always ends equal
-to the register. Presence is decided against the copy as it stands when the
-result is formed.
+to the register. STATUS bit 0 is 0 from a THRESHOLD write until its copy has
+been acknowledged. Presence is decided against the copy as it stands when
+the result is formed.
+
+The copy takes a THRESHOLD write within 10 ``ring_clk`` cycles of its
+response, and STATUS bit 0 returns within 16. A change of registers 3 to 6
+can be read within 16 ``ring_clk`` cycles. Each domain sees the other's
+reset start and end within three cycles of its own clock.
 
 Resets
 ------
@@ -285,7 +297,7 @@ asynchronously by the other's reset.
 ============== =================================================
 Reset          Minimum low time
 ============== =================================================
-``rst_n``      160 ns (4 ``ring_clk`` cycles, 20 ``clk`` cycles)
+``rst_n``      160 ns at any ``clk`` period (4 ``ring_clk`` cycles)
 ``ring_rst_n`` 160 ns
 ============== =================================================
 
@@ -298,12 +310,19 @@ other domain's clock, so the other domain always sees the reset.
   word that was offered but not taken is lost. ``s_axis_tready`` and
   ``m_axis_tvalid`` are low. The ring node refuses writes to THRESHOLD with
   status 3 from when it sees the reset until it sees it end, and STATUS
-  bit 0 reads 0. After the reset ends the ring node sends THRESHOLD again,
-  and ``s_axis_tready`` stays low until the copy has arrived.
+  bit 0 reads 0. Registers 3 to 6 keep the last snapshot while ``rst_n`` is
+  low and until the first snapshot after it arrives, within 10 ``ring_clk``
+  cycles after it ends. After the reset ends the ring node sends THRESHOLD
+  again, and ``s_axis_tready`` stays low until the copy has arrived.
 
 ``ring_rst_n`` alone
   Every ring register returns to its reset value. Frames that arrive during
-  the reset are dropped and ``ring_out_valid`` is low. In the ``clk``
+  the reset, and in the first two ``ring_clk`` cycles after it ends, are
+  dropped, and ``ring_out_valid`` is low. THRESHOLD writes in the two cycles
+  after that are refused with status 3, because the node has not yet seen
+  that the ``clk`` domain is out of reset. Registers 3 to 6 read 0 until the
+  ``clk`` domain has sent them again, within 10 ``ring_clk`` cycles after the
+  reset ends. In the ``clk``
   domain the crossing is cleared and the copy of THRESHOLD is marked stale,
   so ``s_axis_tready`` is low until the reset value of THRESHOLD has
   arrived. Components already accepted go on, and results keep flowing.
@@ -325,7 +344,7 @@ template header while earlier regions are queued        the template waits until
 region header with both region buffers in use           ``s_axis_tready`` low until the oldest component's result has been formed
 two ring writes to THRESHOLD before the first arrives   the copy takes the second value, the first may be skipped
 ring read of RESULTS while a snapshot is in flight      returns the old snapshot or the new one, whole
-ring write during ``rst_n``                             refused with status 3; the register keeps its value
+ring write to THRESHOLD during ``rst_n``                refused with status 3; the register keeps its value
 result ready while ``m_axis_tready`` is low             held; matching of the next component continues and waits only for a place in the two-word result buffer
 decimator writes and coarse reads, half-resolution RAM  reads go first; writes wait in a four-word queue, and the stream stalls while it is full
 integral build and coarse reads, half-resolution RAM    coarse reads go first

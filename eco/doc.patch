@@ -1,13 +1,13 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -260,11 +260,24 @@
+@@ -270,11 +270,24 @@
  1   THRESHOLD RW   0x4000 presence threshold, signed Q1.15
- 2   STATUS    RO   0      bit 0: the ``clk`` domain is out of reset and holds THRESHOLD
+ 2   STATUS    RO   0      bit 0: the ``clk`` domain is out of reset and holds THRESHOLD; bits 15:1 read 0
  3   RESULTS   RO   0      result words sent, modulo 2^16
 -4   ERRORS    RO   0      error results and dropped packets, modulo 2^16
 +4   ERRORS    RO   0      error results and dropped packets, held at 0xFFFF
  5   VALID_LO  RO   0      valid bits of angles 15 to 0
- 6   VALID_HI  RO   0      valid bits of angles 23 to 16 in bits 7:0
+ 6   VALID_HI  RO   0      valid bits of angles 23 to 16 in bits 7:0; bits 15:8 read 0
  === ========= ==== ====== =============================================================
  
 +ERRORS rises by the number of errors in a cycle, which is at most two (a
