@@ -51,9 +51,10 @@ endef
 
 # Equivalence
 # The reference is the RTL as word-level cells, without the scan outputs that
-# only the layout drives. The job holds scan_en and test_mode at 0, their
-# functional values: the shift muxes stay shut and the inferred clock gates,
-# whose test enables the scan stage ties to test_mode, follow their enables.
+# only the layout drives. The job holds scan_en at 0, and at the top test_mode
+# too, their functional values: the shift muxes stay shut, the clock gates,
+# whose test enables the scan stage ties to scan_en, follow their enables, and
+# the resets go through their synchronizers.
 # Where the reference's findings name an x of the RTL, the netlist may take
 # any value there, as the reference writer asks.
 EQUIV_BUDGET_S ?= 1800
@@ -76,7 +77,7 @@ define equiv_job
 	  echo "clock: ['clk']"; \
 	  echo "reset: {rst_n: 0}"; \
 	  echo "reset_cycles: 2"; \
-	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "constants: {scan_en: 0$(if $(filter ncc_matcher,$(1)),$(comma) test_mode: 0)}"; \
 	  echo "hints: ['in/hints']"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "threads: $(THREADS)"; \
