@@ -6,13 +6,22 @@ create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Scan and test logic held off in normal operation
+# Scan and test logic held off in normal operation: the chains are shut, the
+# clock gates follow their enables and each reset goes through its
+# synchronizer
 set_case_analysis 0 [get_ports scan_en]
-# Clock gates follow their enables and resets their synchronizers
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/ocv.sdc
 source constraints/ncc_matcher.ports.sdc
+
+# Resets
+# Each reset is asserted asynchronously and released by its own domain's
+# synchronizer, so only its way to that synchronizer needs a bound, of one
+# clk period.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# The release is synchronized, so a hold check on the raw reset means nothing.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk
 # The ring node crosses by a toggle handshake whose data word is held until

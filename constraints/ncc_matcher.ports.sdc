@@ -1,4 +1,6 @@
 # Matcher top-level interfaces, shared by both modes
+#
+# The resets are timed apart in each mode, since test_mode changes their way.
 
 # Boundary
 # Drivers and loads are the specification's. Timing views leave the driver
@@ -7,9 +9,6 @@ if {![info exists ::env(TIMING_VIEW)]} {
     set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 }
 set_load 0.020 [all_outputs]
-
-# The functional clk period, which the reset bound below takes in both modes
-source constraints/grade.sdc
 
 source /opt/signoff/sdc.tcl
 set on_clk  [at_mean_arrival clk]
@@ -39,11 +38,3 @@ set_input_delay {*}$on_ring -max 20.0 $ring_in
 set_input_delay {*}$on_ring -min 0.0 $ring_in
 set_output_delay {*}$on_ring -max 20.0 $ring_out
 set_output_delay {*}$on_ring -min 0.0 $ring_out
-
-# Resets
-# Each reset is asserted asynchronously and released by its own domain's
-# synchronizer, so only its way to that synchronizer needs a bound, of one
-# clk period.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# The release is synchronized, so a hold check on the raw reset means nothing.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -7,7 +7,7 @@ create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Clock gates open and resets held inactive for the whole test
+# Test mode: each domain's reset follows its own pin, past its synchronizer
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/ocv.sdc
@@ -30,3 +30,13 @@ set_input_delay {*}$on_ring -max 20.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$on_ring -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$on_ring -max 20.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$on_ring -min 0.0 [get_ports {scan_out[8]}]
+
+# Resets
+# The tester holds each reset pin inactive while it shifts and pulls it low in
+# a capture, driving it half a period from its clock's edges as it drives
+# scan_en. In test mode the pin reaches the domain's reset pins directly, so
+# recovery and removal are timed from it like data.
+set_input_delay {*}$on_clk -max 20.0 [get_ports rst_n]
+set_input_delay {*}$on_clk -min 0.0 [get_ports rst_n]
+set_input_delay {*}$on_ring -max 20.0 [get_ports ring_rst_n]
+set_input_delay {*}$on_ring -min 0.0 [get_ports ring_rst_n]

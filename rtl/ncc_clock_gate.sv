@@ -1,4 +1,8 @@
 // Latch-based clock gate
+//
+// test_enable opens the gate whatever its enable. Every instance takes scan_en
+// there, so the gate is open while the chains shift and follows its enable in
+// a capture, as in function.
 
 module ncc_clock_gate (
   input  logic clk,

@@ -28,7 +28,6 @@ module ncc_correlator #(
   output logic             score_last,
   output logic [43:0]      score_data,
   input  logic             scan_en,
-  input  logic             test_mode,
   input  logic [1:0]       scan_in,
   output logic [1:0]       scan_out
 );
@@ -111,7 +110,7 @@ module ncc_correlator #(
   ncc_clock_gate u_gate (
     .clk        (clk),
     .enable     (gate_enable),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (part_clk)
   );
 
@@ -183,7 +182,7 @@ module ncc_correlator #(
     ncc_lane u_lane (
       .clk           (part_clk),
       .rst_n         (rst_n),
-      .test_mode     (test_mode),
+      .scan_en       (scan_en),
       .enable        (lane_enable[j]),
       .template_pixel(template_pixel),
       .region_pixel  (region_pixels[8 * j +: 8]),

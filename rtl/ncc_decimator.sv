@@ -8,7 +8,7 @@
 module ncc_decimator (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [63:0] in_data,
   input  logic        in_odd_row,
@@ -45,7 +45,7 @@ module ncc_decimator (
     ncc_clock_gate u_gate (
       .clk        (clk),
       .enable     (in_valid & ~in_odd_row & (in_word == 3'(w))),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (entry_clk)
     );
 
@@ -60,7 +60,7 @@ module ncc_decimator (
   ncc_clock_gate u_out_gate (
     .clk        (clk),
     .enable     (in_valid & in_odd_row),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (out_clk)
   );
 

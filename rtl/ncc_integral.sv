@@ -11,7 +11,7 @@
 module ncc_integral (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        build_start,
   input  logic        build_half,
   input  logic [7:0]  hres_words,
@@ -81,7 +81,7 @@ module ncc_integral (
   ncc_clock_gate u_request_gate (
     .clk        (clk),
     .enable     (ws_req | request_valid | window_valid[0]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (request_clk)
   );
 
@@ -123,7 +123,7 @@ module ncc_integral (
   ncc_clock_gate u_build_gate (
     .clk        (clk),
     .enable     (~rst_n | build_start | active | ib_rd_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (build_clk)
   );
 
@@ -162,7 +162,7 @@ module ncc_integral (
       ncc_clock_gate u_gate (
         .clk        (clk),
         .enable     (push[h] & (queue_write[h][0] == 1'(s))),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gclk       (slot_clk)
       );
 
@@ -283,7 +283,7 @@ module ncc_integral (
   ncc_clock_gate u_prefix_gate (
     .clk        (clk),
     .enable     (stage1_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (prefix_clk)
   );
 
@@ -347,7 +347,7 @@ module ncc_integral (
     ncc_clock_gate u_gate (
       .clk        (clk),
       .enable     (stage2_valid & (fifo_write[0] == 1'(s))),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (slot_clk)
     );
 
@@ -462,14 +462,14 @@ module ncc_integral (
   ncc_clock_gate u_window_gate (
     .clk        (clk),
     .enable     (window_valid[1]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (window_clk)
   );
 
   ncc_clock_gate u_sum_gate (
     .clk        (clk),
     .enable     (sum_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (sum_clk)
   );
 

@@ -3,7 +3,7 @@
 module ncc_lane (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic [7:0]  template_pixel,
   input  logic [7:0]  region_pixel,
@@ -29,7 +29,7 @@ module ncc_lane (
   ncc_clock_gate u_gate (
     .clk        (clk),
     .enable     (gate_enable),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (lane_clk)
   );
 

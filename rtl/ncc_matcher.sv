@@ -154,7 +154,7 @@ module ncc_matcher (
     .ring_out_data  (ring_out_data),
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .cfg_threshold  (cfg_threshold),
     .cfg_valid      (cfg_valid),
     .st_valid       (tpl_valid),
@@ -167,7 +167,7 @@ module ncc_matcher (
   ncc_stream_in u_stream (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -219,7 +219,7 @@ module ncc_matcher (
   ncc_region_buffer u_buffer (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .roi_start     (roi_start),
     .roi_start_bank(roi_start_bank),
     .roi_wr_en     (roi_wr_en),
@@ -256,7 +256,7 @@ module ncc_matcher (
   ncc_integral u_integral (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .build_start(build_start),
     .build_half (build_half),
     .hres_words (build_words),
@@ -279,7 +279,7 @@ module ncc_matcher (
   ncc_sequencer u_sequencer (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .comp_valid    (comp_valid),
     .comp_stored   (comp_stored),
     .comp_tag      (comp_tag),
@@ -354,7 +354,6 @@ module ncc_matcher (
     .score_last (part_score_last[0]),
     .score_data (part_score_data[0]),
     .scan_en    (scan_en),
-    .test_mode  (test_mode),
     .scan_in    (scan_in[1:0]),
     .scan_out   (scan_out[1:0])
   );
@@ -378,7 +377,6 @@ module ncc_matcher (
     .score_last (part_score_last[1]),
     .score_data (part_score_data[1]),
     .scan_en    (scan_en),
-    .test_mode  (test_mode),
     .scan_in    (scan_in[3:2]),
     .scan_out   (scan_out[3:2])
   );
@@ -402,7 +400,6 @@ module ncc_matcher (
     .score_last (part_score_last[2]),
     .score_data (part_score_data[2]),
     .scan_en    (scan_en),
-    .test_mode  (test_mode),
     .scan_in    (scan_in[5:4]),
     .scan_out   (scan_out[5:4])
   );
@@ -426,7 +423,6 @@ module ncc_matcher (
     .score_last (part_score_last[3]),
     .score_data (part_score_data[3]),
     .scan_en    (scan_en),
-    .test_mode  (test_mode),
     .scan_in    (scan_in[7:6]),
     .scan_out   (scan_out[7:6])
   );
@@ -445,7 +441,7 @@ module ncc_matcher (
   ncc_normalizer u_normalizer (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .in_template(norm_template),
     .in_valid   (norm_valid),
     .in_fine    (norm_fine),
@@ -462,7 +458,7 @@ module ncc_matcher (
   ncc_clock_gate u_top4_gate (
     .clk        (clk),
     .enable     (top4_clear | top4_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (top4_clk)
   );
 
@@ -482,7 +478,7 @@ module ncc_matcher (
   ncc_result u_result (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .push         (res_push),
     .ready        (res_ready),
     .res_tag      (res_tag),

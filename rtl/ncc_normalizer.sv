@@ -11,7 +11,7 @@
 module ncc_normalizer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        in_template,
   input  logic        in_valid,
   input  logic        in_fine,
@@ -104,7 +104,7 @@ module ncc_normalizer (
   ncc_clock_gate u_clock_gate (
     .clk        (clk),
     .enable     (in_valid | in_template | (|score_pipe) | (|template_pipe)),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (gclk)
   );
 
@@ -135,14 +135,14 @@ module ncc_normalizer (
   ncc_clock_gate u_template_gate (
     .clk        (clk),
     .enable     (in_template),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (template_clk)
   );
 
   ncc_clock_gate u_var_t_gate (
     .clk        (clk),
     .enable     (template_pipe[1]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (var_t_clk)
   );
 
@@ -303,7 +303,7 @@ module ncc_normalizer (
     ncc_clock_gate u_gate (
       .clk        (clk),
       .enable     (enter),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (unit_clk)
     );
 

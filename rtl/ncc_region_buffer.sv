@@ -10,7 +10,7 @@
 module ncc_region_buffer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        roi_start,
   input  logic        roi_start_bank,
   input  logic        roi_wr_en,
@@ -86,7 +86,7 @@ module ncc_region_buffer (
     ncc_clock_gate u_gate (
       .clk        (clk),
       .enable     (hres_wr_en & (queue_tail == 2'(i))),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (entry_clk)
     );
 
@@ -125,7 +125,7 @@ module ncc_region_buffer (
   ncc_clock_gate u_pop_gate (
     .clk        (clk),
     .enable     (~rst_n | roi_start | (queue_count != 3'd0)),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (pop_clk)
   );
 
@@ -167,7 +167,7 @@ module ncc_region_buffer (
   ncc_clock_gate u_full_data_gate (
     .clk        (clk),
     .enable     (roi_wr_en),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (full_data_clk)
   );
 
@@ -201,7 +201,7 @@ module ncc_region_buffer (
     ncc_clock_gate u_gate (
       .clk        (clk),
       .enable     ((roi_wr_en & (roi_wr_bank == 1'(b))) | (bcast_req & bcast_full & (bcast_bank == 1'(b)))),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (addr_clk)
     );
 
@@ -280,7 +280,7 @@ module ncc_region_buffer (
   ncc_clock_gate u_bcast_gate (
     .clk        (clk),
     .enable     (|src_parts[2]),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (bcast_clk)
   );
 

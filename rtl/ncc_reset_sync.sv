@@ -1,4 +1,8 @@
 // Reset synchronizer, asynchronous assert and synchronous release
+//
+// In test mode the domain's reset follows the reset pin itself, which the
+// tester holds inactive while it shifts and may pull low in a capture, so
+// the reset logic can be both set and observed through the chains.
 
 module ncc_reset_sync (
   input  logic clk,
@@ -7,20 +11,16 @@ module ncc_reset_sync (
   output logic rst_n_out
 );
 
-  logic       async_rst_n;
   logic [1:0] stage;
 
-  // In scan test the reset is held off, so its flops shift like any other
-  assign async_rst_n = rst_n_in | test_mode;
-
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
       stage <= 2'b00;
     end else begin
       stage <= {stage[0], 1'b1};
     end
   end
 
-  assign rst_n_out = stage[1] | test_mode;
+  assign rst_n_out = test_mode ? rst_n_in : stage[1];
 
 endmodule

@@ -9,7 +9,7 @@
 module ncc_result (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        push,
   output logic        ready,
   input  logic [15:0] res_tag,
@@ -103,7 +103,7 @@ module ncc_result (
   ncc_clock_gate u_waiting_gate (
     .clk        (clk),
     .enable     (push),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (waiting_clk)
   );
 
@@ -116,7 +116,7 @@ module ncc_result (
   ncc_clock_gate u_output_gate (
     .clk        (clk),
     .enable     (~rst_n | push | waiting_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (output_clk)
   );
 

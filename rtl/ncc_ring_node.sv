@@ -17,7 +17,7 @@ module ncc_ring_node (
 
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   output logic [15:0] cfg_threshold,
   output logic        cfg_valid,
   input  logic [23:0] st_valid,
@@ -260,7 +260,7 @@ module ncc_ring_node (
   ncc_clock_gate u_hold_gate (
     .clk        (ring_clk),
     .enable     (threshold_send),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (hold_clk)
   );
 
@@ -289,7 +289,7 @@ module ncc_ring_node (
   ncc_clock_gate u_status_gate (
     .clk        (ring_clk),
     .enable     (snapshot_arrives),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (status_clk)
   );
 
@@ -329,7 +329,7 @@ module ncc_ring_node (
   ncc_clock_gate u_copy_gate (
     .clk        (clk),
     .enable     (threshold_arrives),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (copy_clk)
   );
 
@@ -349,7 +349,7 @@ module ncc_ring_node (
   ncc_clock_gate u_count_gate (
     .clk        (clk),
     .enable     (~rst_n | snapshot_event),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (count_clk)
   );
 
@@ -392,7 +392,7 @@ module ncc_ring_node (
   ncc_clock_gate u_snapshot_gate (
     .clk        (clk),
     .enable     (snapshot_send),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (snapshot_clk)
   );
 

@@ -12,7 +12,7 @@
 module ncc_sequencer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        comp_valid,
   input  logic        comp_stored,
   input  logic [15:0] comp_tag,
@@ -625,7 +625,7 @@ module ncc_sequencer (
     ncc_clock_gate u_gate (
       .clk        (clk),
       .enable     (lane_write[k]),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (lane_clk)
     );
 
@@ -653,7 +653,7 @@ module ncc_sequencer (
   ncc_clock_gate u_norm_gate (
     .clk        (clk),
     .enable     (feed),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (norm_clk)
   );
 
@@ -796,7 +796,7 @@ module ncc_sequencer (
   ncc_clock_gate u_sums_gate (
     .clk        (clk),
     .enable     (sums_enable),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (sums_clk)
   );
 

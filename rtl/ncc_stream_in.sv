@@ -10,7 +10,7 @@
 module ncc_stream_in (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic [63:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -182,7 +182,7 @@ module ncc_stream_in (
     ncc_clock_gate u_gate (
       .clk        (clk),
       .enable     (push & (skid_wr_ptr == 1'(e))),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (entry_clk)
     );
 
@@ -271,7 +271,7 @@ module ncc_stream_in (
   ncc_clock_gate u_head_gate (
     .clk        (clk),
     .enable     (head_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (head_clk)
   );
 
@@ -376,7 +376,7 @@ module ncc_stream_in (
   ncc_clock_gate u_p1_gate (
     .clk        (clk),
     .enable     (head_valid & (state != PACKET_HEADER)),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (p1_clk)
   );
 
@@ -404,7 +404,7 @@ module ncc_stream_in (
   ncc_decimator u_decimator (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .in_valid  (dec_in_valid),
     .in_data   (p1_data),
     .in_odd_row(p1_odd_row),
@@ -424,7 +424,7 @@ module ncc_stream_in (
   ncc_clock_gate u_dec_tag_gate (
     .clk        (clk),
     .enable     (dec_in_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (dec_tag_clk)
   );
 
@@ -448,7 +448,7 @@ module ncc_stream_in (
     ncc_clock_gate u_gate (
       .clk        (clk),
       .enable     (hres_push & (hres_wr_ptr == 1'(e))),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (entry_clk)
     );
 
@@ -495,7 +495,7 @@ module ncc_stream_in (
   ncc_clock_gate u_full_sums_gate (
     .clk        (clk),
     .enable     (full_active),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (full_sums_clk)
   );
 
@@ -520,7 +520,7 @@ module ncc_stream_in (
   ncc_clock_gate u_half_sums_gate (
     .clk        (clk),
     .enable     (half_active),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gclk       (half_sums_clk)
   );
 
@@ -612,7 +612,7 @@ module ncc_stream_in (
     ncc_clock_gate u_gate (
       .clk        (clk),
       .enable     (head_valid & (state == PACKET_HEADER) & (next_bank == 1'(b)) & ~bank_busy[b]),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gclk       (tag_clk)
     );
 

@@ -382,6 +382,13 @@ def prove(netlist, register, reset_name, held):
             raise ProofError(f"{reset_name} does not come from a register")
         name, port, index = netlist.driver[bit]
         cell = netlist.cells[name]
+        if cell["type"] == "$mux":
+            # The test mode's bypass: the held select must choose one side.
+            select = evaluation.bit(cell["connections"]["S"][0])
+            if select == X:
+                raise ProofError(f"{reset_name} passes through {name} ($mux) with a free select")
+            bit = cell["connections"]["A" if select == "0" else "B"][index]
+            continue
         if cell["type"] not in ("$or", "$logic_or", "$and", "$logic_and", "$pos"):
             raise ProofError(f"{reset_name} passes through {name} ({cell['type']}) on its way from a register")
         ins = [b for p in ("A", "B") for b in cell["connections"].get(p, [])]

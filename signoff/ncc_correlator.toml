@@ -39,10 +39,10 @@ driver = "sg13g2_buf_2"
 load_ff = 20.0
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains and the test enables of inferred clock gates are added by the layout flow; the RTL ties scan_out low"
+reason = "scan chains and inferred clock gates are given scan_en as their test enable by the layout flow; the RTL ties scan_out low"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -6,7 +6,6 @@ source flow/scripts/netlist.tcl
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
-set test_mode   [$block findNet test_mode]
 
 # Scan twins
 # Each flop is replaced by its twin under the same name and on the same nets.
@@ -38,8 +37,9 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flops swapped to their scan twins"
 
 # Clock gate test enables
-# Synthesis ties the test enable of the gates that it infers; in test they
-# must open like the wrappers' gates, so they follow test_mode too.
+# Synthesis ties the test enable of the gates that it infers. Like the RTL's
+# gates they take scan_en there, so they are open while the chains shift and
+# follow their enables in a capture.
 set rewired 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_gate_cell} {
@@ -47,16 +47,16 @@ foreach inst [$block getInsts] {
     }
     set enable [$inst findITerm SCE]
     lassign [source_net [$enable getNet]] root driver
-    if {$root eq $test_mode} {
+    if {$root eq $scan_enable} {
         continue
     }
     if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $tie_cells} {
-        error "scan: clock gate [$inst getName] has its test enable on [$root getName], neither test_mode nor a tie"
+        error "scan: clock gate [$inst getName] has its test enable on [$root getName], neither scan_en nor a tie"
     }
     $enable disconnect
-    $enable connect $test_mode
+    $enable connect $scan_enable
     incr rewired
 }
-puts "scan: $rewired clock gates moved from a tie to test_mode"
+puts "scan: $rewired clock gates moved from a tie to scan_en"
 
 source flow/scripts/save.tcl

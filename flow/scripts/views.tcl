@@ -45,9 +45,10 @@ set ::clock_tree_built $routed
 read_sdc constraints/$design.func.sdc
 
 # The model must hold the scan and test arcs as well, which the functional
-# mode's case analysis would take out.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+# mode's case analysis would take out. The partition has no test_mode.
+foreach port [get_ports -quiet {scan_en test_mode}] {
+    unset_case_analysis $port
+}
 
 source $platform_dir/setRC.tcl
 if {$routed} {

@@ -43,7 +43,7 @@ module ncc_normalizer_tb;
   ncc_normalizer dut (
     .clk        (clk),
     .rst_n      (rst_n),
-    .test_mode  (1'b0),
+    .scan_en    (1'b0),
     .in_template(in_template),
     .in_valid   (in_valid),
     .in_fine    (in_fine),

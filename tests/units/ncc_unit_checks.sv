@@ -48,7 +48,7 @@ package ncc_unit_checks_pkg;
 
 endpackage
 
-// Bound to every clock gate cell. The bench holds test_mode at 0, and at the
+// Bound to every clock gate cell. The bench holds scan_en at 0, and at the
 // end of a run the matcher is idle, so every gate must be closed then. The
 // watcher wakes only when a pin changes, which keeps the runs short.
 module ncc_gate_idle_watch (
