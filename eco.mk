@@ -141,10 +141,12 @@ ECO_XCHECK_RTL := $(ECO_RTL) $(addprefix $(ECO_SRC)/,$(filter-out $(RTL_ncc_matc
 
 .PHONY: eco-start-digest eco-layers eco-flat-timing eco-scan-shift eco-xcheck eco-withdrawn
 
-# Base layers of the change's start
-# The GDS that the change starts from must hold release 1.2's base layers
-# and fill as eco/ncc_matcher_1_2.base.txt records them. The GDS is not a
-# prerequisite, so that this check never rebuilds a layout.
+# Base layers of release 1.2
+# This check held the change's start to release 1.2's base layers and fill,
+# as eco/ncc_matcher_1_2.base.txt records them. The top has been laid out
+# again since, with scan-testable clock gates and resets, so it runs only at
+# 82fa964 and its parent commits, and neither the sign-off nor own-faults
+# call it. The GDS is not a prerequisite, so that it never rebuilds a layout.
 ECO_START_GDS ?= $(ECO_START)/final.gds
 ECO_DIGEST    ?= eco/ncc_matcher_1_2.base.txt
 
@@ -182,7 +184,7 @@ eco-withdrawn:
 # Its layout, references and hand-off join the build, and its sign-off run
 # and own checks follow those of the two levels.
 SIGNOFF_BUILD += eco-layout $(ECO_BUILD)/synth.v handoff-eco
-SIGNOFF_STEPS += signoff-run-ncc_matcher_eco eco-start-digest eco-layers errors-proof eco-model-test \
+SIGNOFF_STEPS += signoff-run-ncc_matcher_eco eco-layers errors-proof eco-model-test \
                  eco-flat-timing eco-scan-shift eco-xcheck eco-withdrawn
 
 .PHONY: signoff-run-ncc_matcher_eco
@@ -231,9 +233,8 @@ eco-model-test: $(if $(filter $(ECO_SRC)/%,$(ECO_MODEL_TESTS)),$(ECO_SRC)/patche
 	[ $$status -eq 0 ] && echo "eco-model-test: PASS" || { echo "eco-model-test: FAIL (exit $$status)"; exit 1; }
 
 # Planted faults of the change's own checks
-# A start with one cell moved must fail the base-layer digest, 1.2's
-# wrapping counter the proof of the error counter, and 1.2's model the
-# model's limit test, which runs alone beside it.
+# 1.2's wrapping counter must fail the proof of the error counter, and 1.2's
+# model the model's limit test, which runs alone beside it.
 ECO_FAULT_DIR := $(ECO_OWN_DIR)/faults
 ERRORS_WRAPPING_RTL := rtl/ncc_ring_node.sv rtl/ncc_sync.sv rtl/ncc_clock_gate.sv
 UNLIMITED_ERRORS_DIR := $(ECO_FAULT_DIR)/unlimited_errors
@@ -242,9 +243,6 @@ UNLIMITED_ERRORS_DIR := $(ECO_FAULT_DIR)/unlimited_errors
 eco-faults: FAULT_DIR = $(ECO_FAULT_DIR)
 eco-faults: $(ECO_SRC)/patched
 	rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
-	$(PYTHON_EXE) tests/faults/move_cell.py $(ECO_START_GDS) $(ECO_FAULT_DIR)/move_cell.gds --top ncc_matcher
-	$(call expect_failure,move_cell,eco-start-digest ECO_START_GDS=$(ECO_FAULT_DIR)/move_cell.gds,\
-	    '^base-digest: FAIL .*layers differ from .*1/0 Activ.drawing')
 	$(call expect_failure,wrapping_errors,errors-proof ERRORS_PROOF_DIR=$(ECO_FAULT_DIR)/wrapping_errors \
 	    ERRORS_PROOF_RTL="$(ERRORS_WRAPPING_RTL)",'^errors-proof: FAIL.* count 0xFFFE .* gives 0x0000')
 	mkdir -p $(UNLIMITED_ERRORS_DIR)/model $(UNLIMITED_ERRORS_DIR)/tests/model

@@ -6,10 +6,10 @@
 # (Manhattan), nearest first.
 set eco_counter   u_ring.error_count
 set eco_bits      16
-set eco_reach     450.0
-# Spare pins to which 1.2's wiring leaves the router no access point, as
+set eco_reach     600.0
+# Spare pins to which the top's wiring leaves the router no access point, as
 # the first route of the change found
-set eco_shut_pins {spare_g57_mux2_1/X}
+set eco_shut_pins {spare_g36_buf_1/X spare_g47_or2_1/X}
 set eco_net_stem  eco_errors
 
 # Route

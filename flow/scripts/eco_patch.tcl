@@ -107,7 +107,8 @@ set slots {}
 foreach entry $reach {
     set group [lindex $entry 1]
     foreach kind {or2 mux2 nor2 xor2} {
-        set gates [list [spare $group $kind]]
+        # The group's buffer repeats the wrap to every slot that it gives.
+        set gates [list [spare $group $kind] [spare $group buf]]
         if {$kind eq "nor2"} {
             lappend gates [spare $group inv]
         }
