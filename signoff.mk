@@ -16,9 +16,12 @@ CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_MODEL
 sram_models  = $(foreach macro,$(MACROS_$(1)),$(KIT_MODELS)/sg13g2_sram/verilog/$(macro).v) \
                $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-# Scan shift
+# Scan shift, capture and resets
 # The chains are traced in the routed netlists, and the bench shifts a lone 1
 # and a pseudo-random sequence through each, in shift mode on both clocks.
+# Then it captures pseudo-random states, each flop judged by the clock gates
+# that the trace finds on its clock path, and pulls each reset pin low in
+# test mode. The trace writes the bench's include of peeks into SCAN_DIR.
 SCAN_PARTITION_NETLIST ?= build/ncc_correlator/final.v
 SCAN_TOP_NETLIST       ?= build/ncc_matcher/final.v
 SCAN_DIR               ?= $(OWN_DIR)/scan
@@ -34,7 +37,7 @@ define scan_rules
 scan-shift-$(1):
 	rm -rf $(SCAN_DIR)/$(1) && mkdir -p $(SCAN_DIR)/$(1)
 	python3 scripts/scan_shift.py trace $$(scan_trace_$(1)) $(SCAN_DIR)/$(1)/chains.args
-	$$(call sim_gates_run,ncc_scan_tb,$(CELL_MODELS) $$(call sram_models,$(1)) $$(scan_netlists_$(1)) tests/scan/ncc_scan_tb.sv,\
+	$$(call sim_gates_run,ncc_scan_tb,+incdir+$(SCAN_DIR)/$(1) $(CELL_MODELS) $$(call sram_models,$(1)) $$(scan_netlists_$(1)) tests/scan/ncc_scan_tb.sv,\
 	    $$(scan_defines_$(1)),$(SCAN_DIR)/$(1)/shift.log,$(SCAN_DIR)/$(1)/chains.args); status=$$$$?; \
 	python3 scripts/scan_shift.py check $(1) $(SCAN_DIR)/$(1)/chains.args $(SCAN_DIR)/$(1)/shift.log \
 	    && { [ $$$$status -eq 0 ] || { echo "scan-shift $(1): FAIL (the simulator exited with $$$$status)"; exit 1; }; }
@@ -250,12 +253,18 @@ own-faults:
 	python3 tests/faults/plant_check_fault.py scan_enable_cut build/ncc_correlator/final.v $(FAULT_DIR)/scan_enable_cut.v
 	python3 tests/faults/plant_check_fault.py chain_cut build/ncc_correlator/final.v $(FAULT_DIR)/chain_cut.v
 	python3 tests/faults/plant_check_fault.py clock_root_delay build/ncc_correlator/final.v $(FAULT_DIR)/clock_root_delay.v
+	python3 tests/faults/plant_check_fault.py gate_test_high build/ncc_correlator/final.v $(FAULT_DIR)/gate_test_high.v
+	python3 tests/faults/plant_check_fault.py reset_held build/ncc_matcher/final.v $(FAULT_DIR)/reset_held.v
 	cp $(XCHECK_RTL) $(FAULT_DIR)/rtl/
 	python3 tests/faults/plant_check_fault.py unreset_valid rtl/ncc_result.sv $(FAULT_DIR)/rtl/ncc_result.sv
 	$(call expect_failure,scan_enable_cut,scan-shift-ncc_correlator SCAN_PARTITION_NETLIST=$(FAULT_DIR)/scan_enable_cut.v \
 	    SCAN_DIR=$(FAULT_DIR)/scan,'^scan chain [0-9]*: .*FAIL$$')
 	$(call expect_failure,scan_enable_cut_top,scan-shift-ncc_matcher SCAN_PARTITION_NETLIST=$(FAULT_DIR)/scan_enable_cut.v \
 	    SCAN_DIR=$(FAULT_DIR)/scan,'^scan chain [0-9]*: .*FAIL$$')
+	$(call expect_failure,gate_test_high,scan-shift-ncc_correlator SCAN_PARTITION_NETLIST=$(FAULT_DIR)/gate_test_high.v \
+	    SCAN_DIR=$(FAULT_DIR)/scan,'^scan capture pattern [0-9]* gate [^ ]*: test enable 1 at scan_en 0: FAIL$$')
+	$(call expect_failure,reset_held,scan-shift-ncc_matcher SCAN_TOP_NETLIST=$(FAULT_DIR)/reset_held.v \
+	    SCAN_DIR=$(FAULT_DIR)/scan,'^scan reset rst_n: [0-9]* of [0-9]* flops at their reset value.*: FAIL$$')
 	$(call expect_failure,chain_cut,scan-shift-ncc_correlator SCAN_PARTITION_NETLIST=$(FAULT_DIR)/chain_cut.v \
 	    SCAN_DIR=$(FAULT_DIR)/scan,'the chain reaches nothing')
 	$(call expect_failure,scan_missing_netlist,scan-shift-ncc_correlator SCAN_PARTITION_NETLIST=$(FAULT_DIR)/none.v \

@@ -300,7 +300,7 @@ and one to each integral bank. The rules are these:
 Check            What it holds
 ================ ===============================================================================================
 idle gates       every gate's enable is low at the end of a run, when the matcher is idle
-test enables     every gate's test enable is low at the end of a run, since the bench holds ``test_mode`` at 0
+test enables     every gate's test enable is low at the end of a run, since the bench holds ``scan_en`` at 0
 unread row       no read of row 31 of the integral image, which no window uses
 decimator lines  a line entry's gate opens only on an even row and alone: never with another entry's gate, and never in a cycle in which the output gate opens for an odd row
 ================ ===============================================================================================
@@ -398,6 +398,34 @@ works. CI runs both: the slowed copy must pass, and the design must fail the
 wait test on its one rule with every score and result compared. The test is
 not a sign-off extra bench, since it would fail the bench check.
 
+Scan capture and resets
+-----------------------
+
+``make scan-shift`` runs on the routed netlists of every level. After the
+shift test it loads four pseudo-random states through the chains and
+captures each with ``scan_en`` low and ``test_mode`` high, then shifts it
+out. The trace (``scripts/scan_shift.py``) gives each flop its chain
+position and the clock gates on its clock path, walking back through
+buffers, inverters and gates, and across the partition's clock pin into
+the top. Just before the edge the bench reads every gate's latched enable
+and every flop's D and Q. A flop behind a closed gate must keep Q and one
+behind open gates must take D, as read from the chain after the capture,
+and no gate may have its test enable high while ``scan_en`` is low. The
+reset test loads the chains, pulls one reset pin low with ``test_mode``
+high and no clock edge, and shifts out. Every flop whose reset pin traces
+back to that domain's reset must read its reset value, and every other
+flop must keep its value. The trace takes a reset root into a domain when
+it is the port or comes from the port through the synchronizer's last
+stage within a few gates.
+
+A run fails on any wrong flop, on a zero count of held or loaded flops,
+on a domain without reset flops, and on any line of the log that it cannot
+read. On the netlists of ``82fa964``, where ``test_mode`` opened every gate
+and held both resets inactive, every capture and both reset tests fail
+(run r13). Planted faults tie one gate's test enable high
+(``gate_test_high``) and hold the clk reset's bypass at 1
+(``reset_held``).
+
 Project checks
 --------------
 
@@ -407,7 +435,7 @@ Check                          What it holds
 ``scripts/check_floorplan.py`` utilization, keep-outs, bank channel, partition channels, pin edges, macro orientation, chains, routing layers, at three levels
 ``scripts/check_faults.sh``    each floorplan item fails on its planted fault
 ``scripts/check_withdrawn.sh`` no withdrawn macro in any netlist, DEF or source file (``make withdrawn`` on the built levels)
-``make scan-shift``            a walking one and a pseudo-random pattern through every chain of the routed netlists
+``make scan-shift``            a walking one and a pseudo-random pattern through every chain of the routed netlists, then captures: gated flops keep or take their data as their gates' enables say, and each reset pin clears its domain
 ``make xcheck``                no unknown control output after both resets, from an all-X start, on the RTL and the routed netlists
 ``make sram-latency``          read latency of each SRAM wrapper size on the kit's model, in cycles
 ``make normalizer-test``       every score of the normalizer and its cycle against the reference model's vectors
@@ -420,14 +448,14 @@ Check                          What it holds
 ``make grade-check``           the designs' clk entries hold the period of ``constraints/grade.sdc``
 ``scripts/check_handoff.py``   every view of the hand-off, the spare list against the netlist and the groups' contents, used spares' nets (``make handoff``, which also compares the top's timing models with its layout)
 ``make errors-proof``          the error counter's next state for every count and pair of events, against min(count + events, 0xFFFF)
-``make eco-start-digest``      the base layers of the rebuilt 1.2 top's GDS against the digest of release 1.2's masks
-``make eco-layers``            the changed top's own wiring differs from 1.2's only on Metal1 to Metal4 and Via1 to Via3
+``make eco-start-digest``      the base layers of the rebuilt 1.2 top's GDS against the digest of release 1.2's masks; run up to ``82fa964``, since the top has been laid out again
+``make eco-layers``            the changed top's own wiring differs from its start's only on Metal1 to Metal4 and Via1 to Via3
 ``make eco-flat-timing``       flat timing, as above, of the changed top with its partitions
 ``make eco-scan-shift``        the scan shift, as above, through the changed top's chains
 ``make eco-xcheck``            the four-state check, as above, on the patched RTL and the changed top's netlist
 ``make eco-withdrawn``         the withdrawn macro, as above, in the changed top's build
 ``make eco-model-test``        the model's unit tests on the patched copy, with the error count taken to 0xFFFF from 0xFFFD and from reset
-``make eco-faults``            the digest fails on a start with one cell moved, the proof on 1.2's wrapping counter, the model test on 1.2's model, the hand-off check on the hand-off faults of 1.3
+``make eco-faults``            the proof fails on 1.2's wrapping counter, the model test on 1.2's model, the hand-off check on the hand-off faults of 1.3
 ``make compact-flat-timing``   flat timing, as above, of the compact top with its partitions
 ``make compact-scan-shift``    the scan shift, as above, through the compact top's chains
 ``make compact-xcheck``        the four-state check, as above, on the patched RTL and the compact top's netlist
@@ -443,8 +471,8 @@ whatever it gave. On 1.2's levels these are the grade check, the scan
 shift, the four-state check, the SRAM read latency, the normalizer bench,
 the pace checks, the ``build_start`` proof, flat timing and the withdrawn
 macro. For release 1.3 it also applies the patches in ``eco/`` to a copy of
-the sources (``make eco-src``), makes the metal revision on 1.2's routed
-top (``make eco``, in ``build/ncc_matcher_eco``), signs off the changed top
+the sources (``make eco-src``), makes the metal revision on the routed top
+of 1.2's outline (``make eco``, in ``build/ncc_matcher_eco``), signs off the changed top
 and runs the ``eco-`` checks, the error counter's proof and the patched
 model's tests. For release 1.4 it lays out the compact top (``make
 compact``, in ``build/ncc_matcher_compact``), signs it off and runs the

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Scan chains of a routed netlist: their traced lengths, and the verdict of a shift simulation."""
+"""Scan chains of a routed netlist: their traced lengths, the clock gates and
+resets of their flops, and the verdict of a shift and capture simulation."""
 
 import argparse
 import re
@@ -10,6 +11,18 @@ from pathlib import Path
 BUFFERS = [(re.compile(r"sg13g2_(buf|dlygate\w+)_\d+$"), "A", "X", False),
            (re.compile(r"sg13g2_inv_\d+$"), "A", "Y", True)]
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+CLOCK_GATE = "sg13g2_slgcp_1"
+TIE = re.compile(r"sg13g2_tie(hi|lo)$")
+CONSTANT = re.compile(r"\d+'[bh][01xz]+")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+
+# Asynchronous pins of the scan flops, and the value that each forces
+ASYNC_PINS = {"RESET_B": 0, "SET_B": 1}
+
+# Reset ports that the bench pulls, in its order
+RESET_PORTS = ["rst_n", "ring_rst_n"]
+
+CAPTURE_PATTERNS = 4
 
 
 class Broken(Exception):
@@ -23,6 +36,8 @@ class Module:
         self.outputs = []
         # net: [(instance, master, pin)]
         self.loads = {}
+        # net: (instance, master, pin)
+        self.drivers = {}
         self.instances = {}
 
 
@@ -41,7 +56,7 @@ def net_name(text):
     text = text.strip()
     if text.startswith("\\"):
         return text[1:].strip()
-    if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", text) or re.fullmatch(r"\d+'[bh][01xz]+", text):
+    if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", text) or CONSTANT.fullmatch(text):
         return text
     raise Broken(f"unparsed net '{text}'")
 
@@ -148,6 +163,8 @@ def read_netlist(path):
             for index, net in enumerate(bits):
                 label = pin if len(bits) == 1 else f"{pin}[{len(bits) - 1 - index}]"
                 module.loads.setdefault(net, []).append((name, master, label))
+                if master.startswith("sg13g2_") and label in OUTPUT_PINS:
+                    module.drivers[net] = (name, master, label)
         module.instances[name] = (master, pins)
     return modules
 
@@ -191,11 +208,13 @@ def next_stops(module, net, blocks):
 
 
 def trace(module, port, blocks, visited, limit=100000):
-    """Length and inversion of the chain that enters at an input port, and the
-    output port where it leaves. Flops and block chains on the way go into
-    visited."""
+    """Length and inversion of the chain that enters at an input port, the
+    output port where it leaves, and its flops from the input on, each as its
+    path of instance names and the inversion from the port to its shift input.
+    Flops and block chains on the way go into visited."""
     net = port
     length, inverted = 0, False
+    flops = []
     last = f"port {port}"
     while True:
         stops = next_stops(module, net, blocks)
@@ -205,18 +224,20 @@ def trace(module, port, blocks, visited, limit=100000):
         kind, where, flipped = stops[0]
         inverted ^= flipped
         if kind == "port":
-            return length, inverted, where
+            return length, inverted, where, flops
         if kind == "flop":
             length += 1
             last = where
             visited.append(where)
+            flops.append(((where,), inverted))
             net = pin_net(module, where, "Q")
             if net is None:
                 raise Broken(f"{module.name}: flop {where} has no Q net")
         else:
             instance, pin = where
             visited.append(where)
-            inner, inner_inverted, exit_port = blocks[module.instances[instance][0]][pin]
+            inner, inner_inverted, exit_port, inner_flops = blocks[module.instances[instance][0]][pin]
+            flops += [((instance,) + path, inverted ^ flop_inverted) for path, flop_inverted in inner_flops]
             length += inner
             inverted ^= inner_inverted
             last = f"{instance} {exit_port}"
@@ -253,56 +274,357 @@ def chains_of(module, blocks):
     return found
 
 
+class Level:
+    """Clock gates and reset domains of the flops of a level, whose partitions
+    are instances of the block modules."""
+
+    def __init__(self, top, blocks):
+        self.top = top
+        self.blocks = blocks
+        self.reset_ports = [port for port in RESET_PORTS if port in top.inputs]
+        strays = [port for port in top.inputs if port.endswith("rst_n") and port not in RESET_PORTS]
+        if strays:
+            raise Broken(f"{top.name}: the bench pulls no reset port {', '.join(strays)}")
+        for name, (master, pins) in top.instances.items():
+            if master in blocks:
+                for pin, bits in pins.items():
+                    for index, net in enumerate(bits):
+                        label = pin if len(bits) == 1 else f"{pin}[{len(bits) - 1 - index}]"
+                        if label in blocks[master].outputs:
+                            top.drivers[net] = (name, master, label)
+        self.domains = {}
+        self.cones = {}
+
+    def locate(self, path):
+        if len(path) == 1:
+            return self.top, None
+        return self.blocks[self.top.instances[path[0]][0]], path[0]
+
+    def upstream(self, module, net):
+        """The net ahead of the buffers and inverters that drive a net, and
+        whether they invert."""
+        inverted = False
+        while True:
+            driver = module.drivers.get(net)
+            if driver is None:
+                return net, inverted
+            instance, master, pin = driver
+            for pattern, source, drain, inverting in BUFFERS:
+                if pattern.match(master) and pin == drain:
+                    net = pin_net(module, instance, source)
+                    inverted ^= inverting
+                    break
+            else:
+                return net, inverted
+
+    def clock_gates(self, path):
+        """The clock gates between a flop and its clock port, as paths."""
+        module, outer = self.locate(path)
+        prefix = path[:-1]
+        net = pin_net(module, path[-1], "CLK")
+        gates = []
+        inverted = False
+        while True:
+            net, flipped = self.upstream(module, net)
+            inverted ^= flipped
+            if net in module.inputs and outer is not None:
+                net = pin_net(self.top, outer, net)
+                module, outer, prefix = self.top, None, ()
+                continue
+            if net in module.inputs:
+                break
+            instance, master, _ = module.drivers.get(net, ("nothing", "", ""))
+            if master != CLOCK_GATE:
+                raise Broken(f"the clock of {display(path)} comes from {instance} ({master or net})")
+            gates.append(prefix + (instance,))
+            net = pin_net(module, instance, "CLK")
+        if inverted:
+            raise Broken(f"the clock of {display(path)} is inverted")
+        return gates
+
+    def reset_root(self, path, pin):
+        """The net of the level that drives an asynchronous pin of a flop
+        through buffers, inverters and a partition's port, and whether it
+        inverts; None where the pin is unused."""
+        module, outer = self.locate(path)
+        net = pin_net(module, path[-1], pin)
+        if net is None:
+            return None, False
+        net, inverted = self.upstream(module, net)
+        if outer is not None:
+            if net not in module.inputs:
+                driver = module.drivers.get(net)
+                if driver and TIE.match(driver[1]) or CONSTANT.fullmatch(net):
+                    return None, False
+                raise Broken(f"the {pin} of {display(path)} comes from {net} inside its partition")
+            net, flipped = self.upstream(self.top, pin_net(self.top, outer, net))
+            inverted ^= flipped
+        driver = self.top.drivers.get(net)
+        if driver and TIE.match(driver[1]) or CONSTANT.fullmatch(net):
+            return None, False
+        return net, inverted
+
+    def cone(self, root, limit=16):
+        """Ports and flops that feed a net through at most limit gates."""
+        if root in self.cones:
+            return self.cones[root]
+        ports, flops = set(), set()
+        pending, seen, gates = [root], set(), 0
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if CONSTANT.fullmatch(net):
+                continue
+            if net in self.top.inputs:
+                ports.add(net)
+                continue
+            driver = self.top.drivers.get(net)
+            if driver is None:
+                raise Broken(f"the reset net {root} is fed from {net}, which has no driver")
+            instance, master, pin = driver
+            if TIE.match(master):
+                continue
+            if SCAN_FLOP.match(master) and pin == "Q":
+                flops.add(instance)
+                continue
+            gates += 1
+            if pin not in ("X", "Y") or gates > limit:
+                raise Broken(f"the reset net {root} is fed through {instance} ({master})")
+            for input_pin in self.top.instances[instance][1]:
+                if input_pin not in OUTPUT_PINS:
+                    pending.append(pin_net(self.top, instance, input_pin))
+        self.cones[root] = (ports, flops)
+        return ports, flops
+
+    def direct(self, root):
+        if root is None:
+            return set()
+        if root in self.reset_ports:
+            return {root}
+        return self.cone(root)[0] & set(self.reset_ports)
+
+    def domain(self, root):
+        """The reset port whose domain a net drives: the port itself, a net
+        fed from it, or one fed from a flop that such a net resets, which is
+        how the synchronizer's last stage feeds its domain."""
+        if root in self.domains:
+            return self.domains[root]
+        found = set(self.direct(root))
+        if root not in self.reset_ports:
+            for flop in self.cone(root)[1]:
+                for pin in ASYNC_PINS:
+                    found |= self.direct(self.reset_root((flop,), pin)[0])
+        if len(found) > 1:
+            raise Broken(f"the reset net {root} is fed from both {' and '.join(sorted(found))}")
+        if not found:
+            ports = ", ".join(sorted(self.cone(root)[0])) or "no port"
+            raise Broken(f"the reset net {root} is fed from {ports} and no reset port")
+        self.domains[root] = found.pop()
+        return self.domains[root]
+
+    def reset_of(self, path):
+        """The reset port of a flop's domain and the value that it forces,
+        or (None, None) for a flop without an asynchronous pin in use."""
+        result = (None, None)
+        for pin, value in ASYNC_PINS.items():
+            root, inverted = self.reset_root(path, pin)
+            if root is None:
+                continue
+            port = self.domain(root)
+            if inverted:
+                raise Broken(f"the {pin} of {display(path)} is the inverse of the {port} domain's reset {root}")
+            if result[0] is not None:
+                raise Broken(f"{display(path)} is both set and reset")
+            result = (port, value)
+        return result
+
+
+def display(path):
+    return "/".join(path)
+
+
+def reference(path):
+    """Hierarchical name of an instance of the device under test."""
+    parts = [name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} " for name in path]
+    return "dut." + ".".join(parts)
+
+
+def write_cells(level, chains, table, include):
+    """The table of flops and gates that the bench reads, and the include of
+    its peeks at their pins."""
+    gates = {}
+    rows = []
+    flops = []
+    counts = dict.fromkeys(level.reset_ports, 0)
+    for k, (length, _, _, chain) in sorted(chains.items()):
+        for position, (path, inverted) in enumerate(chain):
+            indices = []
+            for gate in level.clock_gates(path):
+                indices.append(gates.setdefault(gate, len(gates)))
+            port, value = level.reset_of(path)
+            domain = -1 if port is None else level.reset_ports.index(port)
+            if port is not None:
+                counts[port] += 1
+            rows.append(f"flop {len(flops)} {k} {position} {int(inverted)} {domain} {-1 if value is None else value}"
+                        f" {len(indices)} {' '.join(map(str, indices))}{' ' if indices else ''}{display(path)}")
+            flops.append(path)
+    if not gates:
+        raise Broken(f"{level.top.name}: no flop on the chains is behind a clock gate")
+    lines = [f"domain {index} {port} {counts[port]}" for index, port in enumerate(level.reset_ports)]
+    lines += [f"gate {index} {display(gate)}" for gate, index in gates.items()]
+    Path(table).write_text("\n".join(lines + rows) + "\n")
+
+    text = [f"// Peeks of the bench at the scan cells of {level.top.name}, from scripts/scan_shift.py", "",
+            f"localparam int FLOPS = {len(flops)};", f"localparam int GATES = {len(gates)};", "",
+            "logic flop_d[FLOPS];", "logic flop_q[FLOPS];", "logic gate_enable[GATES];", "logic gate_test[GATES];", "",
+            "function automatic void peek_gates();"]
+    text += [f"    gate_enable[{index}] = {reference(gate)}.GATE;\n    gate_test[{index}] = {reference(gate)}.SCE;"
+             for gate, index in gates.items()]
+    text += ["endfunction", "", "function automatic void peek_flop_inputs();"]
+    text += [f"    flop_d[{index}] = {reference(path)}.D;" for index, path in enumerate(flops)]
+    text += ["endfunction", "", "function automatic void peek_flop_outputs();"]
+    text += [f"    flop_q[{index}] = {reference(path)}.Q;" for index, path in enumerate(flops)]
+    text += ["endfunction"]
+    Path(include).write_text("\n".join(text) + "\n")
+    return len(flops), len(gates), counts
+
+
 def command_trace(args):
-    top = None
     blocks = {}
+    block_modules = {}
     for path in args.block or []:
         for name, module in read_netlist(path).items():
             blocks[name] = chains_of(module, {})
+            block_modules[name] = module
     modules = read_netlist(args.netlist)
     if args.top not in modules:
         raise Broken(f"{args.netlist} has no module {args.top}")
     top = modules[args.top]
-    chains = chains_of(top, blocks)
-    if not chains:
+    found = chains_of(top, blocks)
+    if not found:
         raise Broken(f"{args.top} has no scan_in port")
+    chains = {}
     lines = []
-    for port in sorted(chains, key=lambda p: int(re.search(r"\d+", p)[0])):
+    for port in sorted(found, key=lambda p: int(re.search(r"\d+", p)[0])):
         k = int(re.search(r"\d+", port)[0])
-        length, inverted, exit_port = chains[port]
+        length, inverted, exit_port, _ = found[port]
         if exit_port != f"scan_out[{k}]":
             raise Broken(f"{args.top}: chain {k} leaves at {exit_port}")
         print(f"chain {k}: {length} flops{', inverted' if inverted else ''}")
         lines += [f"+length{k}={length}", f"+invert{k}={int(inverted)}"]
+        chains[k] = found[port]
     lines.insert(0, f"+chains={len(chains)}")
+
+    # Clock gates and reset domains
+    folder = Path(args.plusargs).parent
+    table = folder / "scan_cells.txt"
+    flops, gates, counts = write_cells(Level(top, block_modules), chains, table, folder / "scan_cells.svh")
+    print(f"{flops} flops behind {gates} clock gates;"
+          f" {', '.join(f'{count} flops reset from {port}' for port, count in counts.items())}")
+    lines += [f"+patterns={CAPTURE_PATTERNS}", f"+cells={table}"]
     Path(args.plusargs).write_text("\n".join(lines) + "\n")
 
 
+# Lines of the bench: every line that begins with "scan " must be one of these
+LINES = {
+    "chain": re.compile(r"scan chain (\d+): .*(?P<verdict>PASS|FAIL)$"),
+    "shift": re.compile(r"scan shift: (?P<verdict>PASS|FAIL)\b.*$"),
+    "pattern": re.compile(r"scan capture pattern (\d+): (\d+) flops, (\d+) held behind a closed gate,"
+                          r" (\d+) loaded through an open gate, (\d+) unknown, (\d+) wrong,"
+                          r" (\d+) gates open by their test enable: (?P<verdict>PASS|FAIL)$"),
+    "capture": re.compile(r"scan capture: (\d+) patterns, (\d+) flops, (\d+) held behind a closed gate,"
+                          r" (\d+) loaded through an open gate, (\d+) of (\d+) gates seen closed,"
+                          r" (\d+) seen open, (\d+) both: (?P<verdict>PASS|FAIL)$"),
+    "reset": re.compile(r"scan reset (\w+): (\d+) of (\d+) flops at their reset value,"
+                        r" (\d+) other flops kept their value, (\d+) wrong: (?P<verdict>PASS|FAIL)$"),
+    "detail": re.compile(r"scan (capture pattern \d+ (flop|gate)|reset \w+ flop) \S+: .*FAIL$"),
+}
+
+
+def read_cells(path):
+    """Flop and gate counts and the reset domains of a trace's table."""
+    flops, gates, domains = 0, 0, {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split() or [""]
+        if words[0] == "flop":
+            flops += 1
+        elif words[0] == "gate":
+            gates += 1
+        elif words[0] == "domain":
+            domains[words[2]] = int(words[3])
+    return flops, gates, domains
+
+
 def command_check(args):
-    """Every traced chain must have a PASS line in the log, and none a FAIL."""
+    """Every traced chain must have a PASS line in the log, as must the
+    capture test, each of its patterns and each reset domain, with counts that
+    agree with the trace; any other line of the bench fails."""
     try:
         log = Path(args.log).read_text(errors="replace")
     except OSError as error:
         raise Broken(f"no simulation log: {error}")
-    expected = [int(m[1]) for m in re.finditer(r"^\+length(\d+)=", Path(args.plusargs).read_text(), re.M)]
+    plusargs = Path(args.plusargs).read_text()
+    expected = [int(m[1]) for m in re.finditer(r"^\+length(\d+)=", plusargs, re.M)]
+    patterns = re.search(r"^\+patterns=(\d+)$", plusargs, re.M)
+    cells = re.search(r"^\+cells=(.+)$", plusargs, re.M)
+    if not patterns or not cells:
+        raise Broken(f"{args.plusargs} gives no capture patterns or no table of cells")
+    flops, gates, domains = read_cells(cells[1])
     failed = 0
-    for k in expected:
-        line = re.search(rf"^scan chain {k}: .*$", log, re.M)
-        if not line:
-            print(f"FAIL chain {k}: the simulation reports nothing")
-            failed += 1
-        elif not line[0].endswith("PASS"):
-            print(line[0])
-            failed += 1
+
+    found = {kind: [] for kind in LINES}
+    for line in log.splitlines():
+        if not line.startswith("scan "):
+            continue
+        for kind, pattern in LINES.items():
+            match = pattern.fullmatch(line)
+            if match:
+                found[kind].append(match)
+                break
         else:
-            print(line[0])
-    if not re.search(r"^scan shift: PASS", log, re.M):
-        print("FAIL the simulation did not end with its PASS line")
+            print(f"FAIL unparsed line: {line[:160]}")
+            failed += 1
+
+    def judge(what, matches, agrees):
+        if len(matches) != 1:
+            print(f"FAIL {what}: the simulation reports {'nothing' if not matches else f'{len(matches)} lines'}")
+            return 1
+        line = matches[0]
+        print(line[0])
+        if line["verdict"] != "PASS":
+            return 1
+        if not agrees(line):
+            print(f"FAIL {what}: its counts disagree with the trace or are zero")
+            return 1
+        return 0
+
+    for k in expected:
+        failed += judge(f"chain {k}", [m for m in found["chain"] if int(m[1]) == k], lambda m: True)
+    failed += judge("shift", found["shift"], lambda m: True)
+    for n in range(1, int(patterns[1]) + 1):
+        failed += judge(f"capture pattern {n}", [m for m in found["pattern"] if int(m[1]) == n],
+                        lambda m: int(m[2]) == flops)
+    failed += judge("capture", found["capture"],
+                    lambda m: int(m[1]) == int(patterns[1]) and int(m[2]) == flops and int(m[6]) == gates
+                    and int(m[3]) > 0 and int(m[4]) > 0)
+    for port, count in domains.items():
+        failed += judge(f"reset {port}", [m for m in found["reset"] if m[1] == port],
+                        lambda m: count > 0 and int(m[2]) == count and int(m[3]) == count)
+    stray = [m for m in found["reset"] if m[1] not in domains] + [m for m in found["chain"] if int(m[1]) not in expected]
+    for match in stray:
+        print(f"FAIL line of no traced chain or domain: {match[0]}")
         failed += 1
-    if failed or not expected:
+    for match in found["detail"]:
+        print(match[0][:200])
+    failed += len(found["detail"])
+
+    if failed or not expected or not domains:
         print(f"scan-shift {args.level}: FAIL")
         return 1
-    print(f"scan-shift {args.level}: PASS ({len(expected)} chains)")
+    print(f"scan-shift {args.level}: PASS ({len(expected)} chains, {patterns[1]} capture patterns,"
+          f" resets {' and '.join(domains)})")
     return 0
 
 

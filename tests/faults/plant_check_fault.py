@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Plants one deliberate fault in a copy of a routed netlist or of an RTL file,
-for the scan shift, X, flat timing, normalizer and watcher checks."""
+for the scan shift, capture and reset, X, flat timing, normalizer and watcher
+checks."""
 
 import argparse
 import re
@@ -8,6 +9,7 @@ import sys
 from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^ (sg13g2_sdf\w+) (\\\S+|\S+) +\((.*?)\);$", re.M | re.S)
+CELL = re.compile(r"^ (sg13g2_\w+) (\\\S+|\S+) +\((.*?)\);$", re.M | re.S)
 
 
 class NotPlanted(Exception):
@@ -35,6 +37,42 @@ def scan_enable_cut(text):
     # The flop stays on its chain but never shifts: it captures its
     # functional input at every edge.
     return edit_pin(text, middle_flop(text), "SCE", "1'b0")
+
+
+def pins_of(cell):
+    return {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\((\\\S+ |[^()]+)\)", cell[3])}
+
+
+def gate_test_high(text):
+    # One clock gate's test enable is tied high instead of scan_en, so the
+    # gate is open in a capture whatever its enable.
+    gates = [cell for cell in CELL.finditer(text) if cell[1] == "sg13g2_slgcp_1"]
+    if not gates:
+        raise NotPlanted("no clock gate")
+    return edit_pin(text, gates[len(gates) // 2], "SCE", "1'b1")
+
+
+def reset_held(text):
+    # The top's clk reset mux takes a constant 1 in test mode instead of
+    # rst_n, so the clk domain never resets in test. The mux is found from
+    # the synchronizer's last stage through buffers.
+    cells = list(CELL.finditer(text))
+    stage = [cell for cell in cells if cell[2].startswith("\\u_rst_sync.stage[1]") and "Q" in pins_of(cell)]
+    if len(stage) != 1:
+        raise NotPlanted("no last stage of u_rst_sync")
+    nets = {pins_of(stage[0])["Q"]}
+    grown = True
+    while grown:
+        grown = False
+        for cell in cells:
+            pins = pins_of(cell)
+            if re.match(r"sg13g2_buf_\d+$", cell[1]) and pins.get("A") in nets and pins.get("X") not in nets:
+                nets.add(pins["X"])
+                grown = True
+    muxes = [cell for cell in cells if re.match(r"sg13g2_mux2_\d+$", cell[1]) and pins_of(cell).get("A0") in nets]
+    if len(muxes) != 1:
+        raise NotPlanted(f"{len(muxes)} reset muxes after u_rst_sync")
+    return edit_pin(text, muxes[0], "A1", "1'b1")
 
 
 def chain_cut(text):
@@ -127,6 +165,8 @@ def replace_once(text, pattern, replacement, what):
 FAULTS = {
     "scan_enable_cut": scan_enable_cut,
     "chain_cut": chain_cut,
+    "gate_test_high": gate_test_high,
+    "reset_held": reset_held,
     "clock_root_delay": clock_root_delay,
     "unreset_valid": unreset_valid,
     "items_every_cycle": items_every_cycle,
