@@ -9,8 +9,9 @@ from a reading of the rate changes of release 1.1, V1 from a gap of the
 bench that the mutant check of release 1.1 showed, G1 to G5 from a
 review of the 133 MHz grade of release 1.2, E1 to E6 from a review of
 the metal-only change of release 1.3, D1 to D4 from a review of the compact
-derivative of release 1.4, and D5 to D8 from a second reading of release
-1.3's documents and records. The testbench runs are
+derivative of release 1.4, D5 to D8 from a second reading of release
+1.3's documents and records, and T1 from a reading of scan test. The
+testbench runs are
 those of ``tests/tb`` (``+test=NAME``).
 
 .. list-table::
@@ -266,9 +267,9 @@ those of ``tests/tb`` (``+test=NAME``).
      - A resynthesized cone does not map onto the repaired netlist or onto
        the gate kinds of a spare group.
      - high
-     - The patch is written on 1.2's netlist at the counter's D pins, in
-       or2, mux2, xor2 and nor2 with an inverter, after the groups within
-       450 um are counted. The changed netlist is proved against the
+     - The patch is written on the routed top's netlist at the counter's D
+       pins, in or2, mux2, xor2 and nor2 with an inverter, after the groups
+       within reach (600 um) are counted. The changed netlist is proved against the
        patched RTL's synthesis.
      - equiv and rtl of the changed top, run r10
    * - E3
@@ -289,15 +290,20 @@ those of ``tests/tb`` (``+test=NAME``).
        with release 1.2's masks.
      - high
      - A digest of 1.2's base layers and fill, taken from its release GDS,
-       is committed, and the rebuilt start's GDS must match it.
-     - ``eco-start-digest`` in the release run, with a planted start that has
-       one cell moved, run r10
+       is committed, and the rebuilt start's GDS had to match it. Since the
+       top was laid out again with scan-testable clock gates and resets
+       (T1), the change starts from that top, and the check runs only at
+       ``82fa964`` and before.
+     - ``eco-start-digest`` in the release runs up to r12, with a planted
+       start that has one cell moved, run r10
    * - E6
-     - A spare pin can be shut in by wiring that 1.2 routed over the unused
-       spare, so the router finds no access point (the mux2 of group g57).
+     - A spare pin can be shut in by wiring that the top routed over the
+       unused spare, so the router finds no access point (in the top laid
+       out again, the buffer of group g36 and the or2 of g47).
      - medium
-     - Such pins are listed for the patch, which takes that slot from the
-       next group within reach.
+     - Such pins are listed for the patch, which takes no slot whose gates
+       or group buffer are shut in and moves to the next group within
+       reach.
      - route stage of the change, run r10
    * - D1
      - The east end's macro stack does not fit in 511 rows: 150 + 191.34 +
@@ -377,6 +383,19 @@ those of ``tests/tb`` (``+test=NAME``).
        test from 0xFFFD and from reset that fails on the unlimited count.
      - ``make eco-model-test`` in CI and the release run, planted fault
        ``unlimited_errors``, run r11
+   * - T1
+     - In a scan capture every clock gate was open through ``test_mode`` and
+       every reset held inactive, so a gate enable or a reset path stuck at
+       one value gave the same response as a good die. A partition whose
+       gate enable is stuck at 0 would pass test and never score.
+     - high
+     - Every gate takes ``scan_en`` as its test enable, those of the RTL and
+       those that synthesis infers, so it is open in shift and follows its
+       enable in a capture. In test mode each domain's reset follows its
+       pin past the synchronizer, and the shift constraints time both
+       reset pins as inputs of their clocks.
+     - capture tests of ``make scan-shift`` at each level, planted faults,
+       run r13
 
 The rate changes of release 1.1 were read against the plan in the same way,
 by working concrete cases through the new text of the documents and the

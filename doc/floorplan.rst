@@ -147,9 +147,9 @@ into further gates of the same cell (246 in the partition, 2 at the top, where
 the units' own 64 gates of the RTL cover the registers that idle). It
 leaves the registers at the SRAM pins out, so that each SRAM and its pin
 registers share one clock net and can hang on one leaf buffer, with the SRAM
-no later than its registers. In test every gate opens through its test
-enable, which comes from ``test_mode`` for the gates of the RTL and for those
-of synthesis alike. The tree itself, with its limits of 5.1 ns of insertion
+no later than its registers. Every gate's test enable is ``scan_en``, for
+the gates of the RTL and for those of synthesis alike, so the gates are open
+while the chains shift and follow their enables in a capture. The tree itself, with its limits of 5.1 ns of insertion
 and 0.7 ns of skew through the hierarchy, is built in the clock tree stage.
 
 Clock tree
@@ -532,11 +532,14 @@ Ports                                          Mode  Budget
 ``scan_in[*]``
 ``score_*``, ``scan_out[*]``                   both  output 4.5 ns before the clock, hold 0
 ``scan_en``                                    shift input 25.0 ns after the clock
-``test_mode``                                  both  held by case analysis
 ============================================== ===== ======================================
 
 ``rst_n`` comes from the top's reset synchronizer and is released on a
-``clk`` edge, so its recovery and removal checks take the data's budget. The
+``clk`` edge, so its recovery and removal checks take the data's budget. In
+test mode the top passes its own pin there instead, about 20 ns into the
+40 ns shift period. The partition keeps the 4.0 ns budget in both modes,
+which is the tighter, and the top's shift timing checks the later arrival
+against the partition's model. The
 scan ports take the data's budgets too, since a chain enters from the last
 top flop of its top chain and leaves for the top's scan output. ``scan_en``
 is timed in shift only: the top's own input delay of 20 ns, half the shift

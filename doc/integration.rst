@@ -133,15 +133,20 @@ register is on it.
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer in their own domain. Each must stay low for at least
 160 ns at any ``clk`` period (4 ``ring_clk`` cycles), with its clock
-running. The way from each reset pin to its synchronizer is held to one
-``clk`` period.
+running. In function the way from each reset pin to its synchronizer is
+held to one ``clk`` period.
 
 Scan
 ----
 
-``test_mode`` at 1 opens every clock gate and holds every reset inactive.
-With ``scan_en`` at 1 the nine chains shift at up to 25 MHz, the tester
-driving both clocks in phase. Each of chains 0 to 7 runs through one eighth
+In scan test ``test_mode`` is 1 throughout, and each domain's reset then
+follows its own pin past the synchronizer. ``scan_en`` opens every clock
+gate, so with ``scan_en`` at 1 the nine chains shift at up to 25 MHz, the
+tester driving both clocks in phase and holding ``rst_n`` and ``ring_rst_n``
+high. In a capture (``scan_en`` at 0) every gate follows its functional
+enable, and a reset pin pulled low clears the flops of its domain. The test
+mode's constraints time both reset pins, like ``scan_en``, as inputs of their
+clocks at 20 ns of the 40 ns period, recovery and removal included. Each of chains 0 to 7 runs through one eighth
 of the top's ``clk`` flops and then through one partition chain (partition
 ``k / 2``, chain ``k % 2``). Chain 8 runs on ``ring_clk``. Every chain that
 leaves by a port ends on a flop whose value is known from reset on, so

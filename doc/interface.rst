@@ -29,8 +29,8 @@ Port                    Dir Clock        Function
 ``ring_in_data[31:0]``  in  ``ring_clk`` frame
 ``ring_out_valid``      out ``ring_clk`` a frame leaves
 ``ring_out_data[31:0]`` out ``ring_clk`` frame
-``scan_en``             in  both         scan shift enable
-``test_mode``           in               1 in scan test: clock gates open, resets held inactive
+``scan_en``             in  both         scan shift enable, which also opens every clock gate
+``test_mode``           in               1 in scan test: each domain's reset follows its own pin
 ``scan_in[8:0]``        in  both         scan chain inputs (chain 8 on ``ring_clk``)
 ``scan_out[8:0]``       out both         scan chain outputs
 ======================= === ============ ========================================================
@@ -45,7 +45,11 @@ pass-through to one cycle.
 ``s_axis_tvalid`` also enables the clock gates of the stream's skid entries,
 and :doc:`units` gives that path's timing.
 
-``scan_en`` and ``test_mode`` must be 0 in functional operation.
+``scan_en`` and ``test_mode`` must be 0 in functional operation. In scan
+test ``test_mode`` is 1 throughout. The clock gates are open while
+``scan_en`` is 1 and follow their enables in a capture, and the tester holds
+``rst_n`` and ``ring_rst_n`` high while it shifts and may pull either low in
+a capture to clear its domain.
 
 Image stream
 ------------

@@ -221,8 +221,9 @@ the read leaves only about 1.1 ns of slack at the slow corner.
 
 Clock gates sit on each lane, on each partition as a whole, on the idle
 top units and on groups of registers inside the top units, which open only
-when those registers must change. In scan test every gate is open through
-its test enable and every reset is held inactive by ``test_mode``.
+when those registers must change. Every gate takes ``scan_en`` as its test
+enable, so it is open while the chains shift and follows its own enable in
+a capture.
 
 Scan
 ----
@@ -232,7 +233,11 @@ each run through one eighth of the top's ``clk`` flops and then through
 partition ``k / 2``, chain ``k % 2``. Chain 8 holds the ``ring_clk`` flops.
 No chain ends on the first stage of a synchronizer, and every chain ends on
 a flop whose value is known from reset on, so that no scan output is unknown
-in function mode. Scan shift runs at 25 MHz.
+in function mode. Scan shift runs at 25 MHz. ``test_mode`` is 1 through the
+whole test, and each domain's reset then follows its own pin past the
+synchronizer. The tester holds ``rst_n`` and ``ring_rst_n`` high while it
+shifts and may pull either low in a capture, so the reset logic can be set
+and observed like any other.
 
 Modes
 ~~~~~
@@ -241,12 +246,13 @@ Modes
 Mode  Held by case analysis              Timed
 ===== ================================== ==========================================================
 func  ``scan_en = 0``, ``test_mode = 0`` ``clk`` at the grade's period, ``ring_clk`` at 40 ns
-shift ``test_mode = 1``                  both clocks at 40 ns, ``scan_en`` free with an input delay
+shift ``test_mode = 1``                  both clocks at 40 ns, ``scan_en`` and both resets free with an input delay
 ===== ================================== ==========================================================
 
 Leaving ``scan_en`` free in shift times its tree from the pin to every scan
-flop, and the capture paths, which a constant in both modes would leave
-untimed.
+flop and clock gate, and the capture paths, which a constant in both modes
+would leave untimed. The resets are timed in shift from their pins, recovery
+and removal alike, because test mode takes them past their synchronizers.
 
 Power
 -----

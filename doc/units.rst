@@ -18,11 +18,12 @@ Wrappers
 
 ``ncc_clock_gate``
   ``clk``, ``enable``, ``test_enable``, ``gclk``. A latch-based gate on
-  ``sg13g2_slgcp_1``. ``test_enable`` is driven from ``test_mode``.
+  ``sg13g2_slgcp_1``. ``test_enable`` is driven from ``scan_en``, so the
+  gate is open while the chains shift and follows ``enable`` in a capture.
 
-  Every top unit with clock gates of its own has a ``test_mode`` input,
-  driven from the top's ``test_mode`` port and taken to the ``test_enable``
-  pin of each of its gates. Gate enables come from flops through little
+  Every unit with clock gates of its own has a ``scan_en`` input, driven
+  from the top's ``scan_en`` port and taken to the ``test_enable`` pin of
+  each of its gates. Gate enables come from flops through little
   logic, the widest being the compare of the template valid bits in the ring
   node. The one exception is the pair of skid entry gates in the stream
   input, whose enable comes from a pin (see below). A gate in front of flops
@@ -35,9 +36,10 @@ Wrappers
   cleared by ``rst_n``.
 
 ``ncc_reset_sync``
-  ``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_out``. Asserts at once,
-  releases after two rising edges of ``clk``, and is held inactive while
-  ``test_mode`` is 1.
+  ``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_out``. Asserts at once and
+  releases after two rising edges of ``clk``. While ``test_mode`` is 1,
+  ``rst_n_out`` follows ``rst_n_in`` directly, so a scan capture can assert
+  the domain's reset from its pin.
 
 Stream input (``ncc_stream_in``, with ``ncc_decimator`` inside)
 ---------------------------------------------------------------
@@ -46,7 +48,7 @@ Stream input (``ncc_stream_in``, with ``ncc_decimator`` inside)
 Port                   Dir Function
 ====================== === ====================================================================================================
 ``s_axis_*``           --  the top's stream ports
-``test_mode``          in  1 in scan test, opens the unit's clock gates
+``scan_en``            in  opens every clock gate of the unit
 ``cfg_valid``          in  the copy of THRESHOLD is valid; ``s_axis_tready`` is low without it
 ``tpl_wr_en``          out one template store write, from logic, which the top registers before the partitions
 ``tpl_wr_part[1:0]``   out partition ``angle / 6``, valid with ``tpl_wr_en``
@@ -133,7 +135,7 @@ partitions for the sequencer, and gives the integral unit a read port:
 ==================== === ====================================================================================
 Port                 Dir Function
 ==================== === ====================================================================================
-``test_mode``        in  opens every clock gate of the unit
+``scan_en``          in  opens every clock gate of the unit
 ``ib_rd_en``         in  read request
 ``ib_rd_half``       in  half
 ``ib_rd_addr[6:0]``  in  word address
@@ -169,7 +171,7 @@ Integral (``ncc_integral``)
 =================== === ============================================================
 Port                Dir Function
 =================== === ============================================================
-``test_mode``       in  opens every clock gate of the unit
+``scan_en``         in  opens every clock gate of the unit
 ``build_start``     in  pulse: build the image of the region in ``build_half``
 ``build_half``      in  half of the half-resolution memory to read
 ``hres_words[7:0]`` in  words of that half already in the memory
@@ -245,7 +247,7 @@ and the sequencer counts them to rebuild each tag from the pass it unloads.
 =================== === ========================================================================
 Port                Dir Function
 =================== === ========================================================================
-``test_mode``       in  opens every clock gate of the unit
+``scan_en``         in  opens every clock gate of the unit
 ``in_template``     in  pulse: a template item
 ``in_valid``        in  pulse: a score item
 ``in_fine``         in  with ``in_template``: 1 for ``N = 1024``, 0 for ``N = 256``
@@ -319,7 +321,7 @@ Result (``ncc_result``)
 ======================= === =========================================
 Port                    Dir Function
 ======================= === =========================================
-``test_mode``           in  opens every clock gate of the unit
+``scan_en``             in  opens every clock gate of the unit
 ``push``                in  one result, only while ``ready``
 ``ready``               out the two-word buffer has room
 ``res_tag[15:0]``       in  region tag
@@ -348,7 +350,7 @@ Ring node (``ncc_ring_node``)
 Port                    Dir Function
 ======================= === =====================================================================
 ``ring_clk``            in  ring clock
-``test_mode``           in  opens every clock gate of the unit
+``scan_en``             in  opens every clock gate of the unit
 ``ring_rst_n``          in  ring reset, already through its own ``ncc_reset_sync``
 ``ring_*``              --  the top's ring ports
 ``clk``, ``rst_n``      in  ``clk`` and its reset, already synchronized
@@ -401,8 +403,7 @@ Port                  Dir Function
 ``score_valid``       out one unload beat
 ``score_last``        out the last beat of an unload
 ``score_data[43:0]``  out beat 0: template sums, sum in 17:0 and sum of squares in 43:18; beat ``j + 1``: lane ``j``'s 26-bit sum in 25:0
-``scan_en``           in  scan shift enable, used only by the stitched chains
-``test_mode``         in  opens every clock gate in the partition
+``scan_en``           in  scan shift enable of the stitched chains, which also opens every clock gate in the partition
 ``scan_in[1:0]``      in  chain inputs
 ``scan_out[1:0]``     out chain outputs, tied low in the RTL and stitched in layout
 ===================== === ===============================================================================================================
