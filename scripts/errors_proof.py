@@ -4,7 +4,7 @@
 Yosys reads the ring node and maps it to single-bit gates. We then evaluate
 the next state of error_count, with its clock gate, for every count and every
 pair of ev_error_stream and ev_error_result at once, one lane a case, with
-rst_n high, test_mode low and every other input and register unknown. Each
+rst_n high, scan_en low and every other input and register unknown. Each
 case must give min(count + events, 0xFFFF), and an unknown bit fails it.
 """
 
@@ -20,7 +20,7 @@ REGISTER = "error_count"
 EVENTS = ("ev_error_stream", "ev_error_result")
 CLOCK = "clk"
 RESET = "rst_n"
-HELD = {"rst_n": 1, "test_mode": 0}
+HELD = {"rst_n": 1, "scan_en": 0}
 
 WIDTH = 16
 TOP_VALUE = (1 << WIDTH) - 1
