@@ -99,9 +99,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO
 # The ECO times on the sign-off extractor's parasitics, but the nets it
 # routes again are judged only at sign-off, so ends with less than 50 ps of
-# setup or hold are mended as well.
+# setup are mended as well. Hold keeps 100 ps, because the result outputs'
+# hold is referred to the mean clock arrival, which flat timing takes over
+# the partitions' registers too: at the fast corner that mean lies 0.1 ns
+# later than the top's own, and the outputs' 0.073 ns became -0.0004 ns.
 set eco_setup_margin 0.05
-set eco_hold_margin  0.05
+set eco_hold_margin  0.1
 
 # Power analysis
 set ir_limit_pct 2.0
