@@ -99,12 +99,18 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO
 # The ECO times on the sign-off extractor's parasitics, but the nets it
 # routes again are judged only at sign-off, so ends with less than 50 ps of
-# setup are mended as well. Hold keeps 100 ps, because the result outputs'
-# hold is referred to the mean clock arrival, which flat timing takes over
-# the partitions' registers too: at the fast corner that mean lies 0.1 ns
-# later than the top's own, and the outputs' 0.073 ns became -0.0004 ns.
+# setup are mended as well, and hold keeps the layout's 100 ps.
 set eco_setup_margin 0.05
 set eco_hold_margin  0.1
+# The result outputs' hold is referred to the mean clock arrival, which for
+# the whole matcher takes in the partitions' registers too. At the fast
+# corner that mean lies about 0.12 ns later than the top's own, which left
+# m_axis_tdata[62] with +0.12 ns at the top and 0.000 ns in flat timing. So
+# each result output with less than 0.2 ns of hold at the top gets a delay
+# cell for its port buffer.
+set eco_port_hold_ports  {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}
+set eco_port_hold_margin 0.2
+set eco_port_hold_cell   sg13g2_dlygate4sd1_1
 
 # Power analysis
 set ir_limit_pct 2.0

@@ -20,3 +20,11 @@ set north_margin 38.0
 # Pins
 # Stream and result pins stay beside the strip, not the partitions.
 set side_pins_in_strip 1
+
+# ECO
+# The compact top keeps release 1.4's margins and no delay cells at its
+# result outputs, whose hold in flat timing stays +0.050 ns at the fast
+# corner. With 1.2's present margins its ECO routed 381 nets again and left
+# 109 of them for the extractor to read only in part, after the mend stage.
+set eco_hold_margin 0.05
+unset eco_port_hold_ports

@@ -19,10 +19,26 @@ proc worst {kind} {
 
 set setup [worst -max]
 set hold  [worst -min]
+
+# Output ports held late
+# The output buffers of the listed ports whose hold slack is under their own
+# margin become delay cells; the level's settings give the reason.
+set port_buffers {}
+if {[info exists eco_port_hold_ports]} {
+    foreach port [get_ports $eco_port_hold_ports] {
+        set path [lindex [find_timing_paths -to $port -path_delay min -group_path_count 1] 0]
+        if {$path eq "" || [get_property $path slack] >= $eco_port_hold_margin} {
+            continue
+        }
+        set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+        lappend port_buffers [get_full_name [get_cells -of_objects $driver]]
+    }
+    puts "eco: [llength $port_buffers] output buffers under $eco_port_hold_margin ns of hold become $eco_port_hold_cell"
+}
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts "eco: worst setup [format %.3f $setup] ns, worst hold [format %.3f $hold] ns, $electrical slew, load or fanout misses on extracted wires"
 
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical} {
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical || [llength $port_buffers]} {
     # Cells as they stand, so that the nets of every new, resized or moved
     # cell lose their wires and are routed again.
     set before {}
@@ -32,6 +48,9 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $electrical} {
 
     remove_fillers
     global_route -start_incremental
+    foreach buffer $port_buffers {
+        replace_cell $buffer $eco_port_hold_cell
+    }
     if {$electrical} {
         repair_design -slew_margin 5 -cap_margin 5
     }
