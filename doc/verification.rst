@@ -583,7 +583,7 @@ reset.
 Listed weaknesses
 -----------------
 
-The weaknesses below stay listed at release 1.4. Most are described in
+The weaknesses below stay listed at release 1.5. Most are described in
 full with their checks above, and the list gathers them.
 
 - Mutant survivors (`Surviving mutants`_). At the top the sequencer's
@@ -635,6 +635,18 @@ full with their checks above, and the list gathers them.
   asks for: 58.7 s on the RTL in r07 (`Testbench`_), 88 s in r08's release
   run beside the layout checks, and 69 s at the top and 70 s at the
   partition in r09's.
+- The scan capture test judges each flop by its gates' enables as the
+  simulation reads them, so a gate held open by its test enable looks
+  right at every flop behind it. The rule that no test enable is high
+  while ``scan_en`` is low catches it (planted fault ``gate_test_high``).
+- In four capture patterns 805 of the top's 1,118 clock gates are seen
+  both closed and open, 260 are never seen open and 53 never closed,
+  mostly because the bench holds the functional inputs at 0 (r13).
+- The scan simulation has no delays. Recovery and removal of the reset
+  pins in test mode are held by the shift mode's timing alone.
+- The planted fault ``reset_held`` finds the clk reset's bypass as a mux2
+  after the synchronizer's last stage. A netlist built otherwise stops
+  ``make own-faults`` with a message that the fault was not planted.
 - Release 1.3: two errors counted in one cycle at 0xFFFE are shown at the
   ports only through the error result's latency in the present RTL, and
   not at 0xFFFD. ``make errors-proof`` covers every count and pair of
