@@ -15,19 +15,19 @@ ncc_correlator,timed_endpoints,13485
 ncc_correlator,wire_length_um,781489
 ncc_matcher,bench_component_cycles,37047
 ncc_matcher,bench_isolated_cycles,37607
-ncc_matcher,cell_area_um2,555488
+ncc_matcher,cell_area_um2,555687
 ncc_matcher,core_area_um2,8.54429e+06
 ncc_matcher,die_area_um2,8.61919e+06
 ncc_matcher,excepted_endpoints,168
 ncc_matcher,exceptions,9
-ncc_matcher,hold_slack_ns,0.072596
+ncc_matcher,hold_slack_ns,0.101413
 ncc_matcher,max_delays_ns,7.5
 ncc_matcher,period_ns,7.5
-ncc_matcher,power_mw,82.2849
+ncc_matcher,power_mw,82.2876
 ncc_matcher,setup_slack_ns,0.248844
 ncc_matcher,synth_cells,22777
 ncc_matcher,timed_endpoints,27978
-ncc_matcher,wire_length_um,2.89241e+06
+ncc_matcher,wire_length_um,2.89277e+06
 ncc_matcher_compact,bench_component_cycles,37047
 ncc_matcher_compact,bench_isolated_cycles,37607
 ncc_matcher_compact,cell_area_um2,554100
@@ -45,16 +45,16 @@ ncc_matcher_compact,timed_endpoints,27978
 ncc_matcher_compact,wire_length_um,2.84963e+06
 ncc_matcher_eco,bench_component_cycles,37047
 ncc_matcher_eco,bench_isolated_cycles,37607
-ncc_matcher_eco,cell_area_um2,555488
+ncc_matcher_eco,cell_area_um2,555687
 ncc_matcher_eco,core_area_um2,8.54429e+06
 ncc_matcher_eco,die_area_um2,8.61919e+06
 ncc_matcher_eco,excepted_endpoints,168
 ncc_matcher_eco,exceptions,9
-ncc_matcher_eco,hold_slack_ns,0.072596
+ncc_matcher_eco,hold_slack_ns,0.101413
 ncc_matcher_eco,max_delays_ns,7.5
 ncc_matcher_eco,period_ns,7.5
-ncc_matcher_eco,power_mw,82.2851
+ncc_matcher_eco,power_mw,82.2878
 ncc_matcher_eco,setup_slack_ns,0.248825
 ncc_matcher_eco,synth_cells,22794
 ncc_matcher_eco,timed_endpoints,27978
-ncc_matcher_eco,wire_length_um,2.90064e+06
+ncc_matcher_eco,wire_length_um,2.901e+06
