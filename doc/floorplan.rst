@@ -347,27 +347,24 @@ and 162 VSS bumps over the lower die, against 213 and 212. The flow's own
 drop at the slow corner, with the timer's default activity, is 0.70 % on VDD
 and 0.74 % on VSS (1.2: 0.49 % and 0.69 %), within the top's 2.0 %.
 
-Spare cells follow 1.2's rule. The compact top has 63 groups of 13 cells,
-819 cells at 1.07 % of the rows where placement put logic, against 64
-groups in 1.2.
+Spare cells follow 1.2's rule. In release 1.5 the compact top has 61
+groups of 13 cells (793 cells), against 66 groups at the 1.2-outline top
+(r13; 63 and 64 in r11).
 
 Clock skew
 ~~~~~~~~~~
 
-Flat timing at the slow corner (r11, and r12 with the clock paths) puts
-the compact top's earliest register in partition 3
-(``u_corr3/tpl_wr_addr_q[8]``, 2.789 ns midway between early and late) and
-its latest at a read register of region macro 1
-(``u_buffer.g_full[1].u_sram.rdata[27]``, 3.212 ns), where 1.2's top spans
-from ``u_ring.snapshot_ack_delay[0]`` (3.122 ns) to
-``u_stream.skid_count[1]`` (3.405 ns). In the lower die the tree builder
-reaches the partitions' taps through four buffers with a 16x root, where 1.2
-used five with a 4x root, so partition 3's clock pin, still behind 1.2's two
-lag buffers, is reached 0.47 ns earlier (1.126 ns late, against 1.593 ns
-when 1.2's top of the r11 build is timed the same way). The top's latest
-branches, which the builder pads to its own target with small buffers, came
-only 0.09 ns earlier (3.372 against 3.463 ns late at ``rdata[27]``), so the
-partitions now open the spread where in 1.2 they sat inside it.
+Flat timing at the slow corner (r13) puts the compact top's earliest
+register at the top (``u_sequencer.run[27]``, 2.752 ns midway between
+early and late) and its latest at a read register of region macro 1
+(``u_buffer.g_full[1].u_sram.rdata[58]``, 3.074 ns), 0.322 ns apart. The
+1.2-outline top spans 0.423 ns, from ``u_ring.cfg_threshold[6]``
+(2.705 ns) to a read register of partition 2's second template bank
+(3.128 ns). In r11's compact top the tree reached the partitions' taps
+through four buffers with a 16x root, where 1.2 used five with a 4x root,
+so the partitions' registers opened its spread of 0.423 ns. In r13 the
+tree built again for the compact top no longer sets a partition register
+at either end.
 
 Mended wiring
 ~~~~~~~~~~~~~

@@ -83,16 +83,16 @@ Every register, SRAM and partition flop is clocked from the ``clk`` pin
 through the matcher's own trees. The specification holds the insertion delay
 of ``clk`` at every register, through the hierarchy, to at most 5.1 ns and
 the skew to at most 0.7 ns, so that the chip can balance its other sinks to
-the matcher. Flat timing of the linked levels of release 1.2 (run r09) gave,
-against 3.349, 2.144 and 1.456 ns of insertion and 0.361, 0.270 and
-0.208 ns of skew in release 1.1:
+the matcher. Flat timing of the linked levels of release 1.5's 1.2-outline
+top (run r13) gave, against 3.575, 2.228 and 1.481 ns of insertion and
+0.283, 0.179 and 0.137 ns of skew in release 1.2 (r09):
 
 ======= =============== ======
 Corner  Insertion, max  Skew
 ======= =============== ======
-slow    3.575 ns        0.283 ns
-typical 2.228 ns        0.179 ns
-fast    1.481 ns        0.137 ns
+slow    3.284 ns        0.423 ns
+typical 2.071 ns        0.249 ns
+fast    1.393 ns        0.162 ns
 ======= =============== ======
 
 Each partition's clock pin lags behind two buffers at the pin, so that the
@@ -105,9 +105,9 @@ mean arrival of each clock at the top's own registers, and the largest
 distance of any register's arrival from that mean. In shift mode every
 register is reached from a port through its chain, so the distance there
 covers all 4,615 ``clk`` and all 137 ``ring_clk`` registers of the top. The
-figures below come from the sign-off runs of the release build of r11.
+figures below come from the sign-off runs of the release build of r13.
 At the slow corner every ``ring_clk`` register of every top is clocked
-between 0.69 and 0.86 ns after the pin.
+between 0.72 and 0.82 ns after the pin.
 
 ============ ======= ============ ========== ============ ==========
 Top          Corner  ``clk``                 ``ring_clk``
@@ -115,15 +115,15 @@ Top          Corner  ``clk``                 ``ring_clk``
 ..                   Mean arrival Largest    Mean arrival Largest
                                   distance                distance
 ============ ======= ============ ========== ============ ==========
-1.2          slow    3.252 ns     0.153 ns   0.840 ns     0.008 ns
-1.2          typical 2.025 ns     0.096 ns   0.523 ns     0.007 ns
-1.2          fast    1.334 ns     0.075 ns   0.343 ns     0.004 ns
-1.3, changed slow    3.252 ns     0.153 ns   0.842 ns     0.010 ns
-1.3, changed typical 2.025 ns     0.096 ns   0.525 ns     0.007 ns
-1.3, changed fast    1.335 ns     0.075 ns   0.344 ns     0.005 ns
-1.4, compact slow    3.071 ns     0.140 ns   0.716 ns     0.025 ns
-1.4, compact typical 1.939 ns     0.101 ns   0.449 ns     0.016 ns
-1.4, compact fast    1.295 ns     0.085 ns   0.294 ns     0.009 ns
+1.2          slow    2.883 ns     0.195 ns   0.799 ns     0.020 ns
+1.2          typical 1.824 ns     0.119 ns   0.510 ns     0.007 ns
+1.2          fast    1.228 ns     0.074 ns   0.348 ns     0.003 ns
+1.3, changed slow    2.883 ns     0.195 ns   0.799 ns     0.020 ns
+1.3, changed typical 1.824 ns     0.119 ns   0.510 ns     0.007 ns
+1.3, changed fast    1.228 ns     0.074 ns   0.348 ns     0.003 ns
+1.4, compact slow    2.895 ns     0.179 ns   0.734 ns     0.013 ns
+1.4, compact typical 1.796 ns     0.134 ns   0.463 ns     0.007 ns
+1.4, compact fast    1.178 ns     0.108 ns   0.309 ns     0.005 ns
 ============ ======= ============ ========== ============ ==========
 
 These ``clk`` figures leave out the partitions' registers, which the flat
@@ -153,7 +153,7 @@ leaves by a port ends on a flop whose value is known from reset on, so
 ``scan_out`` is known in normal operation too.
 
 ======= ============ ===============================================================================
-Chain   Clock        Flops (run r09, ``make scan-shift``)
+Chain   Clock        Flops (run r13, ``make scan-shift``)
 ======= ============ ===============================================================================
 0 to 7  ``clk``      1,780 to 1,784 each: 576 to 580 at the top, then 1,204 in a partition
 8       ``ring_clk`` 137
@@ -179,17 +179,17 @@ sign-off configuration as ``power.sources``). A chip grid with fewer feed
 points over the matcher must be checked again.
 
 ========= ====== ================================= ================================= ===================================
-Level     Limit  Sign-off, typical, workload (r09) Sign-off, typical, workload (r06) Flow, slow corner, default activity (r06)
+Level     Limit  Sign-off, typical, workload (r13) Sign-off, typical, workload (r06) Flow, slow corner, default activity (r06)
 ========= ====== ================================= ================================= ===================================
-Partition 1.0 %  0.036 %                           0.025 %                           0.17 % VDD, 0.19 % VSS
+Partition 1.0 %  0.035 %                           0.025 %                           0.17 % VDD, 0.19 % VSS
 Top       2.0 %  0.043 %                           0.037 %                           0.49 % VDD, 0.69 % VSS
 ========= ====== ================================= ================================= ===================================
 
-Sign-off gives 82.7 mW for the top with the four partitions during the
-workload at 7.5 ns, at the typical corner (run r09; release 1.1 drew
-72.3 mW at 8.333 ns, release 1.0 92.6 mW). The partitions take 59.4 mW of
-it (14.8 mW each) and the top 23.3 mW, of which 5.2 mW is in its SRAMs and
-0.37 mW in its spare cells, whose flops are clocked.
+Sign-off gives 82.3 mW for the 1.2-outline top with the four partitions
+during the workload at 7.5 ns, at the typical corner (run r13; release 1.1
+drew 72.3 mW at 8.333 ns, release 1.0 92.6 mW). The partitions take
+58.8 mW of it (14.7 mW each) and the top 23.4 mW, of which 5.2 mW is in
+its SRAMs. The spare cells' flops are clocked and drew 0.37 mW in r09.
 
 Memory read latency
 -------------------
@@ -265,25 +265,28 @@ Release 1.3: metal revision of 1.2
 
 Release 1.3 changes one rule of the top, in metal only: ERRORS stops at
 0xFFFF instead of wrapping (:doc:`interface` as patched by
-``eco/doc.patch``). Its base layers are those of release 1.2, so the chip
-keeps 1.2's base masks and takes new masks for Metal1 to Metal4 and Via1 to
-Via3 alone. The partition is 1.2's, unchanged; so are the pins, the outline,
-the memories, the clock tree, the grid on Metal5 and the top metals, and
-every timing and cycle figure but those of the counter's own paths.
+``eco/doc.patch``). Its base layers are those of the 1.2-outline top of the
+same release, release 1.2's in 1.3 and release 1.5's since, so the chip
+keeps that top's base masks and takes new masks for Metal1 to Metal4 and
+Via1 to Via3 alone. The partition is that top's, unchanged; so are the
+pins, the outline, the memories, the clock tree, the grid on Metal5 and the
+top metals, and every timing and cycle figure but those of the counter's
+own paths.
 
 Each D pin of the error counter now takes its sum ORed with a wrap signal,
 which is set when bit 15 of the count is set and that of the sum is clear.
-The gates are spare cells of five groups near the ring node (g61, g56,
-g57, g62 and g58), wired on Metal2 to Metal4 with every other net left as
-1.2 routed it. The hand-off of 1.3, in ``build/handoff_eco``, holds 1.2's
-partition views and the changed top's views, whose ``ncc_matcher.spares.txt``
+The gates are spare cells of five groups near the ring node (g64, g60,
+g61, g47 and g65 in release 1.5), wired on Metal2 to Metal4 with every
+other net left as the start routed it. The hand-off, in
+``build/handoff_eco``, holds the partition's views and the changed top's
+views, whose ``ncc_matcher.spares.txt``
 marks each used spare with ``used`` and the pins and nets that it now has.
 The spares left for later changes are in the table below.
 
 ========= ===== ===== ===== ===== ===== ===== ===== ===== =======
 Level     nand2 nor2  and2  or2   inv   mux2  xor2  buf   sdfrbpq
 ========= ===== ===== ===== ===== ===== ===== ===== ===== =======
-Top, 1.3  63    59    63    60    59    61    60    59    64
+Top, 1.5  65    61    65    63    61    62    62    61    66
 ========= ===== ===== ===== ===== ===== ===== ===== ===== =======
 
 
@@ -317,27 +320,27 @@ without supplies, parasitics at three corners, stand-alone constraints,
 spare list, and ``ncc_matcher.sram_latency.txt`` with the read latency of
 each SRAM wrapper size on the kit's models (2 cycles for all three). The
 figures below are those of the recorded sign-off of the compact top and
-its flat timing in run r11.
+its flat timing in run r13, beside those of the changed top of the same
+build.
 
 ============================================ ================== ==================
-Figure                                       1.4, compact       1.3, changed top
+Figure                                       Compact top        Changed top
 ============================================ ================== ==================
-clk setup, slow corner, top                  +0.177 ns          +0.314 ns
-clk hold, fast corner, top                   +0.055 ns          +0.042 ns
-Flat hold, slow and fast                     +0.234, +0.052 ns  +0.188, +0.047 ns
-clk insertion through the hierarchy, slow    3.372 ns           3.576 ns
-clk skew through the hierarchy, slow         0.423 ns           0.275 ns
-Power, workload, typical                     82.71 mW           82.67 mW
-Static IR drop, VDD and VSS                  0.052 %, 0.040 %   0.043 %, 0.038 %
-Signal wire                                  3.02 m             2.81 m
-Spare cells at the top                       819 in 63 groups   832 in 64 groups
+clk setup, slow corner, top                  +0.133 ns          +0.249 ns
+clk hold, fast corner, top                   +0.050 ns          +0.101 ns
+Flat hold, slow and fast                     +0.233, +0.050 ns  +0.158, +0.043 ns
+clk insertion through the hierarchy, slow    3.228 ns           3.284 ns
+clk skew through the hierarchy, slow         0.322 ns           0.423 ns
+Power, workload, typical                     82.28 mW           82.29 mW
+Static IR drop, VDD and VSS                  0.047 %, 0.080 %   0.037 %, 0.043 %
+Signal wire                                  2.85 m             2.90 m
+Spare cells at the top                       793 in 61 groups   858 in 66 groups
 ============================================ ================== ==================
 
-The compact top's worst setup path runs inside the integral unit, from its
-read stage to its FIFO. Through the hierarchy its earliest register at the
-slow corner is one of ``u_corr3`` (2.789 ns) and its latest a read register
-of region macro 1 (3.212 ns). Both figures stay within the specification's
-limits. The floorplan document gives why the spread is wider than in 1.2.
+Through the hierarchy the compact top's earliest register at the slow
+corner is the sequencer's ``run[27]`` (2.752 ns) and its latest a read
+register of region macro 1 (3.074 ns). Both figures stay within the
+specification's limits.
 
 What the views leave out
 ------------------------

@@ -4,7 +4,8 @@ Releases
 The matcher has been released in two grades of the same block, 120 MHz
 (release 1.1) and 133 MHz (release 1.2), and in two derivatives of the
 133 MHz grade: a metal revision (release 1.3) and a top laid out again in a
-lower outline (release 1.4). Every release is ``make signoff
+lower outline (release 1.4). Release 1.5 lays out all of them again with
+clock gates and resets that scan test can observe. Every release is ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of its commit. That rebuilds
 every level to GDS, writes the hand-off, runs the sign-off command on the
 partition and then on each top, and runs the project's own checks
@@ -178,3 +179,36 @@ Static IR drop, VDD and VSS                            2.0%                     
 Mutants, top, main bench                               26 of 30, 14 of 20                 27 of 30, 17 of 20                              26 of 30, 17 of 20
 Cycles, sustained and from idle                        at most 40,000                     37,047 and 37,607                               the same
 ====================================================== ================================== =============================================== ==============================
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's set of configurations laid out again, so that
+scan capture observes the clock gates' enables and the reset paths. Every
+gate takes ``scan_en`` as its test enable, and in test mode each domain's
+reset follows its pin past the synchronizer (:doc:`specification`, Scan).
+The partition, the 1.2-outline top and the compact top were laid out from
+synthesis, with their outlines, floorplans and settings, and the change of
+1.3 (ERRORS stops at 0xFFFF) was patched in spare cells on the new
+1.2-outline top as before. The patch now reaches 600 um for its spares,
+and the result outputs of the 1.2-outline top get delay cells for flat
+hold at the fast corner (run r13).
+
+Release 1.5 is ``7cf4e41``. Its clean release run (r13) rebuilt every
+level and gave ``SIGNOFF PASS`` with ``--release`` for all four
+configurations with nothing open, in 61 min 17 s. The project's own checks
+passed on every top, the scan capture and reset tests among them.
+
+=============================== ================== ================== ==================
+Target                          Limit              Release 1.5 (r13)  Release 1.4 (r11)
+=============================== ================== ================== ==================
+Partition setup, hold           0 or more          +0.385, +0.075     +0.470, +0.052
+1.2-outline top setup, hold     0 or more          +0.249, +0.101     +0.373, +0.042
+Changed top setup, hold         0 or more          +0.249, +0.101     +0.314, +0.042
+Compact top setup, hold         0 or more          +0.133, +0.050     +0.177, +0.055
+Flat hold, compact, slow, fast  0 or more          +0.233, +0.050     +0.234, +0.052
+Compact insertion, skew, flat   5.1 ns, 0.7 ns     3.228, 0.322 ns    3.372, 0.423 ns
+Power, compact, workload        at most 87 mW      82.28 mW           82.71 mW
+Static IR drop, compact         2.0%               0.047%, 0.080%     0.052%, 0.040%
+Mutants, tops, main bench       26 of 30, 14 of 20 26 of 30, 17 of 20 26 or 27, 17
+=============================== ================== ================== ==================

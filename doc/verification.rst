@@ -595,14 +595,15 @@ full with their checks above, and the list gathers them.
   line gate's enable. The watchers of the extra bench catch them, and the
   sign-off command's proofs decided none of them. At the partition the
   template pin register loaded after a write, ``cmd_start_q`` without reset
-  and lane 11's accumulator loaded in every lane clock cycle survive.
+  and bit 5 of lane 13's holding register survive (r13; in r11 lane 11's
+  accumulator loaded in every lane clock cycle in place of the last).
 - The tops' mutant count by the main bench can differ by one between
   release runs of the same sources. The sign-off command sets aside the
   decimator line gate's enable stuck on (mutant 20) only when its analysis
   of the gated registers ends within its time, and then draws another,
   which the bench catches. The changed top caught 27 of 30 in r11 and 26
-  in r12, the compact top 27 in both and 1.2's top 26 in both. The bar is
-  26.
+  in r12, the compact top 27 in both and 1.2's top 26 in both. In r13 every
+  top caught 26. The bar is 26.
 - The extra benches count for coverage and mutants only outside a release,
   and never on netlists.
 - Listed miss: the wait test fails, because no input makes a coarse unload

@@ -56,6 +56,16 @@ r12 ncc_correlator      release   +0.470 0.0    +0.052 --       0   1.076
 r12 ncc_matcher         release   +0.373 0.0    +0.042 --       0   8.619
 r12 ncc_matcher_eco     release   +0.314 0.0    +0.042 --       0   8.619
 r12 ncc_matcher_compact release   +0.177 0.0    +0.055 --       0   6.990
+r13 ncc_correlator      placement -0.015 -0.111 -0.305 0.099    --  1.076
+r13 ncc_matcher         placement -0.053 -0.950 -0.689 0.099    --  8.619
+r13 ncc_matcher_compact placement -0.046 -0.091 -0.705 0.099    --  6.990
+r13 ncc_correlator      route     +0.373 0.0    +0.085 0        0   1.076
+r13 ncc_matcher         route     +0.331 0.0    +0.101 0        0   8.619
+r13 ncc_matcher_compact route     +0.243 0.0    +0.098 0        0   6.990
+r13 ncc_correlator      release   +0.385 0.0    +0.075 --       0   1.076
+r13 ncc_matcher         release   +0.249 0.0    +0.101 --       0   8.619
+r13 ncc_matcher_eco     release   +0.249 0.0    +0.101 --       0   8.619
+r13 ncc_matcher_compact release   +0.133 0.0    +0.050 --       0   6.990
 === =================== ========= ====== ====== ====== ======== === =====
 
 From r09 on the period is the 7.5 ns of the 133 MHz grade. The r09
@@ -72,7 +82,11 @@ final stage of the run at 0.55, its recorded sign-off, which left DRC to
 runs of its own, and the release run of release 1.4, which rebuilt every
 level and signed off all four configurations. The r12 rows repeat that
 release run on the hand-off state of release 1.4, after the documents, CI
-and the project's checks changed.
+and the project's checks changed. The r13 rows are release 1.5, every
+level laid out again with scan-testable clock gates and resets: placement
+and route of the working build, then the release run, whose layouts the
+working build gave as well except the 1.2-outline top's ECO, which gained
+delay cells at its result outputs in between.
 
 Each release's commit, run and figures against its targets are gathered in
 :doc:`../doc/releases`.
@@ -94,3 +108,4 @@ Records
    r10_release_1_3
    r11_release_1_4
    r12_handoff_1_4
+   r13_release_1_5
