@@ -511,8 +511,8 @@ after another, and every run is slower when all cores are busy. The bench
 is the locked main bench, and the mutant and coverage bars are the
 specification's, so the run cannot be shortened without dropping a check
 that the specification asks for. Measured on an idle
-machine from a clean clone, the last row being the arrangement in use (r12),
-where the machine ran faster than for the rows above it:
+machine from a clean clone, the last two rows being the arrangement in use
+(r12 and r13), where the machine ran faster than for the rows above them:
 
 ============================================= ========= ======= =========== ===========
 Arrangement                                   Partition Top     Changed top Whole
@@ -522,6 +522,7 @@ side by side on 4, 4 and 4 cores              1,797 s   1,261 s 1,318 s     29 m
 side by side on 6, 4 and 5 cores              1,208 s   1,114 s 942 s       20 min 49 s
 side by side on 7, 5 and 5 cores              1,207 s   1,047 s 1,049 s     20 min 59 s
 the partition beside the prelude, 7, 5 and 5  867 s     746 s   776 s       14 min 28 s
+the same, on release 1.5 (r13)                742 s     687 s   702 s       12 min 24 s
 ============================================= ========= ======= =========== ===========
 
 The pin-grid checks of the changed and the compact top (``make
