@@ -60,11 +60,11 @@ In r13's release run all four configurations (the partition, the
 with `--release`, the project's own checks passed on every top, among them
 the scan capture and reset tests, and the hand-off passed on the same
 build. `signoff/pending` is empty. The changed top's ERRORS patch was made
-again on the new 1.2-outline top. The digest of release 1.2's base layers
-(`make eco-start-digest`, `scripts/base_digest.py`,
-`eco/ncc_matcher_1_2.base.txt`, `tests/faults/move_cell.py`) no longer
-applies to that start, so it stays in the tree outside the sign-off and
-CI, and runs at `82fa964`. The weaknesses that stay listed, and what was
+again on the new 1.2-outline top. The check of release 1.2's base layers
+(`make eco-start-digest` with `eco/ncc_matcher_1_2.base.txt`, and its
+planted fault `tests/faults/move_cell.py`) no longer applies to that
+start, so it stays in the tree outside the sign-off and CI, and runs at
+`82fa964`. The weaknesses that stay listed, and what was
 not run, are in [doc/verification.rst](doc/verification.rst) under
 "Listed weaknesses".
 
