@@ -287,8 +287,9 @@ the result is formed.
 
 The copy takes a THRESHOLD write within 10 ``ring_clk`` cycles of its
 response, and STATUS bit 0 returns within 16. A change of registers 3 to 6
-can be read within 16 ``ring_clk`` cycles. Each domain sees the other's
-reset start and end within three cycles of its own clock.
+can be read within 16 ``ring_clk`` cycles, unless ``rst_n`` falls first.
+Each domain sees the other's reset start and end within three cycles of its
+own clock.
 
 Resets
 ------
@@ -314,10 +315,12 @@ other domain's clock, so the other domain always sees the reset.
   word that was offered but not taken is lost. ``s_axis_tready`` and
   ``m_axis_tvalid`` are low. The ring node refuses writes to THRESHOLD with
   status 3 from when it sees the reset until it sees it end, and STATUS
-  bit 0 reads 0. Registers 3 to 6 keep the last snapshot while ``rst_n`` is
-  low and until the first snapshot after it arrives, within 10 ``ring_clk``
-  cycles after it ends. After the reset ends the ring node sends THRESHOLD
-  again, and ``s_axis_tready`` stays low until the copy has arrived.
+  bit 0 reads 0. Registers 3 to 6 keep the last snapshot that arrived before
+  the reset, which can miss the changes of the last 16 ``ring_clk`` cycles
+  before ``rst_n`` fell, while ``rst_n`` is low and until the first snapshot
+  after it arrives, within 10 ``ring_clk`` cycles after it ends. After the
+  reset ends the ring node sends THRESHOLD again, and ``s_axis_tready``
+  stays low until the copy has arrived.
 
 ``ring_rst_n`` alone
   Every ring register returns to its reset value. Frames that arrive during
